@@ -37,6 +37,8 @@
       "+test=reset",
       "+test=enable",
       "+test=history",
+      "+test=silent",
+      "+test=disable",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

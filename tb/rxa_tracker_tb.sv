@@ -136,12 +136,15 @@ module automatic rxa_tracker_tb;
     real noise = 2.0;
     real freq = 0.0;                        // turns per sample
     real freq_ramp = 0.0;                   // added to freq at each symbol
+    real leak = 0.0;                        // real part added to every sample, as a carrier leak
     real lane_gain [4] = '{1.0, 1.0, 1.0, 1.0};
     real lane_phase [4] = '{0.0, 0.0, 0.0, 0.0};    // turns
     real lane_drift [4] = '{0.0, 0.0, 0.0, 0.0};    // turns per sample
     real drop_rate = 0.0;                   // a lane's valid missing from a sample
     real stray_rate = 0.0;                  // a lane's valid alone, outside a sample
     int turned_copy = -1;                   // lane 3 repeats this lane turned by a quarter, -1 none
+    int fixed_lane = -1;                    // this lane repeats fixed_value, -1 none
+    logic [15:0] fixed_value = '0;
     real symbol_re [$];
     real symbol_im [$];
     int position = 0;
@@ -206,7 +209,7 @@ module automatic rxa_tracker_tb;
         if (symbol_re.size() != 0) symbol++;
         build_symbol();
       end
-      x_re = symbol_re[position];
+      x_re = symbol_re[position] + leak;
       x_im = symbol_im[position];
       position++;
       for (int k = 0; k < 4; k++) begin
@@ -223,6 +226,7 @@ module automatic rxa_tracker_tb;
         data[3] = {(copy_q == -128) ? 8'sd127 : -copy_q, data[turned_copy][15:8]};
         valid[3] = valid[turned_copy];
       end
+      if (fixed_lane >= 0) data[fixed_lane] = fixed_value;
       carrier += freq;
       carrier -= $floor(carrier);
       index++;
@@ -256,6 +260,7 @@ module automatic rxa_tracker_tb;
     logic [63:0] current = '0;
     int long_hold = -1;                     // symbol_long between strobes: -1 unknown, 0 low, 1 held
     bit hold_free = 0;                      // held or cleared up to the next event
+    longint free_from = -1;                 // hold_free from this edge on, -1 none
     int events = 0;
 
     function new(string check_name, bit is_pulse, bit is_start);
@@ -277,6 +282,23 @@ module automatic rxa_tracker_tb;
     function void clear();
       drop();
       current = '0;
+      free_from = -1;
+    endfunction
+
+    // A disable sampled at edge t reaches the output registers at t + 1 at the earliest, so
+    // what is due up to t must still appear, exactly, and only later edges are free. Before
+    // the latency is known every due event is dropped.
+    function void drop_after(longint disable_edge);
+      if (latency < 0) begin
+        drop();
+        hold_free = 1;
+        return;
+      end
+      while (due_time.size() > 0 && due_time[due_time.size() - 1] + latency > disable_edge) begin
+        void'(due_time.pop_back());
+        void'(due_value.pop_back());
+      end
+      free_from = disable_edge + 1;
     endfunction
 
     function void pop();
@@ -297,6 +319,11 @@ module automatic rxa_tracker_tb;
     function string observe(longint now, bit strobe, logic [63:0] value);
       string message = "";
       logic [63:0] hold;
+
+      if (free_from >= 0 && now >= free_from) begin
+        hold_free = 1;
+        free_from = -1;
+      end
 
       // STROBED OUTPUTS
       if (pulse) begin
@@ -516,6 +543,28 @@ module automatic rxa_tracker_tb;
         numerology(LTE, 510, 1023, 2, 0);
         source[LTE].skip(100);
       end
+      "silent": begin
+        numerology(NR, 288, 352, 3, 1);
+        source[NR].fixed_lane = 0;
+        source[NR].lane_gain = '{0.0, 0.8, 1.0, 0.9};
+        source[NR].lane_phase = '{0.0, 0.1, 0.35, 0.6};
+        source[NR].leak = 0.25;
+        source[NR].skip(1096 - 30);
+        numerology(LTE, 144, 160, 2, 0);
+        source[LTE].leak = 0.25;
+        source[LTE].fixed_lane = 0;
+        source[LTE].lane_gain = '{0.0, 1.0, 0.7, 0.85};
+        source[LTE].lane_phase = '{0.0, 0.7, 0.95, 0.2};
+        source[LTE].drop_rate = 0.01;
+        source[LTE].stray_rate = 0.02;
+        symbols_wanted = '{1000, 1000};
+      end
+      "disable": begin
+        sensitive(NR, 3, 2);
+        sensitive(LTE, 2, 1);
+        source[NR].sync_symbol = 1;
+        symbols_wanted = '{1000, 1000};
+      end
       "random": begin
         for (int g = 0; g < 2; g++) begin
           // Seeds 2 and 3 take the shortest CPs: an empty moving sum in one group,
@@ -557,6 +606,72 @@ module automatic rxa_tracker_tb;
   int lte_step = 0;
   longint last_end [2] = '{-1, -1};          // edge of each group's last symbol end
 
+  // Disables timed against a strobe still due: one cycle before its edge, at its edge, and
+  // in the middle of the frequency estimate. The first lasts a single cycle, and the last
+  // ends in a sample's own cycle.
+  localparam int EPISODES = 6;
+  bit episode_start [EPISODES] = '{0, 1, 0, 1, 0, 1};       // 1 symbol start, 0 error strobe
+  int episode_lead [EPISODES] = '{1, 1, 0, 0, 20, 40};      // cycles before the strobe's edge
+  int episode_hold [EPISODES] = '{1, 600, 300, 45, 2000, 34};
+  int episode [2] = '{0, 0};
+  longint enable_again [2] = '{-1, -1};
+  int strobes_kept [2] = '{0, 0};           // due at the disable edge
+  int strobes_dropped [2] = '{0, 0};        // due one cycle after it
+
+  function void disable_episodes(int g, longint now);
+    output_check target;
+    longint strobe;
+    if (enable_again[g] >= 0) begin
+      if (now == enable_again[g]) begin
+        enable_drive[g] = 1;
+        enable_again[g] = -1;
+        if (episode[g] == EPISODES) symbols_wanted[g] = symbol_ends[g] + 2;
+      end
+      return;
+    end
+    if (episode[g] == EPISODES) return;
+    target = episode_start[episode[g]] ? start_check[g] : error_check[g];
+    if (target.latency < 0 || target.due_time.size() == 0) return;
+    strobe = target.due_time[0] + target.latency;
+    if (strobe - episode_lead[episode[g]] != now) return;
+    if (strobe == now) strobes_kept[g]++;
+    if (strobe == now + 1) strobes_dropped[g]++;
+    enable_drive[g] = 0;
+    enable_again[g] = now + episode_hold[episode[g]];
+    episode[g]++;
+  endfunction
+
+  // Lane 0 holds one value and is the reference of the first symbol after each restart. At
+  // zero every cross term of that symbol is zero and every quadrant 0, so lanes 1 to 3, a
+  // quarter turn apart, combine unaligned until the strongest of them becomes the reference.
+  // At one LSB of Q, then of I, the carrier leak sets the quadrants, which align lanes 1 to 3
+  // at once.
+  localparam int PHASES = 3;
+  logic [15:0] phase_value [PHASES] = '{16'h0000, 16'h0001, 16'h0100};
+  int phase_symbols [PHASES] = '{3, 2, 2};
+  int phase [2] = '{0, 0};
+  int phase_record [2][PHASES];              // first symbol record of each phase
+  longint phase_enable [2] = '{-1, -1};
+
+  function void reference_phases(int g, longint now);
+    bit gap = (now - first_slot[g]) % spacing[g] == spacing[g] / 2;
+    if (phase_enable[g] >= 0) begin
+      if (now == phase_enable[g]) begin
+        enable_drive[g] = 1;
+        phase_enable[g] = -1;
+        phase_record[g][phase[g]] = record_quadrant[g].size();
+        if (phase[g] == PHASES - 1) symbols_wanted[g] = symbol_ends[g] + phase_symbols[phase[g]];
+      end
+      return;
+    end
+    if (phase[g] == PHASES - 1 || !gap || model.group[g].count != 100) return;
+    if (symbol_ends[g] != phase_record[g][phase[g]] + phase_symbols[phase[g]]) return;
+    enable_drive[g] = 0;
+    phase_enable[g] = now + 100;
+    phase[g]++;
+    source[g].fixed_value = phase_value[phase[g]];
+  endfunction
+
   function void control(longint now);
     rxa_tracker_group_model nr_model = model.group[NR];
     case (test_name)
@@ -597,6 +712,14 @@ module automatic rxa_tracker_tb;
           enable_time = now + 3000;
         end
         if (now == enable_time) enable_drive[NR] = 1;
+      end
+      "disable": begin
+        disable_episodes(LTE, now);
+        disable_episodes(NR, now);
+      end
+      "silent": begin
+        reference_phases(LTE, now);
+        reference_phases(NR, now);
       end
       "random": begin
         if (reset_count == 0 && symbol_ends[NR] == 3 && nr_model.count == 77) begin
@@ -669,9 +792,9 @@ module automatic rxa_tracker_tb;
   endfunction
 
   // A new enable starts the group as after reset. A disable drops the outputs
-  // still due; the group may hold or clear its output values while disabled,
-  // which the specification leaves open.
-  function void apply_enable();
+  // due after its edge. The group may hold or clear its output values while
+  // disabled, which the specification leaves open.
+  function void apply_enable(longint now);
     for (int g = 0; g < 2; g++) begin
       if (enable_drive[g] && !enable_last[g]) begin
         if (dump) $display("RESTART %0d", g);
@@ -679,12 +802,9 @@ module automatic rxa_tracker_tb;
       end
       if (!enable_drive[g] && enable_last[g] && group_started[g]) begin
         group_dirty[g] = 1;
-        start_check[g].drop();
-        error_check[g].drop();
-        peak_check[g].drop();
-        start_check[g].hold_free = 1;
-        error_check[g].hold_free = 1;
-        peak_check[g].hold_free = 1;
+        start_check[g].drop_after(now);
+        error_check[g].drop_after(now);
+        peak_check[g].drop_after(now);
       end
     end
     enable_last = enable_drive;
@@ -762,6 +882,36 @@ module automatic rxa_tracker_tb;
         foreach (record_metric[NR][s]) if (record_metric[NR][s] > largest) largest = record_metric[NR][s];
         if (largest <= 65535) fail($sformatf("stimulus: NR metric %0d never saturates sts_nr_peak", largest));
       end
+      "silent": begin
+        for (int g = 0; g < 2; g++) begin
+          if (phase[g] != PHASES - 1 || record_quadrant[g].size() < phase_record[g][PHASES - 1] + 2) begin
+            fail($sformatf("stimulus: group %0d did not run every reference value", g));
+          end else if (record_quadrant[g][0] != 0 || record_reference[g][0] == 0) begin
+            fail($sformatf("stimulus: group %0d quadrants against the zero lane not all 0, or the reference stayed on it", g));
+          end else if (record_metric[g][2] < 3 * record_metric[g][1]) begin
+            fail($sformatf("stimulus: group %0d metric %0d once aligned, %0d before", g,
+                           record_metric[g][2], record_metric[g][1]));
+          end
+          for (int p = 1; p < PHASES && failure == ""; p++) begin
+            int quadrants = record_quadrant[g][phase_record[g][p]];
+            int q1 = (quadrants >> 2) % 4;
+            int q2 = (quadrants >> 4) % 4;
+            int q3 = (quadrants >> 6) % 4;
+            if (q1 == q2 || q2 == q3 || q1 == q3) begin
+              fail($sformatf("stimulus: group %0d quadrants %b against lane 0 at %h do not separate lanes 1 to 3",
+                             g, 8'(quadrants), phase_value[p]));
+            end
+          end
+        end
+      end
+      "disable": begin
+        for (int g = 0; g < 2; g++) begin
+          if (episode[g] != EPISODES || strobes_kept[g] != 2 || strobes_dropped[g] != 2) begin
+            fail($sformatf("stimulus: group %0d ran %0d disables, %0d strobes at the disable edge, %0d one after",
+                           g, episode[g], strobes_kept[g], strobes_dropped[g]));
+          end
+        end
+      end
       "reset": begin
         if (reset_count != 2) fail("stimulus: resets not applied");
       end
@@ -806,7 +956,7 @@ module automatic rxa_tracker_tb;
         reset_applied = 1;
         reset_seen = 1;
       end
-      apply_enable();
+      apply_enable(now);
       ctl_group_enable = enable_drive;
       for (int g = 0; g < 2; g++) begin
         if (drain_end < 0) begin
