@@ -14,28 +14,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.904225, "target_ns": 0.904225},
-    {"port": "cfg_clk", "period_ns": 1.80845, "target_ns": 1.80845},
-    {"port": "ul_clk", "period_ns": 1.017253, "target_ns": 1.017253}
+    {
+      "port": "core_clk",
+      "period_ns": 0.904225,
+      "target_ns": 0.904225
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.80845,
+      "target_ns": 1.80845
+    },
+    {
+      "port": "ul_clk",
+      "period_ns": 1.017253,
+      "target_ns": 1.017253
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "ul_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ul_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxa_tb",
-    "files": ["model/rxa_lane_model.sv", "model/rxa_tracker_model.sv", "model/rxa_top_model.sv", "tb/rxa_tb.sv"],
+    "files": [
+      "model/rxa_lane_model.sv",
+      "model/rxa_tracker_model.sv",
+      "model/rxa_top_model.sv",
+      "tb/rxa_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=registers"]
+    "plusargs": [
+      "+test=registers",
+      "+test=uplink",
+      "+test=workload",
+      "+test=late_start",
+      "+test=resets",
+      "+test=status"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rxa_top_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxa/config.mk", "sdc": ["flow/sdc/rxa.sdc"]},
-  "goal": {"figure": "lane_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rxa/config.mk",
+    "sdc": [
+      "flow/sdc/rxa.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -9,21 +9,58 @@
     "rtl/lane/*.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.904225, "target_ns": 0.904225}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.904225,
+      "target_ns": 0.904225
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rxa_lane_tb",
-    "files": ["model/rxa_lane_model.sv", "tb/rxa_lane_tb.sv"],
+    "files": [
+      "model/rxa_lane_model.sv",
+      "tb/rxa_lane_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=slips",
+      "+test=rate",
+      "+test=reset",
+      "+test=enable",
+      "+test=decimator",
+      "+test=overflow",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rxa_lane_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxa_lane/config.mk", "sdc": ["flow/sdc/rxa_lane.sdc"]},
-  "goal": {"figure": "lane_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rxa_lane/config.mk",
+    "sdc": [
+      "flow/sdc/rxa_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
