@@ -1,0 +1,192 @@
+// Frequency shift ahead of a decimator, with the four real products taken in turn on one multiplier.
+module rxa_lane_mixer (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               sample_valid,      // at most one every four cycles
+  input  logic               sample_first,      // first sample since the clear, phase 0
+  input  logic [31:0]        sample,
+  input  logic [15:0]        frequency_shift,
+  output logic               mixed_valid,
+  output logic               mixed_first,
+  output logic signed [15:0] mixed_i,           // held until the next sample's result
+  output logic signed [15:0] mixed_q
+);
+
+  logic [15:0]        phase;
+  logic [15:0]        phase_used;
+  logic [31:0]        held;
+  logic [7:0]         held_index;
+  logic               held_first;
+  logic               issue_valid;
+  logic [1:0]         issue_step;
+  logic [7:0]         issue_index;
+  logic signed [11:0] issue_cosine;
+  logic               table_valid;
+  logic [1:0]         table_step;
+  logic               table_first;
+  logic signed [11:0] table_value;
+  logic signed [15:0] table_operand;
+  logic signed [27:0] product;
+  logic               product_valid;
+  logic [1:0]         product_step;
+  logic               product_first;
+  logic signed [27:0] product_held;
+  logic signed [27:0] partial;
+  logic signed [28:0] sum;
+  logic signed [17:0] rounded;
+  logic signed [15:0] saturated;
+  logic signed [15:0] first_result;
+  logic               result_done;
+  logic               held_clk;
+  logic               result_clk;
+
+  // OSCILLATOR PHASE
+  assign phase_used = sample_first ? 16'd0 : phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (sample_valid) begin
+      phase <= phase_used + frequency_shift;
+    end
+  end
+
+  // SAMPLE IN WORK
+  rxa_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (sample_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= sample;
+    held_index <= phase_used[15:8];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_first <= 1'b0;
+      issue_valid <= 1'b0;
+      issue_step <= '0;
+    end else if (sample_valid) begin
+      held_first <= sample_first;
+      issue_valid <= 1'b1;
+      issue_step <= '0;
+    end else if (issue_valid) begin
+      issue_valid <= (issue_step != 2'd3);
+      issue_step <= issue_step + 2'd1;
+    end
+  end
+
+  // PRODUCT ORDER
+  // Steps 0 to 3 take I cos, Q sin, Q cos and I (-sin). The sines are read from the cosine
+  // table a quarter turn away, which gives the table's sine values exactly.
+  always_comb begin
+    case (issue_step)
+      2'd1:    issue_index = held_index - 8'd64;
+      2'd3:    issue_index = held_index + 8'd64;
+      default: issue_index = held_index;
+    endcase
+  end
+
+  rxa_lane_oscillator u_oscillator (
+    .index  (issue_index),
+    .cosine (issue_cosine)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_valid <= 1'b0;
+      table_step <= '0;
+      table_first <= 1'b0;
+    end else begin
+      table_valid <= issue_valid;
+      table_step <= issue_step;
+      table_first <= held_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_value <= issue_cosine;
+    table_operand <= (issue_step == 2'd1 || issue_step == 2'd2) ? held[15:0] : held[31:16];
+  end
+
+  // MULTIPLY
+  rxa_lane_multiplier #(
+    .A_WIDTH (16),
+    .B_WIDTH (12)
+  ) u_multiplier (
+    .a       (table_operand),
+    .b       (table_value),
+    .product (product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_step <= '0;
+      product_first <= 1'b0;
+    end else begin
+      product_valid <= table_valid;
+      product_step <= table_step;
+      product_first <= table_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_held <= product;
+  end
+
+  // SUM, ROUND AND SATURATE
+  assign sum = 29'(partial) + 29'(product_held);
+  assign rounded = 18'((sum + 29'sd1024) >>> 11);
+  assign saturated = saturate(rounded);
+
+  always_ff @(posedge clk) begin
+    if (product_valid && !product_step[0]) begin
+      partial <= product_held;
+    end
+    if (product_valid && product_step == 2'd1) begin
+      first_result <= saturated;
+    end
+  end
+
+  assign result_done = product_valid & (product_step == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mixed_valid <= 1'b0;
+      mixed_first <= 1'b0;
+    end else begin
+      mixed_valid <= result_done;
+      if (result_done) begin
+        mixed_first <= product_first;
+      end
+    end
+  end
+
+  rxa_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_done | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    mixed_i <= first_result;
+    mixed_q <= saturated;
+  end
+
+  function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -18'sd32768) begin
+      return -16'sh8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,186 @@
+// NR cell group of a lane: write side, ring, read side, resampler and decimator.
+module rxa_lane_nr_group #(
+  parameter int TAPS = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [5:0]  grid,
+  input  logic        write_start,        // at the lane input
+  input  logic        read_start,         // at the lane input
+  input  logic        read_write_start,   // write start, delayed to the read side
+  input  logic        read_read_start,    // read start, delayed to the read side
+  input  logic        slip_request,       // delayed to the read side
+  input  logic        slip_retard,
+  input  logic [23:0] rate,
+  input  logic [15:0] step_value,
+  input  logic        step_valid,
+  input  logic        sample_valid,
+  input  logic [1:0]  sample_carrier,
+  input  logic [31:0] sample_data,
+  input  logic        egress_valid,
+  input  logic [1:0]  egress_carrier,
+  input  logic [31:0] egress_data,
+  input  logic [1:0]  reference_carrier,
+  input  logic [15:0] frequency_shift,
+  output logic        resampled_valid,
+  output logic [1:0]  resampled_carrier,
+  output logic        resampled_slip,
+  output logic [31:0] resampled_data,
+  output logic        decimated_valid,
+  output logic [15:0] decimated_data,
+  output logic        overflow,
+  output logic        underflow,
+  output logic        first_word,
+  output logic [3:0]  drift
+);
+
+  logic                  read_restart;
+  logic                  write_request;
+  logic [7:0]            write_address;
+  logic [127:0]          write_data;
+  logic [3:0][7:0]       write_pointer;
+  logic                  write_now;
+  logic [3:0][7:0]       read_base;
+  logic                  read_valid;
+  logic [1:0]            read_carrier;
+  logic [7:0]            read_word;
+  logic [127:0]          read_data;
+  logic                  fetch_valid;
+  logic [1:0]            fetch_carrier;
+  logic [7:0]            fetch_word;
+  logic                  job_valid;
+  logic [1:0]            job_carrier;
+  logic [9:0]            job_position;
+  logic [15:0]           job_mu;
+  logic                  job_slip;
+  logic                  taps_valid;
+  logic [1:0]            taps_carrier;
+  logic                  taps_slip;
+  logic [15:0]           taps_mu;
+  logic [TAPS-1:0][31:0] taps;
+
+  assign read_restart = read_write_start | read_read_start;
+
+  rxa_lane_write_side u_write (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .restart        (write_start),
+    .sample_valid   (sample_valid),
+    .sample_carrier (sample_carrier),
+    .sample_data    (sample_data),
+    .write_now      (write_now),
+    .read_base      (read_base),
+    .write_request  (write_request),
+    .write_address  (write_address),
+    .write_data     (write_data),
+    .write_pointer  (write_pointer),
+    .overflow       (overflow),
+    .first_word     (first_word)
+  );
+
+  rxa_lane_ring_port #(
+    .WINDOW_WORDS (4),
+    .FETCH_DEPTH  (8)
+  ) u_port (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .write_cycle_next (grid[0]),
+    .write_request    (write_request),
+    .write_restart    (write_start),
+    .write_address    (write_address),
+    .write_data       (write_data),
+    .write_pointer    (write_pointer),
+    .read_restart     (read_restart),
+    .preload          (read_read_start),
+    .fetch_valid      (fetch_valid),
+    .fetch_carrier    (fetch_carrier),
+    .fetch_word       (fetch_word),
+    .write_now        (write_now),
+    .read_valid       (read_valid),
+    .read_carrier     (read_carrier),
+    .read_word        (read_word),
+    .read_data        (read_data),
+    .underflow        (underflow)
+  );
+
+  rxa_lane_nr_read u_read (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .grid          (grid),
+    .restart       (read_restart),
+    .start         (read_read_start),
+    .slip_request  (slip_request),
+    .slip_retard   (slip_retard),
+    .rate          (rate),
+    .step_value    (step_value),
+    .step_valid    (step_valid),
+    .job_valid     (job_valid),
+    .job_carrier   (job_carrier),
+    .job_position  (job_position),
+    .job_mu        (job_mu),
+    .job_slip      (job_slip),
+    .fetch_valid   (fetch_valid),
+    .fetch_carrier (fetch_carrier),
+    .fetch_word    (fetch_word),
+    .read_base     (read_base),
+    .drift         (drift)
+  );
+
+  rxa_lane_nr_window #(
+    .TAPS (TAPS)
+  ) u_window (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .read_valid   (read_valid),
+    .read_carrier (read_carrier),
+    .read_word    (read_word),
+    .read_data    (read_data),
+    .job_valid    (job_valid),
+    .job_carrier  (job_carrier),
+    .job_position (job_position),
+    .job_mu       (job_mu),
+    .job_slip     (job_slip),
+    .taps_valid   (taps_valid),
+    .taps_carrier (taps_carrier),
+    .taps_slip    (taps_slip),
+    .taps_mu      (taps_mu),
+    .taps         (taps)
+  );
+
+  rxa_lane_resampler #(
+    .TAPS (TAPS)
+  ) u_resampler (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .taps_valid     (taps_valid),
+    .taps_carrier   (taps_carrier),
+    .taps_slip      (taps_slip),
+    .taps_mu        (taps_mu),
+    .taps           (taps),
+    .sample_valid   (resampled_valid),
+    .sample_carrier (resampled_carrier),
+    .sample_slip    (resampled_slip),
+    .sample         (resampled_data)
+  );
+
+  rxa_lane_decimator #(
+    .NR (1'b1)
+  ) u_decimator (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .clear             (read_start),
+    .egress_valid      (egress_valid),
+    .egress_carrier    (egress_carrier),
+    .egress_data       (egress_data),
+    .reference_carrier (reference_carrier),
+    .frequency_shift   (frequency_shift),
+    .out_valid         (decimated_valid),
+    .out_data          (decimated_data)
+  );
+
+endmodule

@@ -1,0 +1,98 @@
+// Write side of one cell group: packers, write queue and write pointers.
+module rxa_lane_write_side (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            restart,          // write start
+  input  logic            sample_valid,     // valid sample of this group
+  input  logic [1:0]      sample_carrier,
+  input  logic [31:0]     sample_data,
+  input  logic            write_now,        // the ring writes the head word in this cycle
+  input  logic [3:0][7:0] read_base,        // oldest word held by the read side
+  output logic            write_request,
+  output logic [7:0]      write_address,
+  output logic [127:0]    write_data,
+  output logic [3:0][7:0] write_pointer,
+  output logic            overflow,
+  output logic            first_word
+);
+
+  logic               started;
+  logic               accept;
+  logic [3:0]         word_valid;
+  logic [127:0]       words [4];
+  logic               push;
+  logic               queue_full;
+  logic [1:0]         head_carrier;
+  logic [7:0]         head_pointer;     // write pointer of the head word's carrier
+  logic [7:0]         lead;             // words between the write and the oldest word still needed
+
+  // START
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (restart) begin
+      started <= 1'b1;
+    end
+  end
+
+  assign accept = sample_valid & started & ~restart;
+
+  // PACKERS
+  for (genvar c = 0; c < 4; c++) begin : g_packer
+    rxa_lane_packer u_packer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .clear      (restart),
+      .accept     (accept && sample_carrier == 2'(c)),
+      .sample     (sample_data),
+      .word_valid (word_valid[c]),
+      .word       (words[c])
+    );
+  end
+
+  // WRITE QUEUE
+  assign push = |word_valid;
+
+  rxa_lane_word_queue u_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clear        (restart),
+    .push         (push),
+    .push_carrier (sample_carrier),
+    .push_word    (words[sample_carrier]),
+    .pop          (write_now),
+    .not_empty    (write_request),
+    .full         (queue_full),
+    .head_carrier (head_carrier),
+    .head_word    (write_data)
+  );
+
+  assign head_pointer = write_pointer[head_carrier];
+  assign write_address = {head_carrier, head_pointer[5:0]};
+
+  // WRITE POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      write_pointer <= '0;
+    end else if (write_now) begin
+      write_pointer[head_carrier] <= head_pointer + 8'd1;
+    end
+  end
+
+  // FIRST WORD
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      first_word <= 1'b0;
+    end else if (write_now && head_carrier == 2'd0) begin
+      first_word <= 1'b1;
+    end
+  end
+
+  // OVERFLOW
+  assign lead = head_pointer - read_base[head_carrier];
+  assign overflow = (write_now & ~lead[7] & lead[6]) | (push & queue_full & ~write_now);
+
+endmodule
