@@ -1,0 +1,112 @@
+LEVEL ?= rxa_lane
+VARIANT ?= base
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+ROOT := $(abspath .)
+
+WORK ?= $(ROOT)/build/$(LEVEL)
+RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(VARIANT)
+LOGS = $(WORK)/logs/asap7/$(LEVEL)/$(VARIANT)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=', so only the command line adds to it.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk \
+	FLOW_ROOT=$(ROOT) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+# STAGES
+# ORFS tracks its own inputs. Our hooks are not among them, so a hook newer than the database that it shaped
+# removes that database, and make restarts from there.
+HOOKS_2_1_floorplan = flow/$(LEVEL)/config.mk flow/common/asap7.mk flow/common/scan_swap.tcl
+HOOKS_2_4_floorplan_pdn = flow/common/pdn_partition.tcl flow/common/check_supply.tcl
+HOOKS_3_1_place_gp_skip_io = flow/common/scan_stitch.tcl
+HOOKS_3_2_place_iop = $(wildcard flow/$(LEVEL)/pins.tcl)
+HOOKS_4_1_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/wire_rc.tcl
+HOOKED = 2_1_floorplan 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 4_1_cts
+
+.PHONY: stale
+stale:
+	@for stage in $(HOOKED); do \
+	  case $$stage in \
+	    2_1_floorplan) hooks="$(HOOKS_2_1_floorplan)" ;; \
+	    2_4_floorplan_pdn) hooks="$(HOOKS_2_4_floorplan_pdn)" ;; \
+	    3_1_place_gp_skip_io) hooks="$(HOOKS_3_1_place_gp_skip_io)" ;; \
+	    3_2_place_iop) hooks="$(HOOKS_3_2_place_iop)" ;; \
+	    4_1_cts) hooks="$(HOOKS_4_1_cts)" ;; \
+	  esac; \
+	  odb=$(RESULTS)/$$stage.odb; \
+	  for hook in $$hooks; do \
+	    if [ -f $$odb ] && [ $$hook -nt $$odb ]; then echo "$$hook changed: rerun from $$stage"; rm -f $$odb; fi; \
+	  done; \
+	done
+
+.PHONY: synth floorplan place cts route finish
+# Synthesis maps to LVT alone, and repair later moves to SLVT only the cells that timing needs. Every later
+# stage first brings synthesis up to date under that rule, since ORFS would otherwise redo it with its own.
+#
+# The RTL and constraints are read from a snapshot under build/, which only this target refreshes, and only
+# where a file's content changed. Edits made while a run is under way then reach the next synthesis.
+INPUTS = $(WORK)/inputs
+ORFS += FLOW_INPUTS=$(INPUTS)
+
+# Until the partitions have abstracts, the top stops at its netlist.
+SYNTH_GOAL_rxa = $(RESULTS)/1_2_yosys.v
+SYNTH_GOAL = $(or $(SYNTH_GOAL_$(LEVEL)),synth)
+
+synth:
+	@mkdir -p $(INPUTS)/rtl $(INPUTS)/flow/sdc
+	@rsync -r --checksum --delete rtl/ $(INPUTS)/rtl/
+	@rsync -r --checksum --delete flow/sdc/ $(INPUTS)/flow/sdc/
+	$(ORFS) $(SYNTH_GOAL) DONT_USE_CELLS='$(DONT_USE) *_ASAP7_75t_SL'
+
+floorplan place cts route finish: synth stale
+	$(ORFS) $@
+
+.PHONY: global-place
+global-place: synth stale
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+# REPORTS AND CHECKS
+.PHONY: report-place check-floorplan check-constraints
+report-place:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+check-floorplan:
+	@rm -f $(LOGS)/3_check_floorplan.log
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
+	  FLOORPLAN_PLAN=$(ROOT)/flow/$(LEVEL)/plan.tcl
+	@grep -q "^FLOORPLAN CHECK PASS" $(LOGS)/3_check_floorplan.log
+
+check-constraints:
+	@rm -f $(LOGS)/3_check_constraints.log
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=3_check_constraints
+	@grep -q "^CONSTRAINT CHECK PASS" $(LOGS)/3_check_constraints.log
+
+# The bad case must run to the end and fail, or the check is broken.
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@rm -f $(LOGS)/3_check_floorplan_bad.log
+	-@$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan_bad \
+	  FLOORPLAN_PLAN=$(ROOT)/tests/cases/check_floorplan_bad/plan.tcl \
+	  FLOORPLAN_DEF_INPUT=$(ROOT)/tests/cases/check_floorplan_bad/placed.def >/dev/null 2>&1
+	@grep "^FAIL" $(LOGS)/3_check_floorplan_bad.log
+	@grep -q "^FLOORPLAN CHECK FAIL" $(LOGS)/3_check_floorplan_bad.log || \
+	  { echo "check_floorplan did not fail the bad case"; exit 1; }
+
+# CI
+# The flow through global placement of the lane on 4 threads, then the checks that CI holds it to.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) global-place LEVEL=rxa_lane NUM_CORES=4
+	$(MAKE) check-constraints LEVEL=rxa_lane NUM_CORES=4 CONSTRAINT_STAGE=3_3_place_gp
+	$(MAKE) check-floorplan LEVEL=rxa_lane NUM_CORES=4 FLOORPLAN_STAGE=3_3_place_gp
+	$(MAKE) test-check-floorplan LEVEL=rxa_lane NUM_CORES=4
+
+# BENCHES AND SIGNOFF
+
+# HOUSEKEEPING
+.PHONY: clean-level
+clean-level:
+	rm -rf $(WORK)

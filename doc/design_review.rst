@@ -1,0 +1,155 @@
+RXA design review
+=================
+
+The plan was reviewed against the requirements before design work began. Each finding below has a failing
+case worked through the plan step by step, and the plan was fixed as the table says.
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An NR offset of 0.1 ppm at 3.5 GHz (0.073 rad a symbol) is never removed, because the rate word does not
+       rotate the carrier, and a PI filter on the angle runs away.
+     - serious
+     - The frequency filter is an estimator, and its output scaled by NR_INV_CARRIER feeds the NR rate word.
+       The timing loop's integral path trims the rate.
+     - ``rxa_tb +test=workload`` with a drifting NR group. A run with a constant carrier offset is not in the
+       bench yet.
+   * - 2
+     - The CP moving sum reaches back more than N + L samples (over 1,100 at the longest CP), but 1,024
+       16-bit samples fill the 256x64.
+     - serious
+     - Samples are requantized to 6-bit I and Q, five a word, 1,280 a group.
+     - ``rxa_tracker_tb +test=history`` and ``+test=longcp``
+   * - 3
+     - An NR sync block 30 MHz from a 100 MHz carrier's centre falls outside the 15.36 MHz left after
+       decimating by 4.
+     - serious
+     - A programmable frequency shift ahead of each decimator, per group on ``ctl_`` pins from the base.
+     - ``rxa_lane_tb +test=decimator``. A top-level run with an off-centre sync block is not in the bench yet.
+   * - 4
+     - Adding the rate word at every NR output reads 16 samples for every 4 written per carrier.
+     - minor
+     - One addition per round of four outputs, with one fraction and one advance for the round.
+     - every NR sample against the model in ``rxa_lane_tb +test=rate`` and ``+test=workload``
+   * - 5
+     - Two cycles of skew between DFE streams leave the lanes one sample apart for good.
+     - minor, serious with 7
+     - Cycle-aligned DFE streams are an integration requirement, and the read start is common.
+     - integration notes, section DFE streams, and ``rxa_tb +test=late_start``
+   * - 6
+     - A cfg reset alone returns the live gains, enables and numerology to reset values in mid-traffic.
+       Keeping the reset off the register file instead leaves ``ctl_`` unknown at power-up.
+     - serious
+     - A core-domain shadow configuration, loaded on APPLY and as the core reset ends, which the cfg reset
+       never touches.
+     - ``rxa_tb +test=resets`` (cfg reset alone with egress unchanged) and the four-state reset simulation
+   * - 7
+     - After a core reset, a group enable or a late DFE start, a lane one air sample behind stays behind, and
+       a DFE that starts after a fixed read delay underflows the rings.
+     - serious
+     - Equal register stages for reset and enables to every lane, input and first-word reports from each
+       lane, and a common write start and read start from the top.
+     - ``rxa_tb +test=late_start`` and ``+test=resets``
+   * - 8
+     - The final revision's symbol timer has no phase reference, so deferred slips land about 700 samples into
+       an NR symbol, and a single CP length drifts 64 samples a slot.
+     - serious
+     - A per-group symbol-start strobe on ``loop_`` from the tracker's symbol timing, and both CP lengths and
+       the long-CP period on ``ctl_``, all lane pins from the base.
+     - ``rxa_tracker_tb +test=longcp`` for the strobe, and the final's sign-off comparison of pins with the
+       base. The final revision's bench is not written yet.
+   * - 9
+     - A clock gate whose enable resets to 0 passes no edge in reset, so the flops behind it stay unknown in
+       four-state simulation and random in gate simulation.
+     - serious
+     - Every gate is open while its domain's reset is asserted, and its latch cycle counts in the minimum
+       reset length.
+     - the four-state reset simulation with a group disabled, and sign-off gate simulation from random starts
+   * - 10
+     - A one-cycle core pulse launched on an odd core edge is gone by the next cfg edge.
+     - minor
+     - Sticky flags and counters in the core domain, read as levels.
+     - ``rxa_tb +test=status``
+   * - 11
+     - The structure check fails the base lane's unread final-revision inputs.
+     - minor
+     - The base lane lists them as allowed unread inputs, with the frozen-pins reason.
+     - the lane's sign-off run, ``signoff run signoff/rxa_lane.toml``
+   * - 12
+     - A ``ul_clk`` tree that follows the bus east clocks stage 2 some 120 to 200 ps after stage 1, against a
+       51 ps window.
+     - serious
+     - A balanced tree with its trunk at mid-channel keeps both stages within 30 ps of the mean. The lanes'
+       clock pins get the same treatment on ``core_clk``.
+     - the top's sign-off ``clocks`` check
+   * - 13
+     - With the read-pointer loop ending at the SRAM address pin, clock-to-output, 55 ps of setup, OCV and 60
+       to 115 ps of hold buffers leave 610 to 670 ps for about 23 gate levels (an estimate, from the
+       typical-only SRAM view).
+     - serious
+     - The address is registered from the next pointer in the cycle before each read cycle, and the loop
+       closes pointer to pointer.
+     - the lane's placed-timing report at SS, with the loop's worst path
+   * - 14
+     - A 36 um tracker forces the 42 um SRAMs to turn by 90 degrees, which lays the M4 pins along M4, removes
+       the M4 to M5 supply crossings and is outside what the macro placer offers.
+     - serious
+     - A 48 um south band, the tracker at 143 x 48 um, lanes at 86 x 112 um and the die at 360 x 176 um.
+     - the floorplan check's macro orientation item
+   * - 15
+     - The DFE pins of lanes 1 and 2 lie over the tracker, which fills M1 to M6, and the flow's default
+       vertical pin layer is M5.
+     - minor
+     - Those pins are on M7, about 60 um from pin to lane.
+     - the floorplan check's pin layer item, and the top's ingress timing at sign-off
+
+Further cases from reading the plan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - Steady NR clock drift reads each NR ring faster or slower than it is written, until it empties or fills.
+     - serious
+     - The drift count D omits a round when the read runs ahead and inserts one when it falls behind.
+     - ``rxa_lane_tb +test=rate``
+   * - 17
+     - A plain sum of the four antennas can cancel when their phases differ by half a turn.
+     - serious
+     - Each antenna is co-phased by a quadrant rotation against the strongest antenna.
+     - ``rxa_tracker_tb +test=cophase``
+   * - 18
+     - The lanes cannot tell which symbol has the long CP, and their pins are frozen.
+     - serious
+     - A per-group long-CP mark beside the symbol-start strobe, on the tracker's ``err_`` and the lanes'
+       ``loop_`` pins, derived from the sync correlator's frame timing. The final revision's use of it is not
+       built yet.
+     - ``rxa_tracker_tb +test=longcp``
+   * - 19
+     - A lane whose DFE stream starts late stays misaligned.
+     - serious
+     - The lanes discard samples until every lane reports input on every carrier, and then all get one write
+       start.
+     - ``rxa_tb +test=late_start``
+   * - 20
+     - A reset's assertion reaches synchronous logic unsynchronized and can corrupt the live configuration.
+     - serious
+     - Two plain flops follow each synchronizer, so assertion also lands on a clock edge.
+     - ``rxa_tb +test=resets`` and the four-state reset simulation

@@ -1,0 +1,141 @@
+RXA integration notes
+=====================
+
+The RXA block is a hardened macro of 360 x 176 um in ASAP7, with four lanes and a tracker inside. It takes the
+four antennas' DFE streams at its south edge, gives aligned samples to the demodulators at its north edge, is
+configured over AXI4-Lite at its west edge, and passes the transmit front end's uplink bus from west to east.
+Ports and registers are specified in the interface specification.
+
+DFE streams
+-----------
+
+The four DFE streams must be cycle-aligned. In every core cycle the four ``dfek_`` ports carry the same air
+sample, with the same tag and valid pattern. This is an integration requirement, because the block cannot
+detect skew between antennas. Slips are applied to the same sample index in every lane, and the tracker sums
+the antennas sample by sample. A stream that is one cycle late stays one sample behind for good, and no
+slip removes it.
+
+A whole stream that starts late is handled inside. Each lane discards samples until every lane has seen input
+on every carrier of the group, and all lanes then start writing in the same cycle.
+
+- The DFE delivers at most one sample a cycle to each lane, and the block has no backpressure toward it.
+- The demodulators have no backpressure either. Each lane gives at most one sample a cycle on its two egress
+  ports together, on the grid in the interface specification.
+
+Clocks
+------
+
+- ``core_clk`` runs at 1,105.92 MHz.
+- ``cfg_clk`` is ``core_clk`` divided by two in the chip clock controller, with its rising edges on rising
+  edges of ``core_clk`` at the block's pins. The block's constraints create both clocks on their ports with
+  aligned edges and time the paths between them as synchronous, with one core period. Only the 8 ps of hold
+  uncertainty covers skew between the two at the pins, so the controller must keep it below that.
+- ``ul_clk`` runs at 983.04 MHz and is asynchronous to both. It clocks only the uplink stages, and no signal
+  crosses between it and the other clocks.
+
+Resets
+------
+
+``core_rst_n``, ``cfg_rst_n`` and ``ul_rst_n`` are asynchronous and active low, one for each clock domain.
+Each is synchronized inside, so it may be asserted and released at any time and in any order with respect to
+the others. Each must be held asserted, with its clock running, for at least the minimum length given in the
+specification, section Resets, which also says what each reset alone does.
+
+- The AXI master should share the cfg reset, since a transaction in progress at a cfg reset gets no
+  response (interface specification, section Requests that meet).
+- In ``test_mode`` the synchronizers are bypassed and each reset port drives its domain directly.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - at their functional frequencies
+   * - scan shift
+     - 1
+     - 1
+     - every clock at 5 ns (200 MHz)
+
+- There are six chains. Chains 0 to 3 run on ``core_clk`` and pass chain k of every partition and the top's
+  own core flops, chain 4 runs on ``cfg_clk`` and chain 5 on ``ul_clk``. No chain mixes clock domains.
+- ``scan_en`` also drives every clock gate's test enable, so gated flops shift.
+- ASAP7's scan flop has only an inverted output, so a chain may invert. Each chain's length and inversion
+  come with the hand-off views from the scan shift simulation of the final netlist.
+- The synchronizers' stages with asynchronous clear are not on any chain.
+
+Uplink pass-through
+-------------------
+
+``ul_in_data[255:0]`` and ``ul_in_valid`` enter at the west edge, pass two register stages on ``ul_clk`` and
+leave as ``ul_out_data`` and ``ul_out_valid`` at the east edge. There is no handshake, and the block does not
+look at the data. Only ``ul_rst_n`` clears the stages, and the core and cfg resets leave the bus running.
+
+Pins and budgets
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget outside the block
+     - Clock
+   * - DFE ingress, lane k
+     - south, below lane k
+     - 360 ps input delay
+     - ``core_clk``
+   * - demodulator egress, lane k
+     - north, above lane k
+     - 450 ps output delay
+     - ``core_clk``
+   * - AXI4-Lite
+     - west
+     - 800 ps input and output delay
+     - ``cfg_clk``
+   * - uplink in and out
+     - west and east
+     - 410 ps input, 460 ps output delay
+     - ``ul_clk``
+   * - clocks and resets
+     - south (core), west (cfg, ul)
+     - asynchronous resets bounded by a maximum delay
+     -
+   * - test
+     - south
+     - set for scan shift
+     - all
+
+- The budgets assume each input driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded with 5 fF.
+- The DFE pins of lanes 1 and 2 lie over the tracker and are on M7. All other pins are on the kit's default
+  pin layers.
+- The block routes signals up to M7 and uses M8 and M9 for its power mesh. The chip routes nothing over it.
+
+Power
+-----
+
+The block's grid is fed on M9 from the chip's bumps, VDD and VSS each on a 50 um pitch, with VSS offset by
+25 um in x and y. Its M9 straps lie under every bump column. Its static IR drop stays within 2% of the supply
+at its bumps (1.5% in the top grid and 0.5% in each partition), so the chip's own drop up to the bumps comes on
+top of that.
+
+Hand-off views
+--------------
+
+The Makefile builds, for each level (``rxa``, ``rxa_lane``, ``rxa_tracker``) and each revision (base and
+final):
+
+- GDS and LEF (the LEF with its pins and the M6 supply pins of the partitions, M9 at the top),
+- Liberty at SS, TT and FF, each written in a session with that corner alone,
+- the final netlist and SPEF for each corner,
+- the SDC of each mode (``func`` and ``shift``).
+
+The final revision keeps the base's outline, pin locations and macro locations exactly, so a chip floorplan
+made for the base takes the final without change.

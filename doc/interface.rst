@@ -1,0 +1,665 @@
+RXA interface specification
+===========================
+
+The block has three levels with ports of their own. The top ``rxa`` holds four lanes ``rxa_lane`` and one
+tracker ``rxa_tracker``. Every partition port is on ``core_clk``, every partition input is registered at the
+boundary, and every partition output comes from a register. Samples are 32 bits, with I in [31:16] and Q in
+[15:0], each signed. A per-group pair of bits is [0] for LTE and [1] for NR. A pulse is one cycle long.
+
+Top ports
+---------
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1,105.92 MHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - ``core_clk`` divided by two, rising edges aligned with it
+   * - ``ul_clk``
+     - in
+     - 1
+     -
+     - 983.04 MHz, asynchronous to the others
+   * - ``core_rst_n``, ``cfg_rst_n``, ``ul_rst_n``
+     - in
+     - 1 each
+     - asynchronous
+     - reset of each domain, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - all
+     - bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6 each
+     - chains 0 to 3 ``core_clk``, 4 ``cfg_clk``, 5 ``ul_clk``
+     - scan chains
+
+.. list-table:: DFE ingress and demodulator egress, lane k = 0 to 3
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``dfek_data``
+     - in
+     - 32
+     - ``core_clk``
+     - sample
+   * - ``dfek_tag``
+     - in
+     - 3
+     - ``core_clk``
+     - [2] group (0 LTE, 1 NR), [1:0] carrier
+   * - ``dfek_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a sample is present
+   * - ``dmdk_lte_data``, ``dmdk_nr_data``
+     - out
+     - 32
+     - ``core_clk``
+     - aligned sample
+   * - ``dmdk_lte_carrier``, ``dmdk_nr_carrier``
+     - out
+     - 2
+     - ``core_clk``
+     - carrier of the sample
+   * - ``dmdk_lte_valid``, ``dmdk_nr_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a sample is present
+   * - ``dmdk_lte_slip``, ``dmdk_nr_slip``
+     - out
+     - 1
+     - ``core_clk``
+     - this sample is the first that a slip moved
+
+.. list-table:: AXI4-Lite slave and uplink
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``axi_awaddr``, ``axi_araddr``
+     - in
+     - 12
+     - ``cfg_clk``
+     - byte address
+   * - ``axi_awprot``, ``axi_arprot``
+     - in
+     - 3
+     - ``cfg_clk``
+     - not used
+   * - ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid``, ``axi_rready``
+     - in
+     - 1
+     - ``cfg_clk``
+     - handshakes
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
+     - out
+     - 1
+     - ``cfg_clk``
+     - handshakes
+   * - ``axi_wdata``, ``axi_rdata``
+     - in, out
+     - 32
+     - ``cfg_clk``
+     - data
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - ``cfg_clk``
+     - byte strobes
+   * - ``axi_bresp``, ``axi_rresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - OKAY (0) or SLVERR (2)
+   * - ``ul_in_data``, ``ul_in_valid``
+     - in
+     - 256, 1
+     - ``ul_clk``
+     - uplink bus from the west
+   * - ``ul_out_data``, ``ul_out_valid``
+     - out
+     - 256, 1
+     - ``ul_clk``
+     - the same, two ``ul_clk`` cycles later, at the east
+
+Lane ports
+----------
+
+Lane k's ``dfe_`` and ``dmd_`` ports are the top's ``dfek_`` and ``dmdk_`` ports. Its ``dec_`` outputs go to
+the tracker's ``dec<k>_`` inputs. ``loop_`` and ``ctl_`` come from the top, equal in every lane, and
+``sts_`` returns to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - test (``test_mode`` is unread in the partitions)
+   * - ``dfe_data``, ``dfe_tag``, ``dfe_valid``
+     - in
+     - 32, 3, 1
+     - DFE ingress
+   * - ``dmd_lte_*``, ``dmd_nr_*`` (data, carrier, valid, slip)
+     - out
+     - 32, 2, 1, 1 each
+     - egress
+   * - ``dec_lte_data``, ``dec_nr_data``
+     - out
+     - 16
+     - decimated reference, {I[7:0], Q[7:0]}
+   * - ``dec_lte_valid``, ``dec_nr_valid``
+     - out
+     - 1
+     - pulse with each decimated sample
+   * - ``loop_write_start``, ``loop_read_start``
+     - in
+     - 2
+     - per-group start pulses
+   * - ``loop_slip``
+     - in
+     - 2
+     - per-group pulse, one slip request
+   * - ``loop_slip_retard``
+     - in
+     - 2
+     - direction with ``loop_slip``: 1 holds the read back one sample (repeats one), 0 advances it (drops one)
+   * - ``loop_nr_rate``
+     - in
+     - 24
+     - signed rate deviation, rate = 1 + loop_nr_rate x 2^-24
+   * - ``loop_nr_step``, ``loop_nr_step_valid``
+     - in
+     - 16, 1
+     - signed one-shot phase step in 2^-16 sample, and its pulse
+   * - ``loop_symbol_start``, ``loop_symbol_long``
+     - in
+     - 2, 2
+     - per-group symbol start and long-CP mark (final revision, unread in the base)
+   * - ``ctl_group_enable``
+     - in
+     - 2
+     - group enables
+   * - ``ctl_lte_ref_carrier``, ``ctl_nr_ref_carrier``
+     - in
+     - 2
+     - the decimator's reference carrier
+   * - ``ctl_lte_freq_shift``, ``ctl_nr_freq_shift``
+     - in
+     - 16
+     - the decimator's oscillator step per input sample, 2^-16 turn
+   * - ``ctl_defer_enable``
+     - in
+     - 2
+     - slip deferral (final revision, unread in the base)
+   * - ``ctl_lte_symbol_len``, ``ctl_nr_symbol_len``
+     - in
+     - 13
+     - useful symbol length at the carrier rate (final revision, unread in the base)
+   * - ``ctl_lte_cp_normal``, ``ctl_lte_cp_long``, ``ctl_nr_cp_normal``, ``ctl_nr_cp_long``
+     - in
+     - 10
+     - CP lengths at the carrier rate (final revision, unread in the base)
+   * - ``ctl_lte_long_cp_period``, ``ctl_nr_long_cp_period``
+     - in
+     - 5
+     - symbols from one long CP to the next (final revision, unread in the base)
+   * - ``sts_input_ready``
+     - out
+     - 2
+     - level, every carrier of the group has had a valid sample since the group was enabled
+   * - ``sts_first_word``
+     - out
+     - 2
+     - level, the group's ring holds its first word since write start
+   * - ``sts_overflow``, ``sts_underflow``
+     - out
+     - 2
+     - event pulses per group
+   * - ``sts_nr_drift``
+     - out
+     - 4
+     - signed NR drift count D, saturated
+
+Tracker ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     -
+     -
+     - as in the lane
+   * - ``dec0_lte_data`` to ``dec3_lte_data``, ``dec0_nr_data`` to ``dec3_nr_data``
+     - in
+     - 16
+     - decimated samples of lanes 0 to 3
+   * - ``dec0_lte_valid`` to ``dec3_nr_valid``
+     - in
+     - 1
+     - their pulses
+   * - ``ctl_group_enable``
+     - in
+     - 2
+     - group enables
+   * - ``ctl_lte_cp_normal``, ``ctl_lte_cp_long``, ``ctl_nr_cp_normal``, ``ctl_nr_cp_long``
+     - in
+     - 10
+     - CP lengths at the carrier rate
+   * - ``ctl_lte_long_cp_period``, ``ctl_nr_long_cp_period``
+     - in
+     - 5
+     - symbols from one long CP to the next
+   * - ``ctl_lte_sync_offset``, ``ctl_nr_sync_offset``
+     - in
+     - 5
+     - symbols from the sync peak's symbol to the next long-CP symbol
+   * - ``err_lte_timing``, ``err_nr_timing``
+     - out
+     - 16
+     - signed timing error, decimated samples
+   * - ``err_lte_freq``, ``err_nr_freq``
+     - out
+     - 16
+     - signed frequency error, 2^-16 turn per useful symbol
+   * - ``err_lte_valid``, ``err_nr_valid``
+     - out
+     - 1
+     - pulse once per symbol, timing and frequency hold until the next
+   * - ``err_lte_symbol_start``, ``err_nr_symbol_start``
+     - out
+     - 1
+     - pulse at each symbol start of the symbol counter
+   * - ``err_lte_symbol_long``, ``err_nr_symbol_long``
+     - out
+     - 1
+     - with the start pulse, the new symbol has the long CP
+   * - ``sts_lte_peak``, ``sts_nr_peak``
+     - out
+     - 16
+     - CP metric at the last peak, saturated
+
+The arithmetic behind the tracker's outputs is in the specification, section Tracker.
+
+Egress grid
+-----------
+
+Each lane has a grid counter e (0 to 35). It is 0 while ``core_rst_n`` is sampled 0 and counts from the first
+rising edge at which it is sampled 1, so all lanes agree. The egress grid is e delayed by the lane's fixed egress
+latency, and an egress period starts in a cycle P in which its phase is 0. Within a period the slots are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles from P
+     - NR port
+     - LTE port
+   * - 0 to 3
+     - round 0, carriers 0 to 3
+     -
+   * - 4
+     -
+     - carrier 0
+   * - 9 to 12
+     - round 1, carriers 0 to 3
+     -
+   * - 13
+     -
+     - carrier 1
+   * - 18 to 21
+     - round 2, carriers 0 to 3
+     -
+   * - 22
+     -
+     - carrier 2
+   * - 27 to 30
+     - round 3, carriers 0 to 3
+     -
+   * - 31
+     -
+     - carrier 3
+   * - 32 to 35
+     - inserted round, carriers 0 to 3 (section NR drift)
+     -
+
+No two egress samples leave a lane in one cycle. ``dmd_*_data``, ``dmd_*_carrier`` and ``dmd_*_slip`` are 0
+in every cycle in which ``dmd_*_valid`` is 0. A testbench may check the pattern relative to the first valid
+sample rather than the absolute phase of e.
+
+Loop inputs
+-----------
+
+An output that leaves at egress cycle u has the sampling instant u - S, with S = 40. Loop inputs at the pins in
+cycles up to u - S apply to it, and later ones do not. The sampling instant of an NR round is that of its
+carrier 0 output. The lane pads its internal latency so that this rule holds exactly.
+
+- Slip. A pulse on ``loop_slip[g]``, with ``loop_slip_retard[g]``, at the pins in cycle t makes a request
+  pending for each carrier of group g. A carrier applies it to its first output whose sampling instant is t or
+  later, with a slip term of +1 (advance) or -1 (retard), and that output has ``dmd_<g>_slip`` = 1.
+- Rate. Each processed NR round takes ``loop_nr_rate`` as it stands at the pins at the round's sampling
+  instant.
+- Phase step. A pulse on ``loop_nr_step_valid`` in cycle t makes ``loop_nr_step`` pending, and the first
+  processed round whose sampling instant is t or later takes it, once.
+- An LTE output moves its carrier's position by 1 plus the slip term. An NR output moves it by the round's
+  advance plus the slip term (specification, section NR phase accumulator and resampler).
+
+Starts, overflow and underflow
+------------------------------
+
+- Write start. A pulse on ``loop_write_start[g]`` at the pins in cycle t starts the group's write side. Each
+  carrier's first accepted sample is its first valid sample at the pins in cycle t + 1 or later, and it becomes
+  that carrier's sample index 0. A valid sample is accepted only while ``ctl_group_enable[g]`` is 1 and the
+  group's write side has started. All other samples are discarded.
+- Read start. A pulse on ``loop_read_start[g]`` at the pins in cycle t starts the read side. Output begins at
+  round 0 of the first egress period whose P is t + 80 or later, each carrier's first output at position 0
+  with phase 0 and a slip flag of 0.
+- Overflow. A write of carrier c's word k overflows when k less the oldest word that the read side still holds
+  or needs is 64 or more (before read start that word is 0). The write still happens, and
+  ``sts_overflow[g]`` pulses once for it.
+- Underflow. A fetch of a word that the write side has not written yet underflows. The samples it gives are
+  unspecified, the positions keep their rule, and ``sts_underflow[g]`` pulses once for it.
+
+NR drift
+--------
+
+D is the NR drift, D = n_0 - (4Q - 1), where n_0 is carrier 0's position after the last processed round and Q
+the number of egress periods begun since read start, in 9-bit wrap-aware signed arithmetic. A decision is
+taken for each period start P after the first, at P's sampling instant P - S, before round 0 of P updates and
+with Q still counting up to the previous period.
+
+- D of 1 or more omits round 0 of the period. The round gives no outputs, does no phase update and moves no
+  position.
+- D of -1 or less adds an inserted round after round 3 (slots P + 32 to P + 35), which updates and outputs like
+  any other round.
+- Otherwise the period has four rounds. The first period after a read start has neither.
+
+``sts_nr_drift`` shows D of the latest decision, saturated to 4 bits signed, from cycle P onward. It is 0
+before read start.
+
+Lane status and decimated outputs
+---------------------------------
+
+- ``sts_input_ready[g]`` is 0 in reset and while ``ctl_group_enable[g]`` is 0. It becomes 1 once each of
+  the group's four carriers has had a valid sample at the pins, counted from the cycle in which the enable is
+  1, at a fixed latency of at most 12 cycles that is the same in every lane.
+- ``sts_first_word[g]`` is 1 from at most 12 cycles after carrier 0's first word is complete at the pins
+  until reset, group disable or a new write start.
+- ``dec_<g>_valid`` pulses once per decimated sample at a fixed latency of at most 64 cycles after the
+  egress sample that completes it, the same in every lane.
+
+Top level
+---------
+
+Start sequence
+~~~~~~~~~~~~~~
+
+For each group, when the applied group enable rises, on a RESTART write, or as the core reset ends with the
+group enabled, the top waits until all four lanes' ``sts_input_ready[g]`` are 1, then sends
+``loop_write_start[g]``, and sends ``loop_read_start[g]`` READ_DELAY cycles later. Slips, starts and the
+symbol strobe reach every lane in the same cycle, so all four lanes deliver the same sample index in the same
+cycle.
+
+AXI4-Lite
+~~~~~~~~~
+
+- Data is 32 bits. Addresses are byte addresses, and bits [1:0] are ignored.
+- AW and W may come in either order or together, and B follows once both are taken. A write is accepted in
+  the cycle of its later handshake. The slave holds one write and one read at a time. ``axi_awready`` stays
+  0 from the AW handshake and ``axi_wready`` from the W handshake until the write's B handshake, and
+  ``axi_arready`` stays 0 from an AR handshake until its R handshake.
+- A mapped address answers OKAY and an unmapped one SLVERR. An unmapped write changes nothing, and an
+  unmapped read returns 0.
+- ``axi_wstrb`` is honoured per byte, and a write-only register acts only on bits in strobed bytes. A write to
+  a read-only register is ignored. A read of a write-only register returns 0. Unlisted bits read 0.
+- Reads of configuration registers return the register file's contents, not the shadow values in use.
+- While the synchronized cfg reset is asserted, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 and
+  no response is valid.
+- An APPLY write loads every shadow field in one core cycle, at most 4 core cycles after the write is
+  accepted, and the new values reach every partition's ``ctl_`` pins in the same cycle. RESTART and
+  STATUS_CLEAR act in the core domain within the same 4 core cycles.
+- Status lives in the core domain as levels, sticky flags and counters. A read returns status at most 4 core
+  cycles older than its AR handshake, so no event is lost between two reads.
+
+Register map
+~~~~~~~~~~~~
+
+Gains are unsigned with 16 fraction bits. Fields hold their reset value until written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 6 68
+
+   * - Offset
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - REVISION
+     - RO
+     - [31:0] 0x0001_0000 in the base revision, 0x0001_0001 in the final
+   * - 0x004
+     - CONTROL
+     - RW
+     - [1:0] group enable (0), [3:2] slip deferral enable (0)
+   * - 0x008
+     - APPLY
+     - WO
+     - [0] write 1 to copy the whole configuration to the shadow registers
+   * - 0x00C
+     - RESTART
+     - WO
+     - [1:0] write 1 to run group g's start sequence again
+   * - 0x010
+     - LTE_REF
+     - RW
+     - [1:0] reference carrier (0), [31:16] frequency shift (0)
+   * - 0x014
+     - NR_REF
+     - RW
+     - [1:0] reference carrier (0), [31:16] frequency shift (0)
+   * - 0x018
+     - LTE_READ_DELAY
+     - RW
+     - [15:0] core cycles from write start to read start (4608)
+   * - 0x01C
+     - NR_READ_DELAY
+     - RW
+     - [15:0] core cycles from write start to read start (1152)
+   * - 0x020
+     - LTE_TIMING_GAIN
+     - RW
+     - [15:0] Kp (0), [31:16] Ki (0)
+   * - 0x024
+     - NR_TIMING_GAIN
+     - RW
+     - [15:0] Kp (0), [31:16] Ki (0)
+   * - 0x028
+     - FREQ_GAIN
+     - RW
+     - [15:0] LTE Kf (0), [31:16] NR Kf (0)
+   * - 0x02C
+     - NR_INV_CARRIER
+     - RW
+     - [23:0] signed scale from the filtered NR frequency error to the rate deviation (0)
+   * - 0x030
+     - LTE_NUMEROLOGY
+     - RW
+     - [12:0] symbol length (2048), [25:16] normal CP (144)
+   * - 0x034
+     - LTE_CP
+     - RW
+     - [9:0] long CP (160), [20:16] long-CP period (7), [28:24] sync offset (0)
+   * - 0x038
+     - NR_NUMEROLOGY
+     - RW
+     - [12:0] symbol length (4096), [25:16] normal CP (288)
+   * - 0x03C
+     - NR_CP
+     - RW
+     - [9:0] long CP (352), [20:16] long-CP period (14), [28:24] sync offset (0)
+   * - 0x040
+     - NR_RATE_OVERRIDE
+     - RW
+     - [23:0] signed rate deviation (0), used when [31] is 1 (0)
+   * - 0x044
+     - LOOP_CONTROL
+     - RW
+     - [0] LTE loop enable (0), [1] NR loop enable (0)
+   * - 0x080
+     - STATUS
+     - RO
+     - [3:0] LTE overflow of lanes 0 to 3, [7:4] NR overflow, [11:8] LTE underflow, [15:12] NR underflow,
+       all sticky (0). [17:16] write started per group (0), [19:18] reading per group (0)
+   * - 0x084
+     - STATUS_CLEAR
+     - WO
+     - [15:0] write 1 to clear the matching sticky bit of STATUS
+   * - 0x088
+     - LTE_SLIPS
+     - RO
+     - [15:0] LTE slip requests sent, both directions, wrapping (0)
+   * - 0x08C
+     - NR_SLIPS
+     - RO
+     - [15:0] NR slip requests sent, wrapping (0)
+   * - 0x090
+     - LTE_FREQ
+     - RO
+     - [15:0] filtered LTE frequency error F, signed (0)
+   * - 0x094
+     - NR_FREQ
+     - RO
+     - [15:0] filtered NR frequency error F, signed (0)
+   * - 0x098
+     - NR_RATE
+     - RO
+     - [23:0] NR rate deviation in use, signed (0)
+   * - 0x09C
+     - LTE_TIMING
+     - RO
+     - [15:0] last LTE timing error, signed (0)
+   * - 0x0A0
+     - NR_TIMING
+     - RO
+     - [15:0] last NR timing error, signed (0)
+   * - 0x0A4
+     - NR_DRIFT
+     - RO
+     - [3:0] lane 0's ``sts_nr_drift`` (0)
+
+STATUS bit 16 + g is 1 while all four lanes report ``sts_first_word[g]``. Bit 18 + g is 1 from the top's
+``loop_read_start[g]`` until the group is disabled, restarted or reset. A READ_DELAY of 0 acts as 1. The core
+reset clears every RO register except REVISION. The cfg reset returns every RW register to its reset
+value.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is as follows. Where the table says the
+order is free, a testbench must accept either outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - AXI write and read of one address accepted in the same cycle
+     - The write takes effect first, and the read returns the new value.
+   * - STATUS_CLEAR and an event on the same sticky bit in the same core cycle
+     - The event wins and the bit stays set.
+   * - Status event and a read within 4 core cycles of each other
+     - The order is free. The event shows in this read or the next.
+   * - A slip and a resampler carry in one NR round
+     - Both apply, so a carrier moves by the round's advance plus the slip term (up to 3). A retard is not
+       applied to an output whose round advance is 0. It stays pending to the carrier's next round, so a
+       position never moves back.
+   * - A new slip while one is pending
+     - The new request replaces the pending one in every carrier that has not applied it, and the older
+       request is never applied.
+   * - A new phase step while one is pending
+     - The new step replaces the pending one.
+   * - A slip or phase step and an omitted round
+     - Both stay pending to the next processed round.
+   * - A slip or phase step before the first output after a read start
+     - Discarded if it is at the pins no later than the sampling instant of the carrier's first output (for a
+       step, of the first round).
+   * - A slip and a disabled group
+     - A slip for a group that is disabled, or not reading, is discarded.
+   * - A write start or read start while the group is disabled
+     - Ignored.
+   * - Group disable during traffic
+     - Samples of the group are discarded from the cycle in which the disable is at the lane pins. Outputs
+       already in the lane may still leave for 60 cycles, and none leaves after that until the group is
+       started again by a write start and a read start.
+   * - A write start while started
+     - The group restarts as after reset, with its pointers at 0 and its read side stopped. Outputs of the
+       old stream may still leave for 60 cycles.
+   * - A read start while reading
+     - The read side restarts exactly as at the first read start, from words 0 to 3 (NR) or 0 and 1 (LTE) as
+       the ring holds them then. The write side is unaffected, and the overflow and underflow rules hold as
+       stated.
+   * - APPLY during traffic
+     - Every field changes in one cycle in every lane. Gains, NR_INV_CARRIER, NR_RATE_OVERRIDE and
+       LOOP_CONTROL act from the next loop update, and the frequency shift from the decimator's next input. A
+       change of group enable runs or stops the start sequence. A change of reference carrier or numerology
+       leaves the decimated stream and the tracker's errors unspecified until the group is restarted, so
+       software restarts the group after such a change.
+   * - APPLY during a core reset
+     - No effect of its own. The shadow registers load from the register file as the core reset ends.
+   * - RESTART during a start sequence, or of a disabled group
+     - The sequence starts again from its wait for ``sts_input_ready``. A disabled group never completes
+       the wait, and enabling it later starts it.
+   * - cfg reset during an AXI transaction
+     - The transaction is dropped without a response.
+   * - cfg reset during an APPLY write
+     - The order is free. The shadow registers either take the whole register file as it stood before the
+       reset or keep their old values, never a mix.
+   * - AXI read of status during a core reset
+     - Returns the reset values.

@@ -1,0 +1,786 @@
+RXA specification
+=================
+
+The RXA block aligns the receive streams of the handset's four antennas for the modem's two cell groups. The
+LTE group is sampled on the handset's own grid, which follows the LTE anchor cell. The NR group comes from an
+unsynchronized gNB and drifts in timing and frequency, so we resample it onto the same grid and correct its
+timing with slips. Each antenna has a lane that buffers both groups in SRAM rings and delivers aligned samples to
+the demodulators. A tracker measures timing and frequency error on the antenna-combined stream, and loop
+filters in the top level close both loops by broadcasting slips and a resampler rate to all lanes.
+
+The block runs at 1,105.92 MHz in ASAP7 and carries 614.4 Msps per lane (four NR carriers at 122.88 Msps and
+four LTE carriers at 30.72 Msps). Two RTL revisions share one outline, pin set, macro placement and power grid.
+The base revision applies a slip at the next read of each carrier and flags it at egress, and the final
+revision defers it to the next cyclic prefix (section Final revision). What the ports and registers show is
+specified in the interface specification.
+
+Levels and partitions
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - Top
+     - ``rxa``
+     - 1
+     - 10,000 own
+     - none
+   * - Lane partition
+     - ``rxa_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000 each
+     - two ``fakeram_256x128`` (``u_ring_lte``, ``u_ring_nr``)
+   * - Tracker partition
+     - ``rxa_tracker``
+     - ``u_tracker``
+     - 19,000
+     - two ``fakeram_256x64`` (``u_hist_lte``, ``u_hist_nr``)
+
+The block holds about 117,000 placed cells and ten SRAMs. Both partitions are hardened once and placed as
+copies, all four lanes in orientation R0, so their internal timing is identical. The resampler length
+``RESAMPLER_TAPS`` moves the lane's size most. It is planned at 6 and may be set from 4 to 8 at the same
+throughput, once, after the first synthesis, so that a lane comes nearest 22,000 cells.
+
+Data flow
+---------
+
+Data flows south to north through each lane, and the loops close through the tracker and the top.
+
+#. The DFE delivers one sample a cycle at most to each lane (32-bit I/Q, a 3-bit tag naming group and
+   carrier, and valid), without backpressure.
+#. A packer per carrier collects four samples into a 128-bit word, which goes to the group's ring.
+#. Each group's ring is one single-port 256x128 SRAM with a 64-word sub-ring per carrier.
+#. The read side moves a read position per carrier by the read advance and the slip term, fetches words
+   into a small window and unpacks samples from it.
+#. The NR group passes a Farrow resampler that maps it onto the LTE-locked grid. The LTE group is read one
+   sample per output.
+#. Egress staging puts both groups on a fixed 36-cycle grid toward the demodulators.
+#. A decimator per group takes the group's reference carrier from egress, shifts its frequency, filters and
+   decimates it, and sends it to the tracker.
+#. The tracker co-phases and sums the four lanes' streams per group, correlates them, and reports timing and
+   frequency errors once per symbol.
+#. The top's loop filters turn those errors into slips, phase steps and the NR rate, and broadcast them to
+   all lanes with equal delay. The top also holds the AXI4-Lite register file and the uplink pass-through.
+
+Rates and port use
+~~~~~~~~~~~~~~~~~~
+
+A 36-cycle egress period holds 16 NR samples (four per carrier) and 4 LTE samples (one per carrier). That is
+20 samples in 36 cycles, 0.5556 samples a cycle, or 614.4 Msps at 1,105.92 MHz. An NR carrier gives one sample
+every 9 cycles (122.88 Msps) and an LTE carrier one every 36 cycles (30.72 Msps).
+
+Each ring's port alternates write and read cycles, so it has 18 write and 18 read cycles a period. The NR ring
+takes 16 samples, four words, a period and the LTE ring one word. On the read side an NR carrier moves 4
+samples a period and at most 11 (five rounds of at most 2, and one slip), so it crosses at most three word
+boundaries. The NR read side therefore needs 4 fetches a period and at most 12, and the LTE read side at most
+4, against 18 read cycles.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Loads
+     - Relation
+   * - ``core_clk``
+     - 904.225 ps (1,105.92 MHz)
+     - lanes, tracker, loop filters, broadcast, shadow configuration, status
+     - main clock
+   * - ``cfg_clk``
+     - 1,808.45 ps (552.96 MHz)
+     - AXI4-Lite slave and register file
+     - ``core_clk`` divided by two, edge-aligned at the pins, timed as synchronous
+   * - ``ul_clk``
+     - 1,017.253 ps (983.04 MHz)
+     - the two uplink stages only
+     - asynchronous to both, and no signal crosses to or from it
+
+- Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. Uncertainty is 27 ps for
+  setup and 8 ps for hold in every mode.
+- The SDC creates ``core_clk`` and ``cfg_clk`` on their ports with aligned rising edges, so a path from
+  ``cfg_clk`` to ``core_clk`` or back has one core period. ``ul_clk`` is in a clock group of its own.
+- Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds both at 1 and runs every
+  clock at 5 ns (200 MHz).
+
+Resets
+------
+
+There is one asynchronous active-low reset per clock domain (``core_rst_n``, ``cfg_rst_n`` and
+``ul_rst_n``). Each passes the synchronizer wrapper ``rxa_reset_sync``, which has two stages with
+asynchronous clear and then two plain stages on the ungated clock. Assertion and release both reach the logic on
+a clock edge, because the plain stages follow the synchronizer. The synchronized core reset then passes two
+further register stages to each of the five partitions and to the top's own core logic. Every other flop is
+reset synchronously (ASAP7 scan flops have no asynchronous reset). In ``test_mode`` the wrapper's output is
+the port itself.
+
+What each reset alone does:
+
+- The core reset restarts all traffic logic and clears the core-domain status (sticky flags, counters, loop
+  state). The register file is kept. The shadow configuration reloads from the register file as the reset
+  ends, and the top starts every enabled group again by itself.
+- The cfg reset returns the register file to its reset values and idles the AXI slave. The shadow
+  configuration and the traffic are untouched, so traffic keeps the last applied configuration.
+- The ul reset clears the two uplink stages (valid and data to 0) and nothing else.
+
+No port accepts a transfer while the logic behind it is in reset, as the interface specification states for
+each port.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+We do not count on the asynchronous clear to stretch a short pulse. A reset must stay asserted at its port
+until its assertion would have passed every stage on a clock edge, so that a release that meets the clear
+still leaves every flop cleared. The count runs in rising edges of the domain's own clock, with that clock
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage that the assertion passes
+     - ``core_rst_n``
+     - ``cfg_rst_n``
+     - ``ul_rst_n``
+   * - synchronizer, two stages with asynchronous clear
+     - edges 1, 2
+     - edges 1, 2
+     - edges 1, 2
+   * - two plain stages
+     - edges 3, 4
+     - edges 3, 4
+     - edges 3, 4
+   * - two distribution stages to the partition pins
+     - edges 5, 6
+     - none
+     - none
+   * - clearing edge at every flop, the gated ones included
+     - edge 7
+     - edge 5
+     - edge 5
+   * - minimum length
+     - 7 core cycles (6.33 ns)
+     - 5 cfg cycles (9.04 ns)
+     - 5 ul cycles (5.09 ns)
+
+The last row's edge also clears the registers behind a clock gate. Each gate is opened while its domain's
+synchronized reset is asserted, and its latch takes that enable in the low phase before the clearing edge.
+That half cycle is the latch cycle, and it is why the clearing edge is counted as a cycle of its own. The
+partitions' boundary registers on ``loop_``, ``ctl_``, ``dec_``, ``err_`` and ``dfe_`` clear on edge 7 with the
+rest. The top's broadcast and shadow registers see the reset through the same two stages, so no pulse in flight
+between the top and a partition survives the reset.
+
+After release the synchronizer's output rises on the fourth edge, or the fifth if its first stage resolves late.
+The partition pins and the top's core logic see the release two edges later, all in the same cycle. The resets
+may be asserted and released in any order. Each then acts as if alone, and the shadow configuration takes
+whatever the register file holds in the cycle in which the core reset ends.
+
+Lane
+----
+
+Write side
+~~~~~~~~~~
+
+- Ingress registers capture ``dfe_data``, ``dfe_tag`` and ``dfe_valid`` every cycle at the boundary.
+- A packer per carrier collects four consecutive accepted samples into a word, sample 4k + j in bits
+  [32j+31 : 32j]. Carrier c's word k has SRAM address {c[1:0], k[5:0]}.
+- Full words enter the group's write queue (four entries, carrier tagged). A per-carrier write pointer (6 bits
+  and a wrap bit) counts words written.
+- At most one sample arrives a cycle, and a packer can hold three samples before a burst. In any W cycles at
+  most min(W, 3 + W/4) words complete while at least floor(W/2) write cycles pass, so the queue never holds
+  more than two waiting words. Its fourth entry is margin, and a fifth entry cannot arise.
+
+Read side
+~~~~~~~~~
+
+- Each carrier keeps a read position ``n`` (8 bits within its 256-sample sub-ring and a wrap bit) and a
+  window of words (NR four words, LTE two). The window serves samples x[n] to x[n + TAPS - 1] (NR) or x[n]
+  (LTE).
+- Each output moves ``n`` by the read advance plus the slip term. When ``n`` crosses a word boundary, the
+  carrier queues a fetch of the next word it will need (NR word (n >> 2) + 3, LTE word (n >> 2) + 1).
+- The read-position update, with its slip term and its occupancy compare against the write pointer, closes
+  pointer to pointer in one cycle. The SRAM address is registered from the next position in the write cycle
+  before each read cycle, and the SRAM read and the unpack follow directly.
+
+NR phase accumulator and resampler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One phase accumulator per lane serves the four NR carriers. Its state is a 24-bit unsigned fraction ``frac``.
+Each processed round R takes a rate word and a pending phase step by the rule in the interface specification
+(section Loop inputs) and computes, in 26-bit signed arithmetic::
+
+   sum = frac + 2**24 + rate_R + (step_R << 8)
+   advance_R = sum >> 24
+   frac = sum mod 2**24
+
+The rate clamp (section Loop filters) and the step's range of half a sample keep ``advance_R`` at 0, 1 or 2.
+The first round after a read start does no update (``n`` = 0, ``frac`` = 0). Every later round updates first
+and then moves carrier c to n_c(R) = n_c(R - 1) + advance_R + slip_c, with mu_R = frac[23:8] after the update.
+
+The resampler uses ``round(a, s) = (a + 2**(s-1)) >>> s`` and ``sat_w``, which clamps to w signed bits. For
+carrier c in round R, with n = n_c(R) and mu = mu_R as a 16-bit unsigned fraction, each of I and Q is::
+
+   v_m = round(sum over k of farrow_coeff(TAPS, m, k) * x[n + k], 14)     m = 0 to 3
+   h2  = round(v_3 * mu, 16) + v_2
+   h1  = round(h2 * mu, 16) + v_1
+   y   = sat_16(round(h1 * mu, 16) + v_0)
+
+The coefficients are 18-bit signed with 14 fraction bits, ``v_m`` fits 20 bits signed, and every intermediate
+is exact at 22 bits signed. ``mu`` is multiplied as the signed value {0, mu}. The LTE output is x[n] exactly.
+
+Decimators
+~~~~~~~~~~
+
+One decimator per group takes the group's egress samples of the carrier that ``ctl_<g>_ref_carrier`` names, as
+they leave, and is cleared at read start and at group disable.
+
+- Oscillator. A 16-bit phase p starts at 0 and adds ``ctl_<g>_freq_shift`` after each input. With
+  i = p[15:8] before the add and the 12-bit table values c and s at i, the shifted sample is
+  w_I = sat_16(round(x_I c + x_Q s, 11)) and w_Q = sat_16(round(x_Q c - x_I s, 11)).
+- Filter. NR decimates by 4 with 16 coefficients that sum to 256, LTE by 2 with 8 that sum to 128. After each
+  input k with k mod D = D - 1, acc = sum of h[i] w[k - i] (w of a negative index is 0), and the output is
+  sat_8(round(acc, 16)) for NR and sat_8(round(acc, 15)) for LTE.
+- The decimated rates are 30.72 Msps (NR) and 15.36 Msps (LTE), one sample every 36 and 72 cycles, and the
+  useful symbol is 1,024 decimated samples in both groups.
+
+The shift keeps an off-centre NR sync block. A block 30 MHz above the centre of a 100 MHz carrier lies outside
+the 15.36 MHz left on each side after decimating by 4, and a shift of 30/122.88 turn a sample (16,000 in
+units of 2^-16 turn) brings it to the centre.
+
+Clock gating
+~~~~~~~~~~~~
+
+One gate per group clocks that group's write side, read side and decimator, with the registered group enable
+or the asserted reset as its enable. Further gates serve register banks that load rarely.
+
+Tracker
+-------
+
+Per group and per decimated sample (a sample exists when lane 0's ``dec_<g>_valid`` is 1, and lane k counts
+only if its own valid is 1 in that cycle):
+
+#. Co-phasing. Lane k's 8-bit sample is rotated by its quadrant q_k, as (I, Q), (Q, -I), (-I, -Q) or
+   (-Q, I) for q = 0 to 3, in 9-bit arithmetic. The quadrants change only at symbol starts and are 0 after
+   reset.
+#. Combining. The four rotated samples are summed (11 bits) and requantized per component to
+   r = sat_6(round(sum, 5)), a 12-bit sample.
+#. Co-phasing estimate. Over each symbol the tracker sums each lane's power P_k = sum(\|I_k\| + \|Q_k\|) and
+   its cross term C_k = sum s_k conj(s_ref) against the reference lane. At the symbol start that ends the
+   symbol, q_k = quadrant(C_k) for every other lane and q_ref = 0, and the lane with the largest P_k (the
+   lowest index on ties) becomes the next reference. quadrant(a, b) is 0 if \|b\| <= a, else 1 if
+   \|a\| < b, else 2 if \|b\| <= -a, else 3. The reference is lane 0 after reset.
+#. History. r is written to the group's 256x64 SRAM, five samples a word (sample 5w + j in bits
+   [12j+11 : 12j], bits 63:60 zero), 1,280 samples in a circle. Samples before the first written one read 0.
+#. CP correlation. p(n) = r(n) conj(r(n - N)) with N = 1,024, M(n) is the sum of p over the last L samples
+   (L the decimated normal CP, exact in 21 bits signed), and metric(n) = \|Re M\| + \|Im M\|.
+#. Peak search. Over each symbol of the symbol counter the tracker keeps the index j of the largest metric
+   (the first on ties) and M there. At the symbol's end err_timing = j - (symbol length - 1),
+   err_freq = cordic_angle(M), ``err_<g>_valid`` pulses and ``sts_<g>_peak`` = min(metric, 65,535).
+#. Sync correlator. A boxcar sums eight samples, u(m) = sum of r(8m + i) for i = 0 to 7, and a matched filter
+   gives y(m) = sum of c_j u(m - j) over the 127 sync chips (c_j = +1 or -1). Over each long-CP period the
+   tracker keeps the symbol index in which the largest \|Re y\| + \|Im y\| fell. At the period's end the long-CP
+   symbol index becomes that index plus ``ctl_<g>_sync_offset``, modulo the period.
+
+The symbol counter counts decimated samples from 0 in each symbol. A symbol is N + L_long samples long if its
+index equals the long-CP symbol index, else N + L_normal. At the wrap the index steps modulo the long-CP
+period, and ``err_<g>_symbol_start`` pulses with ``err_<g>_symbol_long`` set if the new symbol has the long
+CP. The counter starts at 0 (symbol 0 long) at the group's first sample after reset or enable. CP lengths at
+the decimated rate are the carrier-rate lengths shifted right by 2 (NR) or 1 (LTE).
+
+The CORDIC is exact. From (x, y) = M sign-extended to 26 bits and z = 0, if x < 0 it negates x and y and sets
+z = 32,768. For i = 0 to 15, if y >= 0 it sets (x, y, z) to (x + (y >>> i), y - (x >>> i), z + atan_i), and
+otherwise to (x - (y >>> i), y + (x >>> i), z - atan_i). The result is z mod 2^16 as a signed angle, in units of
+2^-16 turn per useful symbol.
+
+History depth. The moving sum reads back to r(n - L - N), which spans 1,113 samples at the longest CP
+(N = 1,024 and L = 88 decimated samples). Five 12-bit samples a 64-bit word give 1,280 samples, which leaves
+167 in hand. At one NR sample every 36 cycles and one LTE sample every 72, the correlators, the matched filter
+and the CORDIC are time-multiplexed.
+
+Top
+---
+
+Shadow configuration and start sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every configuration field that reaches a ``ctl_`` pin or a loop filter has a core-domain shadow register,
+loaded from the register file on APPLY and as the core reset ends (interface specification, section
+AXI4-Lite). The cfg reset never reaches it. ``ctl_`` leaves the top through the same stages to every
+partition, so a change spread over several registers takes effect in one cycle in every lane.
+
+The start sequence (interface specification, section Start sequence) waits READ_DELAY cycles between the
+write start and the read start. The reset values fill each sub-ring half before reading starts. 128 samples of
+an NR carrier take 128 x 9 = 1,152 cycles, and of an LTE carrier 128 x 36 = 4,608 cycles. That leaves 128
+samples of room for slips and drift on either side.
+
+Loop filters
+~~~~~~~~~~~~
+
+Each group's filter updates once per ``err_<g>_valid``. The timing error e (decimated samples) becomes
+E = 4e (NR) or 2e (LTE) carrier samples, with 16 fraction bits.
+
+- Proportional path. A += Kp E (32-bit signed, 2^-16 sample). If A >= 2^16 the filter sends one advance slip
+  and subtracts 2^16. If A <= -2^16 it sends one retard slip and adds 2^16. At most one slip per update.
+- NR only. After the slip decision the remainder goes out as a phase step, step = sat_16(A) with a
+  ``loop_nr_step_valid`` pulse, and A -= step. LTE keeps its remainder in A.
+- Integral path (NR). I += Ki E (2^-24 of rate, 32-bit signed, saturated to 24 bits where used).
+- Frequency estimator. F += (Kf (f - F)) >>> 16 with f = err_freq. F is reported in status.
+- NR rate = sat_24(I + ((F x NR_INV_CARRIER) >>> 16)), or NR_RATE_OVERRIDE when its bit 31 is set, clamped
+  to +-2^20 (+-6.25%).
+- With a group's loop disabled (LOOP_CONTROL) there are no slips and no steps, the accumulators are held at 0,
+  and the rate is the override if set, else 0.
+
+The resampler does not rotate the carrier, so the frequency filter is an estimator and not a loop through the
+resampler. For NR its output, scaled by NR_INV_CARRIER, is the feed-forward part of the rate word, and the
+timing loop's integral path trims the rest.
+
+Slip broadcast
+~~~~~~~~~~~~~~
+
+A slip decided in cycle D passes the loop output register and one broadcast register per lane in the channel,
+reaches every lane's ``loop_`` pins in cycle D + 3, and is held in the lane's pending register in cycle D + 4.
+The per-group symbol-start strobe and its long-CP mark take the same stages. Every lane therefore applies a
+slip to the same sample.
+
+Uplink
+~~~~~~
+
+``ul_in_data[255:0]`` and ``ul_in_valid`` pass two register stages on ``ul_clk``, the first at the west edge
+and the second at the east edge, and leave on ``ul_out_data`` and ``ul_out_valid``. Only the ul reset clears
+them.
+
+Floorplan
+---------
+
+Coordinates are in um from the die's south-west corner. The die is 360 x 176 um (2.05:1, long east-west).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Size
+   * - lane k (k = 0 to 3)
+     - 2 + 90k to 88 + 90k
+     - 62 to 174
+     - 86 x 112
+   * - channel
+     - 2 to 358
+     - 50 to 62
+     - 12 tall
+   * - tracker
+     - 108.5 to 251.5
+     - 2 to 50
+     - 143 x 48
+   * - west top region
+     - 2 to 108.5
+     - 2 to 50
+     - 106.5 x 48
+   * - east top region
+     - 251.5 to 358
+     - 2 to 50
+     - 106.5 x 48
+
+- Lanes 0 to 3 form a row along the north edge, west to east, 4 um apart. Ingress enters each lane's south
+  edge and egress leaves its north edge straight to the die pins.
+- The south band holds the tracker in the middle and the top's own regions west and east of it. The west region
+  holds the AXI slave and register file, the shadow configuration, uplink stage 1, the reset synchronizers and
+  the loop filters next to the tracker's west edge. The east region holds uplink stage 2.
+- In each lane the two SRAMs stand upright against the west and east core edges and the south edge, pins
+  facing the centre column (``u_ring_lte`` at the west edge in MY, ``u_ring_nr`` at the east edge in R0).
+  Packers, pointers, read side and unpack sit in the centre column between them, and the resampler and egress
+  staging use the full width of the north part above them.
+- In the tracker the two SRAMs stand upright at its west and east ends, flush with the core edge and its
+  south edge, pins facing inward (MY at the west, R0 at the east). No macro is turned by 90 degrees.
+- Lanes 1 and 2 send ``dec_`` straight down into the tracker's north edge. Lanes 0 and 3 send theirs through
+  the west and east regions to the ends of the tracker's north edge, where its ``err_``, ``ctl_`` and ``sts_``
+  pins also sit.
+
+Sizes
+~~~~~
+
+Cell area is estimated at 0.14 um2 per cell, scan flops included, until the first synthesis gives measured
+figures. Utilization is standard-cell area over the core area less the SRAMs and their keep-outs. Each SRAM
+keeps 4.3 um free on its two open sides (its north end and its pin side), which leaves a cell-free band for
+the escapes of its 267 pins on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Tracker
+   * - cells (estimate)
+     - 22,000
+     - 19,000
+   * - cell area
+     - 3,080 um2
+     - 2,660 um2
+   * - utilization target
+     - 52%
+     - 54%
+   * - free area needed
+     - 5,923 um2
+     - 4,926 um2
+   * - SRAMs
+     - 2 x 16.72 x 84 = 2,809 um2
+     - 2 x 16.72 x 42 = 1,404 um2
+   * - keep-outs
+     - 2 x 452 = 903 um2
+     - 2 x 271 = 542 um2
+   * - core area needed
+     - 9,635 um2
+     - 6,872 um2
+   * - outline
+     - 86 x 112 = 9,632 um2
+     - 143 x 48 = 6,864 um2
+   * - utilization in the outline
+     - 52.0% (56.2% with the final's 8%)
+     - 54.1%
+
+The outline follows from these areas and the data flow:
+
+- The tracker's height is the upright 42 um SRAM and 6 um above it for its keep-out and the wiring round its
+  end, 48 um. Its width is then 6,864 / 48 = 143 um.
+- The die's width is 360 um. Less 2 um at each side and three 4 um gaps, four lanes get 86 um each, and the
+  lane's height is then 9,632 / 86 = 112 um. Its 84 um SRAMs leave 28 um across the full width at the north
+  for the resampler and egress staging.
+- The die's height is 2 + 48 + 12 + 112 + 2 = 176 um, which gives 2.05:1.
+- The top's 10,000 cells (1,400 um2) spread over about 18,000 um2 of regions, channel and gaps, about 8%.
+  These regions are mostly routing.
+
+Channel and pins
+~~~~~~~~~~~~~~~~
+
+Over the tracker's span (x from 108.5 to 251.5) the channel between the tracker and lanes 1 and 2 is held to
+12 um, and only the channel carries the top's east-west wires there, because over a partition only M7
+(vertical) is the top's. The worst cut lies between lanes 1 and 2 (x = 180).
+
+.. list-table::
+   :header-rows: 1
+
+   * - East-west wires at x = 180
+     - Count
+   * - uplink bus, stage 1 to stage 2
+     - 257
+   * - ``ctl_`` bus to lanes 2 and 3
+     - 116
+   * - ``loop_`` bus to the broadcast registers of lanes 2 and 3
+     - 53
+   * - ``sts_`` of lanes 2 and 3 (``sts_nr_drift`` of lane 0 only is read)
+     - 16
+   * - core and ul clock trunks
+     - 4
+   * - total
+     - 446
+
+The 12 um offers 333 tracks on M2, 250 on M4 and 187 on M6, 770 in all, so the cut runs at 58% of its
+horizontal tracks. M4 and M6 alone (437 tracks) cannot hold it, so we keep the channel over the tracker free
+of top cells except the broadcast registers of lanes 1 and 2 and route on M2 as well. This is the tightest
+routing resource in the block, and the top's global routing report is its check. Vertical crossings (the DFE
+buses of lanes 1 and 2 on M7, ``dec_`` of lanes 1 and 2) use only vertical layers.
+
+The top has 1,078 pins. The south edge has the DFE buses (4 x 36) below their lanes, ``core_clk``,
+``core_rst_n`` and the 14 test pins. The north edge has the egress buses (4 x 72) above their lanes. The west
+edge has the 112 AXI pins, the 257 uplink inputs, ``cfg_clk``, ``ul_clk``, ``cfg_rst_n`` and ``ul_rst_n``,
+all between y = 2 and 62 beside the south band and the channel (373 pins in 60 um, on M4 and M6 alternately).
+The east edge has the 257 uplink outputs at the same height. The DFE pins of lanes 1 and 2 lie on the
+tracker's stretch of the south edge, so they are placed on M7 and cross the tracker on M7, about 62 um from
+pin to lane.
+
+A lane has 335 pins. All but the 72 egress pins sit on its south edge, in the centre column between its SRAMs
+(x from 18 to 68 um in the lane). The tracker has 312 pins on its north edge.
+
+Layers
+~~~~~~
+
+Partitions route signals and power on M1 to M6, and their supply pins are their M6 straps. The top routes
+signals on M1 to M7, with only M7 over the partitions, and has M8 and M9 for power.
+
+Timing budget
+-------------
+
+Core cycle at SS
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 904.2
+   * - setup uncertainty
+     - -27.0
+   * - flop clock-to-output and setup
+     - about -90
+   * - left for logic, wire and OCV
+     - 787
+   * - 5% OCV on that path (787 / 1.05)
+     - -37
+   * - logic and wire
+     - about 750
+
+At about 28 ps a gate level at SS in LVT, 750 ps holds about 26 levels. The two single-cycle loops (the read
+position with its slip term and occupancy compare, and the phase accumulator with its carry into the read
+advance) must each fit that alone, which is why the read-position loop does not end at the SRAM address pin.
+
+SRAM paths (estimate)
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM figures rest on the typical-only view, so every figure in this section is an estimate. The read takes
+218 ps and setup and hold 50 ps, each taken at a 10% derate (240 ps and 55 ps).
+
+- Inputs. The address, write data and enables come from registers that drive the pins alone. The 50 ps hold
+  holds at every corner, so at FF, where clock-to-output is about 15 ps, each input needs about 45 ps of hold
+  buffers, which take 60 to 115 ps at SS. Clock-to-output, those buffers and 55 ps of setup come to about
+  215 ps, well inside the cycle.
+- Outputs. 877 ps less the 240 ps read and about 45 ps of setup leaves 592 ps, and 5% OCV on the logic
+  leaves 564 ps. We give the unpack and the resampler's first stage 550 ps. The SRAM's clock pin hangs on the
+  register tree one buffer ahead of its neighbouring registers, and the 15 ps or so that this gives the read
+  path is kept as margin.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, which may sit 45 ps from it (5% of the
+period). We take 0.5 ps per um for a buffered top-level wire at SS. A 100 um piece of M6 has 1.19 kOhm and
+17.6 fF, so its own delay is about 10 ps, and the repeater driving it about 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top-level port
+     - Outside
+     - Inside
+     - Path inside
+   * - DFE ingress (south)
+     - 360 ps
+     - 517 ps
+     - port buffer and about 62 um to the lane's input register
+   * - egress (north)
+     - 450 ps
+     - 427 ps
+     - the lane's output register, 2 um and the port buffer
+   * - AXI4-Lite (west, ``cfg_clk``)
+     - 800 ps
+     - 981 ps each way
+     - registers within 30 um of the pins
+   * - uplink in (west, ``ul_clk``)
+     - 410 ps
+     - 580 ps
+     - to stage 1 at the west edge
+   * - uplink out (east, ``ul_clk``)
+     - 460 ps
+     - 530 ps
+     - from stage 2 at the east edge
+
+Stage 1 to stage 2 crosses about 350 um in 990 ps (1,017 ps less uncertainty), against about 175 ps of wire and
+75 ps of clock-to-output and setup.
+
+At each partition boundary the cycle (877 ps after uncertainty) is split into the partition's share inside
+and the rest outside. Inputs and outputs of a partition are registered at the boundary, so each share holds one
+register's timing and a short wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Outside
+     - Inside
+     - Outside path and its estimate
+   * - lane ``dfe_``
+     - 480 ps
+     - 397 ps
+     - 360 ps at the die pin, then 120 ps for the port buffer and 62 um of M7 (about 60 ps) and the 45 ps
+       window
+   * - lane ``dmd_``
+     - 530 ps
+     - 347 ps
+     - 450 ps at the die pin, then 80 ps for 2 um, the port buffer and the window
+   * - lane ``loop_``, ``ctl_``
+     - 627 ps
+     - 250 ps
+     - broadcast register within 50 um (about 115 ps), or the shadow register up to 300 um away (about 240 ps)
+   * - lane ``sts_``
+     - 627 ps
+     - 250 ps
+     - up to 300 um to the status registers (about 225 ps)
+   * - lane ``dec_`` to tracker ``dec<k>_``
+     - 627 ps each
+     - 250 ps each
+     - 377 ps between the two partitions for up to 100 um (about 95 ps)
+   * - tracker ``ctl_``, ``err_``, ``sts_``
+     - 627 ps
+     - 250 ps
+     - within 40 um of the loop filters and the shadow registers
+   * - lane and tracker ``core_rst_n``
+     - 150 ps
+     - 727 ps
+     - the last reset stage stands at the partition's edge, and the inside fans out to every register
+
+Paths between ``cfg_clk`` and ``core_clk`` (register file to shadow registers, status to the read mux) have
+one core period, because the clocks are edge-aligned. Both ends sit in the west region.
+
+Clock tree
+----------
+
+- Each partition builds its own tree from its ``core_clk`` pin on M5, with BUFx12 buffers, and hangs the SRAM
+  clock pins on the register tree after the tree is built. We budget 200 ps of insertion at SS inside a
+  partition. Its measured figure is in the partition's views, and the top's branch to it is matched to it.
+- The top's core tree runs from the ``core_clk`` pin on the south edge (M7, at x = 185) up to the channel,
+  then as an H to x = 95 and 275 and on to x = 50, 140, 230 and 320, which lie below the four lanes' clock pins.
+  Every lane branch has the same 135 um from the centre, so the four lanes' clock pins get the same arrival.
+  The tracker's clock pin, near the trunk, gets a padded branch to the same arrival.
+- Top registers that talk to partitions (broadcast, shadow and status registers) are balanced to the
+  partitions' internal arrival. The ``cfg_clk`` tree is balanced to the ``core_clk`` tree at the register
+  file and the shadow registers.
+- The ``ul_clk`` trunk runs from its west pin to the middle of the channel and branches equally west and east,
+  about 175 um each way, so both uplink stages stay within 30 ps of the mean arrival against a window of 51 ps
+  (5% of the period). A tree that followed the bus east would clock stage 2 some 120 to 200 ps after stage 1.
+- Port registers on ``core_clk`` must sit within 45 ps of the mean arrival, and clock pin slew stays under
+  60 ps at the typical corner.
+
+Power
+-----
+
+- Partitions keep the kit's standard grid. M1 and M2 follow the rows at 0.54 um, and M5 (0.12 um wide) and M6
+  (0.288 um wide) straps run at 5.4 um. The M5 straps cross each SRAM and drop vias to its M4 supply rails.
+  The M6 straps are the partition's supply pins.
+- The top's grid has M7 straps over the whole die, joined to every partition's M6 straps, and an M8 and M9
+  mesh. The grid is fed on M9 at the chip's bumps, VDD and VSS each on a 50 um pitch, with VSS offset by 25 um
+  in x and y. M9 straps every 25 um alternate VDD and VSS, so every bump column lies on a strap of its own
+  rail, and M8 does the same in y.
+- Static IR drop is divided between the levels, since the drops add. The top grid gets 1.5% and each
+  partition 0.5%, 2% per rail in total (10.5 mV and 3.5 mV of 0.7 V).
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The SRAMs count 3 mW per 256x128 and 1.5 mW per 256x64, 27 mW for the ten. For the logic we take a quarter of
+the 117,000 cells as flops, with about 1.5 fF of clock pin and tree wire each. At 0.7 V and 1,105.92 MHz that is
+0.81 uW a flop, 24 mW before gating. The remaining logic at 10% activity and 1.5 fF adds about 7 mW. The block
+then draws about 60 mW, 0.95 W/mm2 over its 0.063 mm2, or 86 mA spread over 21 bumps a rail (about 4 mA a bump).
+A lane draws about 12 mW, half of it in its SRAMs, on 9,632 um2. These figures are estimates until the
+workload run's activity gives measured power.
+
+Vt plan
+-------
+
+LVT is the main library, and the flops, clock buffers and clock gates are LVT. SLVT is used only where repair
+needs it, on the two single-cycle loops, the unpack after the SRAM and the resampler's multipliers, and stays
+at 25% of cells or less at every level. The share is measured on each level's final netlist.
+
+Scan
+----
+
+Every flop except the synchronizers' two stages with asynchronous clear is a scan flop, and every chain stays
+inside one clock domain. Each partition has four chains on ``core_clk``. At the top, chains 0 to 3 pass chain k
+of every partition and the top's own core flops, chain 4 holds the ``cfg_clk`` flops and chain 5 the ``ul_clk``
+flops. ``scan_en`` drives every clock gate's test enable. The flow stitches the chains after placement by
+location, and ASAP7's scan flop has only an inverted output, so chains invert. With a quarter of the cells as
+flops, chains 0 to 3 hold about 7,000 flops each (an estimate), which take 35 us a load at 200 MHz.
+
+Verification plan
+-----------------
+
+A bit-exact reference model (SystemVerilog classes, no view of DUT internals) comes before the RTL. Three
+self-checking benches are written from this specification by authors other than the RTL's. Together each
+bench's runs take under 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - What it covers
+   * - ``rxa_lane_tb +test=workload``
+     - sustained traffic, every egress and decimated sample against the model, ``FIGURE egress_samples_per_cycle``
+   * - ``rxa_lane_tb +test=slips``
+     - slips in both directions at every slot, the NR retard rule, a new slip over a pending one, phase steps
+   * - ``rxa_lane_tb +test=rate``
+     - NR rate words of both signs, the drift count with round omission and insertion, every NR sample
+   * - ``rxa_lane_tb +test=reset``
+     - reset in mid-traffic with loop requests inside it, the first cycle after reset, a short reset
+   * - ``rxa_lane_tb +test=enable``
+     - starts while a group is disabled, group disable and enable in mid-traffic
+   * - ``rxa_lane_tb +test=decimator``
+     - reference carrier and frequency shift, decimated samples
+   * - ``rxa_lane_tb +test=overflow``
+     - overflow and underflow pulses against the model's bounds
+   * - ``rxa_lane_tb +test=random``
+     - random loop inputs and read delays, reference carrier and shift changed in traffic
+   * - ``rxa_tracker_tb +test=timing``
+     - normal CP, timing errors against the model
+   * - ``rxa_tracker_tb +test=cophase``
+     - antennas at different quadrants and powers, the reference lane's choice
+   * - ``rxa_tracker_tb +test=longcp``
+     - long-CP symbols, the long-CP mark, frame timing from the sync correlator
+   * - ``rxa_tracker_tb +test=freq``
+     - frequency offsets, the CORDIC angle
+   * - ``rxa_tracker_tb +test=history``
+     - the full history depth at the longest CP
+   * - ``rxa_tracker_tb +test=reset``, ``+test=enable``, ``+test=random``
+     - reset and enable in mid-symbol, random inputs
+   * - ``rxa_tb +test=workload``
+     - four aligned streams, a drifting NR group, AXI traffic, 614.4 Msps per lane, activity for power
+   * - ``rxa_tb +test=registers``
+     - every register, byte strobes, unmapped addresses, a write and a read to one address in one cycle
+   * - ``rxa_tb +test=late_start``
+     - one lane's DFE stream starting late, all lanes on the same sample
+   * - ``rxa_tb +test=resets``
+     - each reset alone in mid-traffic and all together at the minimum length, an access in the first cycle
+       after each reset, resets in each cycle of a transfer between the clocks
+   * - ``rxa_tb +test=status``
+     - back-to-back single-cycle events counted exactly, a clear against an event
+   * - ``rxa_tb +test=uplink``
+     - the pass-through and its reset
+
+No run yet covers a write start while started, a read start while reading, a constant NR carrier offset at
+the top level or an off-centre sync block at the top level.
+
+Beyond the benches:
+
+- Sign-off (``signoff run signoff/NAME.toml``) at each level runs the benches on RTL and netlists (gate
+  simulation from random starts and from all ones), coverage, mutants, equivalence, crossings, timing in both
+  modes at SS and FF, and the layout and deck checks.
+- The four-state reset simulation (Icarus) starts the top with every flop unknown, with a group disabled,
+  asserts the resets for their minimum lengths with the clocks running, and fails if any top-level output or
+  any partition's ``ctl_`` or ``loop_`` pin is unknown after reset.
+- The scan shift simulation flushes a pattern through every chain of the final netlist in mode ``shift``
+  and checks each chain's length and inversion.
+- A floorplan check in CI holds the placed design to the floorplan and scan targets (utilization, keep-outs,
+  pin sides, macro orientation, chains, routing layers).
+- A flat timing run reads every level's final netlist and parasitics together.
+
+Final revision
+--------------
+
+The final revision defers each slip to the start of the next cyclic prefix of the carrier being read. Each
+lane gains a symbol timer per carrier, a deferral term in the read-position update and two registers, about 8%
+more logic (1,760 cells, 56% utilization in the same outline).
+
+- The timers are loaded from the per-group symbol-start strobe and its long-CP mark on ``loop_``, which come
+  from the tracker's symbol counter through the same stages as slips, and are moved with each applied slip.
+  A timer runs a symbol of ``ctl_<g>_symbol_len`` plus the normal or long CP, with the long CP every
+  ``ctl_<g>_long_cp_period`` symbols.
+- ``ctl_defer_enable`` (CONTROL bits 3:2) turns deferral on per group. With it off the final behaves as the
+  base.
+- Every input the final reads (strobe, long-CP mark, both CP lengths, long-CP period, symbol length, deferral
+  enable) is a lane pin from the base revision onward. The base lane lists those it does not read as unread
+  inputs, with that reason.
+- Frozen from the base are the outline, the pins, the macro placement and the power grid. The final's flow
+  starts from the base's floorplan with these, and everything else is rebuilt. Sign-off of the final compares
+  its outline, pin locations and macro locations with the base's.
+- The deferral term lengthens the read-position loop by about two gate levels. The base's loop must therefore
+  close with that margin.
+
+The mapping of the strobe, which the tracker makes at the decimated rate, onto a carrier's sample index belongs
+to the final revision's design, which gets its own review before its RTL is written. The final is not built
+yet.

@@ -1,0 +1,32 @@
+export DESIGN_NAME = rxa_lane
+export DESIGN_NICKNAME = rxa_lane
+include $(FLOW_ROOT)/flow/common/asap7.mk
+
+# SOURCES
+export FLOW_INPUTS ?= $(FLOW_ROOT)
+export VERILOG_FILES = $(FLOW_INPUTS)/rtl/rxa_pkg.sv \
+                       $(FLOW_INPUTS)/rtl/rxa_farrow_pkg.sv \
+                       $(FLOW_INPUTS)/rtl/rxa_tables_pkg.sv \
+                       $(FLOW_INPUTS)/rtl/rxa_clock_gate.sv \
+                       $(FLOW_INPUTS)/rtl/rxa_sram_256x128.sv \
+                       $(sort $(wildcard $(FLOW_INPUTS)/rtl/lane/*.sv))
+export SDC_FILE = $(FLOW_INPUTS)/flow/sdc/rxa_lane.sdc
+export RXA_SDC = $(SDC_FILE)
+export MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# FLOORPLAN
+# OUTLINE: synthesis gives 8,234 um2 of cells and 8,952 flops, and scan flops add 0.073 um2 each, so
+# 8,887 um2. At 52% that needs 17,090 um2 of rows, and the two SRAMs with their 1 um halos take 3,012 um2
+# more. The architecture's aspect of 86:112 then gives a core of 124.9 x 162.8 um, on a die of 126 x 164.
+# The core stands 0.54 um (ten sites, two rows) inside the die, so that the outer rails keep their vias.
+export DIE_AREA = 0 0 126 164
+export CORE_AREA = 0.54 0.54 125.46 163.46
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/common/macro_place.tcl
+export MACRO_PLAN = *u_lte.*u_ring* west MY *u_nr.*u_ring* east R0
+export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/rxa_lane/pins.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/flow/common/check_supply.tcl
+export SCAN_CHAINS = core_clk {0 1 2 3}
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62

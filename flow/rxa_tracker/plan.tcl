@@ -1,0 +1,23 @@
+# FLOORPLAN AND SCAN PLAN
+set plan_aspect [expr {143.0 / 48.0}]
+set plan_utilization {base 0.54 final 0.54}
+# Placement adds port, repair and scan buffers to the synthesized netlist that the outline was sized for.
+set plan_utilization_margin {0.03 0.06}
+set plan_halo 1.0
+set plan_top_layer M6
+set plan_supply_pin_layer M6
+
+# Macro pattern, the core edge it stands against, orientation (pins face inward)
+set plan_macros {
+  *u_hist_lte* {edge west orientation MY}
+  *u_hist_nr* {edge east orientation R0}
+}
+
+# Pin pattern and edge, first match wins
+set plan_pins {
+  * top
+}
+
+# Complete chains per clock port, and stages that no chain may end on
+set plan_chains {core_clk 4}
+set plan_synchronizers {}
