@@ -17,8 +17,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # STAGES
-# ORFS tracks its own inputs. Our hooks are not among them, so a hook newer than the database that it shaped
-# removes that database, and make restarts from there.
+# ORFS tracks its own inputs. Our hooks are not among them, so each stage keeps a checksum of the hooks that
+# shaped its database, and a changed checksum removes that database, so that make restarts from there.
+# Checksums rather than dates, because a fresh checkout dates every file anew.
 HOOKS_2_1_floorplan = flow/$(LEVEL)/config.mk flow/common/asap7.mk flow/common/scan_swap.tcl
 HOOKS_2_4_floorplan_pdn = flow/common/pdn_partition.tcl flow/common/check_supply.tcl
 HOOKS_3_1_place_gp_skip_io = flow/common/scan_stitch.tcl
@@ -28,6 +29,7 @@ HOOKED = 2_1_floorplan 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 4_1_
 
 .PHONY: stale
 stale:
+	@mkdir -p $(RESULTS)
 	@for stage in $(HOOKED); do \
 	  case $$stage in \
 	    2_1_floorplan) hooks="$(HOOKS_2_1_floorplan)" ;; \
@@ -37,9 +39,12 @@ stale:
 	    4_1_cts) hooks="$(HOOKS_4_1_cts)" ;; \
 	  esac; \
 	  odb=$(RESULTS)/$$stage.odb; \
-	  for hook in $$hooks; do \
-	    if [ -f $$odb ] && [ $$hook -nt $$odb ]; then echo "$$hook changed: rerun from $$stage"; rm -f $$odb; fi; \
-	  done; \
+	  stamp=$(RESULTS)/$$stage.hooks; \
+	  sum=$$(cat $$hooks | sha256sum | cut -d' ' -f1); \
+	  if [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
+	    if [ -f $$odb ]; then echo "hooks of $$stage changed: rerun from $$stage"; rm -f $$odb; fi; \
+	    echo $$sum > $$stamp; \
+	  fi; \
 	done
 
 .PHONY: synth floorplan place cts route finish
@@ -105,6 +110,51 @@ ci-flow:
 	$(MAKE) test-check-floorplan LEVEL=rxa_lane NUM_CORES=4
 
 # BENCHES AND SIGNOFF
+SIGNOFF_CORES ?= 6
+LEVELS = rxa_lane rxa_tracker rxa
+
+# Benches and mutants of one level, as CI runs them.
+.PHONY: bench
+bench:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$(LEVEL).bench
+
+# Constraints and taps before routing: the lane on its placed database, the others on their netlists.
+EARLY_INPUT_rxa_lane = $(RESULTS)/3_3_place_gp.odb
+EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(RESULTS)/1_2_yosys.v)
+
+.PHONY: early
+early:
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) -j 2 --out build/signoff/$(LEVEL).early
+
+.PHONY: ci-benches ci-netlists ci
+ci-benches:
+	$(MAKE) bench LEVEL=rxa_tracker
+	$(MAKE) bench LEVEL=rxa_lane
+	$(MAKE) bench LEVEL=rxa
+
+ci-netlists:
+	$(MAKE) synth LEVEL=rxa_tracker NUM_CORES=2
+	$(MAKE) early LEVEL=rxa_tracker
+	$(MAKE) synth LEVEL=rxa NUM_CORES=2
+	$(MAKE) early LEVEL=rxa
+
+# The test command: three independent streams side by side, each failing CI on its own.
+ci:
+	@mkdir -p build/ci
+	@$(MAKE) ci-flow > build/ci/flow.log 2>&1 && $(MAKE) early LEVEL=rxa_lane >> build/ci/flow.log 2>&1; \
+	  echo $$? > build/ci/flow.rc & \
+	$(MAKE) ci-netlists > build/ci/netlists.log 2>&1; echo $$? > build/ci/netlists.rc & \
+	$(MAKE) ci-benches > build/ci/benches.log 2>&1; echo $$? > build/ci/benches.rc & \
+	wait; \
+	status=0; \
+	for part in flow netlists benches; do \
+	  rc=$$(cat build/ci/$$part.rc 2>/dev/null || echo 1); \
+	  tail -n 25 build/ci/$$part.log; \
+	  echo "CI $$part: exit $$rc"; \
+	  [ "$$rc" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
 
 # HOUSEKEEPING
 .PHONY: clean-level

@@ -16,3 +16,44 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rxa.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rxa.shift.sdc"]
+
+[[macro]]
+name = "rxa_lane"
+
+[[macro]]
+name = "rxa_tracker"
+
+# Shift mode keeps the functional port budgets, which the limits give for func only.
+[[timing.port]]
+name = ["dfe*"]
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["dmd*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["ul_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["ul_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.46]

@@ -12,3 +12,36 @@ gds = "build/rxa_lane/results/asap7/rxa_lane/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rxa_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rxa_lane.shift.sdc"]
+
+[[timing.port]]
+name = ["dfe_*"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["dmd_*"]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["loop_*", "ctl_*", "scan_in*"]
+input_ns = [0.0, 0.627225]
+
+[[timing.port]]
+name = ["sts_*", "dec_*", "scan_out*"]
+output_ns = [0.0, 0.627225]
+
+[[timing.port]]
+name = ["core_rst_n", "scan_en", "test_mode"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

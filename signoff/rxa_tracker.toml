@@ -12,3 +12,32 @@ gds = "build/rxa_tracker/results/asap7/rxa_tracker/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rxa_tracker.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rxa_tracker.shift.sdc"]
+
+[[timing.port]]
+name = ["dec*"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["ctl_*", "scan_in*"]
+input_ns = [0.0, 0.627225]
+
+[[timing.port]]
+name = ["err_*", "sts_*", "scan_out*"]
+output_ns = [0.0, 0.627225]
+
+[[timing.port]]
+name = ["core_rst_n", "scan_en", "test_mode"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
