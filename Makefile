@@ -109,6 +109,15 @@ ci-flow:
 	$(MAKE) check-floorplan LEVEL=rxa_lane NUM_CORES=4 FLOORPLAN_STAGE=3_3_place_gp
 	$(MAKE) test-check-floorplan LEVEL=rxa_lane NUM_CORES=4
 
+# LAYOUT PICTURE
+IMAGE_STAGE ?= 3_place
+IMAGE_WIDTH ?= 900
+
+.PHONY: picture
+picture:
+	IMAGE_ODB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_PNG=$(ROOT)/runs/$(LEVEL)_$(IMAGE_STAGE).png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/save_image.tcl
+
 # BENCHES AND SIGNOFF
 SIGNOFF_CORES ?= 6
 LEVELS = rxa_lane rxa_tracker rxa
@@ -127,10 +136,11 @@ early:
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) -j 2 --out build/signoff/$(LEVEL).early
 
 .PHONY: ci-benches ci-netlists ci
+# The top's bench is the longest, so it runs beside the two partitions' benches.
 ci-benches:
-	$(MAKE) bench LEVEL=rxa_tracker
-	$(MAKE) bench LEVEL=rxa_lane
-	$(MAKE) bench LEVEL=rxa
+	@$(MAKE) bench LEVEL=rxa SIGNOFF_CORES=6 > build/ci/bench_rxa.log 2>&1; echo $$? > build/ci/bench_rxa.rc & \
+	$(MAKE) bench LEVEL=rxa_tracker SIGNOFF_CORES=4 && $(MAKE) bench LEVEL=rxa_lane SIGNOFF_CORES=4; \
+	rc=$$?; wait; cat build/ci/bench_rxa.log; [ $$rc = 0 ] && [ "$$(cat build/ci/bench_rxa.rc)" = 0 ]
 
 ci-netlists:
 	$(MAKE) synth LEVEL=rxa_tracker NUM_CORES=2

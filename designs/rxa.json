@@ -71,7 +71,9 @@
   "model": "model/rxa_top_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "rxa_lane",
+    "rxa_tracker"
   ],
   "platform": "asap7",
   "flow": {

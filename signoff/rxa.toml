@@ -57,3 +57,12 @@ input_ns = [0.0, 0.41]
 name = ["ul_out_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.46]
+
+# Each partition's mutants are drawn and judged at its own level, by its own bench.
+[[mutants.keep]]
+module = "rxa_lane*"
+reason = "a hardened partition: its mutants are drawn and caught at its own level, by rxa_lane_tb"
+
+[[mutants.keep]]
+module = "rxa_tracker*"
+reason = "a hardened partition: its mutants are drawn and caught at its own level, by rxa_tracker_tb"

@@ -1,0 +1,50 @@
+Runs
+====
+
+Every figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the
+typical-only SRAM views, so SRAM paths are estimates), 27 ps setup and 8 ps hold uncertainty, and ideal clocks
+before the tree. "Placed" is after detailed placement and before timing repair, since the flow repairs no
+timing at placement. Cells are the placed instance count, taps and fill included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Overflow
+     - DRC
+     - Cells / cell area
+   * - lane-1
+     - rxa_lane, first complete RTL
+     - clock tree and repair
+     - -248.2 placed, -228.2 repaired
+     - -113,219 placed, -108,915 repaired
+     - -14.7 placed, +15 repaired
+     - 0 (global route estimate)
+     - not routed
+     - 107,531 / 13,690 um2, utilization 0.547
+   * - lane-2
+     - rxa_lane, second snapshot of the area pass
+     - global placement
+     - -244.6
+     - -97,843
+     - -11.5
+     - not run
+     - not routed
+     - 69,541 / 8,234 um2 at synthesis
+   * - tracker-1
+     - rxa_tracker, commit da7fbb7
+     - clock tree and repair
+     - +17.3 placed, +0.4 repaired
+     - 0
+     - -14.9 placed, +13.6 repaired (316 hold buffers)
+     - 0 (global route estimate)
+     - not routed
+     - 30,553 / 5,034 um2, utilization 0.532 placed, 0.596 after the tree
+
+Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_ and
+`tracker-1 <tracker_place.rst>`_.
