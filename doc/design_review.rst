@@ -22,8 +22,8 @@ Findings of the review
      - serious
      - The frequency filter is an estimator, and its output scaled by NR_INV_CARRIER feeds the NR rate word.
        The timing loop's integral path trims the rate.
-     - ``rxa_tb +test=workload`` with a drifting NR group. A run with a constant carrier offset is not in the
-       bench yet.
+     - ``rxa_tb +test=workload`` with a drifting NR group. A run with a constant carrier offset is not built
+       yet.
    * - 2
      - The CP moving sum reaches back more than N + L samples (over 1,100 at the longest CP), but 1,024
        16-bit samples fill the 256x64.
@@ -35,7 +35,7 @@ Findings of the review
        decimating by 4.
      - serious
      - A programmable frequency shift ahead of each decimator, per group on ``ctl_`` pins from the base.
-     - ``rxa_lane_tb +test=decimator``. A top-level run with an off-centre sync block is not in the bench yet.
+     - ``rxa_lane_tb +test=decimator``. A top-level run with an off-centre sync block is not built yet.
    * - 4
      - Adding the rate word at every NR output reads 16 samples for every 4 written per carrier.
      - minor
@@ -52,7 +52,8 @@ Findings of the review
      - serious
      - A core-domain shadow configuration, loaded on APPLY and as the core reset ends, which the cfg reset
        never touches.
-     - ``rxa_tb +test=resets`` (cfg reset alone with egress unchanged) and the four-state reset simulation
+     - ``rxa_tb +test=resets`` (cfg reset alone with egress unchanged). The top's four-state reset simulation
+       is not built yet.
    * - 7
      - After a core reset, a group enable or a late DFE start, a lane one air sample behind stays behind, and
        a DFE that starts after a fixed read delay underflows the rings.
@@ -66,15 +67,16 @@ Findings of the review
      - serious
      - A per-group symbol-start strobe on ``loop_`` from the tracker's symbol timing, and both CP lengths and
        the long-CP period on ``ctl_``, all lane pins from the base.
-     - ``rxa_tracker_tb +test=longcp`` for the strobe, and the final's sign-off comparison of pins with the
-       base. The final revision's bench is not written yet.
+     - ``rxa_tracker_tb +test=longcp`` for the strobe. The final revision's bench and its sign-off comparison
+       of pins with the base are not built yet.
    * - 9
      - A clock gate whose enable resets to 0 passes no edge in reset, so the flops behind it stay unknown in
        four-state simulation and random in gate simulation.
      - serious
      - Every gate is open while its domain's reset is asserted, and its latch cycle counts in the minimum
        reset length.
-     - the four-state reset simulation with a group disabled, and sign-off gate simulation from random starts
+     - the lane's four-state reset simulation with each group alone (run on the RTL, not yet a script of the
+       repository). Sign-off gate simulation from random starts is not run yet (no final netlist).
    * - 10
      - A one-cycle core pulse launched on an odd core edge is gone by the next cfg edge.
      - minor
@@ -84,14 +86,14 @@ Findings of the review
      - The structure check fails the base lane's unread final-revision inputs.
      - minor
      - The base lane lists them as allowed unread inputs, with the frozen-pins reason.
-     - the lane's sign-off run, ``signoff run signoff/rxa_lane.toml``
+     - the structure check of ``signoff run signoff/rxa_lane.toml``, not run yet (no final netlist)
    * - 12
      - A ``ul_clk`` tree that follows the bus east clocks stage 2 some 120 to 200 ps after stage 1, against a
        51 ps window.
      - serious
      - A balanced tree with its trunk at mid-channel keeps both stages within 30 ps of the mean. The lanes'
        clock pins get the same treatment on ``core_clk``.
-     - the top's sign-off ``clocks`` check
+     - the top's sign-off ``clocks`` check, not run yet (the top has no clock tree)
    * - 13
      - With the read-pointer loop ending at the SRAM address pin, clock-to-output, 55 ps of setup, OCV and 60
        to 115 ps of hold buffers leave 610 to 670 ps for about 23 gate levels (an estimate, from the
@@ -99,19 +101,21 @@ Findings of the review
      - serious
      - The address is registered from the next pointer in the cycle before each read cycle, and the loop
        closes pointer to pointer.
-     - the lane's placed-timing report at SS, with the loop's worst path
+     - runs lane-1 and lane-2 in the runs table (placed at SS, the read positions at +172 ps in lane-2)
    * - 14
      - A 36 um tracker forces the 42 um SRAMs to turn by 90 degrees, which lays the M4 pins along M4, removes
        the M4 to M5 supply crossings and is outside what the macro placer offers.
      - serious
-     - A 48 um south band, the tracker at 143 x 48 um, lanes at 86 x 112 um and the die at 360 x 176 um.
-     - the floorplan check's macro orientation item
+     - A 48 um south band, the tracker at 143 x 48 um, lanes at 86 x 112 um and the die at 360 x 176 um. The
+       measured sizes have since changed these figures (row 21), and the SRAMs still stand upright.
+     - the macro orientation item of ``make check-floorplan LEVEL=rxa_tracker``
    * - 15
      - The DFE pins of lanes 1 and 2 lie over the tracker, which fills M1 to M6, and the flow's default
        vertical pin layer is M5.
      - minor
-     - Those pins are on M7, about 60 um from pin to lane.
-     - the floorplan check's pin layer item, and the top's ingress timing at sign-off
+     - Those pins are on M7, about 74 um from pin to lane in the current floorplan.
+     - the pin layer item of the top's floorplan check, not built yet (the top has no floorplan), and the
+       top's ingress timing at sign-off, not run yet
 
 Further cases from reading the plan
 -----------------------------------
@@ -152,4 +156,28 @@ Further cases from reading the plan
      - A reset's assertion reaches synchronous logic unsynchronized and can corrupt the live configuration.
      - serious
      - Two plain flops follow each synchronizer, so assertion also lands on a clock edge.
-     - ``rxa_tb +test=resets`` and the four-state reset simulation
+     - ``rxa_tb +test=resets``. The top's four-state reset simulation is not built yet.
+
+Findings from the trial netlist
+-------------------------------
+
+The first synthesis of every level changed the floorplan, and the row below keeps that case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The lane maps to 43,915 cells with ABC and the tracker to 26,128, against estimates of 22,000 and
+       19,000. The tracker's cell area with scan flops (about 5,080 um2) fills 93% of the first cut's
+       143 x 48 um less its SRAMs, against a target of 54%, and the lane does not fit its 86 x 112 um at 52%.
+     - serious
+     - The function is not cut, and the floorplan follows the measured area. The lane's outline is the one in
+       its flow configuration (52%, aspect 86:112), the tracker is 182 x 62 um (54%), the south band 62 um and
+       the die 520 x 242 um (2.15:1). The outline joins the limits at RTL freeze.
+     - the runs table (lane-1, lane-2 and tracker-1)

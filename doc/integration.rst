@@ -1,10 +1,13 @@
 RXA integration notes
 =====================
 
-The RXA block is a hardened macro of 360 x 176 um in ASAP7, with four lanes and a tracker inside. It takes the
-four antennas' DFE streams at its south edge, gives aligned samples to the demodulators at its north edge, is
-configured over AXI4-Lite at its west edge, and passes the transmit front end's uplink bus from west to east.
-Ports and registers are specified in the interface specification.
+The RXA block is a hardened macro in ASAP7, with four lanes and a tracker inside. It takes the four antennas'
+DFE streams at its south edge, gives aligned samples to the demodulators at its north edge, is configured over
+AXI4-Lite at its west edge, and passes the transmit front end's uplink bus from west to east. Ports and
+registers are specified in the interface specification.
+
+The current floorplan is 520 x 242 um, sized from the trial netlist. The outline is fixed at RTL freeze, and
+until then a chip floorplan should allow for it to change.
 
 DFE streams
 -----------

@@ -327,6 +327,23 @@ Tracker ports
 
 The arithmetic behind the tracker's outputs is in the specification, section Tracker.
 
+Tracker timing
+--------------
+
+- A group's decimated samples must reach the tracker at least 9 cycles apart. The lanes give at least 36
+  cycles in NR and 72 in LTE.
+- The decimated normal CP must be at most 255 samples, so ``ctl_lte_cp_normal`` may be at most 511 and
+  ``ctl_nr_cp_normal`` at most 1,023. The 1,280-sample history must hold N + L + 1 samples.
+- ``err_<g>_valid``, ``err_<g>_timing``, ``err_<g>_freq`` and ``sts_<g>_peak`` change 51 cycles after the
+  cycle in which a symbol's last sample is at the tracker's pins. ``err_<g>_symbol_start`` and
+  ``err_<g>_symbol_long`` follow 79 cycles after that cycle.
+- ``err_<g>_symbol_start`` pulses only when the symbol counter wraps. The first symbol after reset, or after
+  the group's enable rises, has no start pulse.
+- A rising ``ctl_group_enable[g]`` restarts all of the group's state as after reset.
+- A falling ``ctl_group_enable[g]`` stops the group. Outputs due up to the edge at which the tracker takes
+  the disable still appear, and later ones do not. While the group is disabled its timing, frequency and peak
+  outputs either hold or are 0, and a testbench must accept either.
+
 Egress grid
 -----------
 
@@ -419,8 +436,9 @@ with Q still counting up to the previous period.
   any other round.
 - Otherwise the period has four rounds. The first period after a read start has neither.
 
-``sts_nr_drift`` shows D of the latest decision, saturated to 4 bits signed, from cycle P onward. It is 0
-before read start.
+``sts_nr_drift`` shows D of the latest decision, saturated to 4 bits signed. It changes in cycle P - 11, 11
+cycles before the period P whose decision it shows, and holds until the next decision. It is 0 before read
+start.
 
 Lane status and decimated outputs
 ---------------------------------
@@ -430,8 +448,9 @@ Lane status and decimated outputs
   1, at a fixed latency of at most 12 cycles that is the same in every lane.
 - ``sts_first_word[g]`` is 1 from at most 12 cycles after carrier 0's first word is complete at the pins
   until reset, group disable or a new write start.
-- ``dec_<g>_valid`` pulses once per decimated sample at a fixed latency of at most 64 cycles after the
-  egress sample that completes it, the same in every lane.
+- ``dec_<g>_valid`` pulses once per decimated sample, 10 cycles (NR) or 11 cycles (LTE) after the egress
+  sample that completes it, in every lane. ``dec_<g>_data`` is 0 in every cycle in which ``dec_<g>_valid`` is
+  0.
 
 Top level
 ---------
@@ -452,14 +471,16 @@ AXI4-Lite
 - AW and W may come in either order or together, and B follows once both are taken. A write is accepted in
   the cycle of its later handshake. The slave holds one write and one read at a time. ``axi_awready`` stays
   0 from the AW handshake and ``axi_wready`` from the W handshake until the write's B handshake, and
-  ``axi_arready`` stays 0 from an AR handshake until its R handshake.
+  ``axi_arready`` stays 0 from an AR handshake until its R handshake. AW and W are therefore never accepted
+  while B is pending, and AR never while R is pending.
 - A mapped address answers OKAY and an unmapped one SLVERR. An unmapped write changes nothing, and an
   unmapped read returns 0.
 - ``axi_wstrb`` is honoured per byte, and a write-only register acts only on bits in strobed bytes. A write to
   a read-only register is ignored. A read of a write-only register returns 0. Unlisted bits read 0.
 - Reads of configuration registers return the register file's contents, not the shadow values in use.
-- While the synchronized cfg reset is asserted, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 and
-  no response is valid.
+- ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 in every cycle in which the synchronized cfg reset
+  is asserted, and no response is valid then. The readies are gated by that reset combinationally, so no
+  transfer is taken at the edge at which the slave clears.
 - An APPLY write loads every shadow field in one core cycle, at most 4 core cycles after the write is
   accepted, and the new values reach every partition's ``ctl_`` pins in the same cycle. RESTART and
   STATUS_CLEAR act in the core domain within the same 4 core cycles.
@@ -648,9 +669,16 @@ order is free, a testbench must accept either outcome.
    * - APPLY during traffic
      - Every field changes in one cycle in every lane. Gains, NR_INV_CARRIER, NR_RATE_OVERRIDE and
        LOOP_CONTROL act from the next loop update, and the frequency shift from the decimator's next input. A
-       change of group enable runs or stops the start sequence. A change of reference carrier or numerology
-       leaves the decimated stream and the tracker's errors unspecified until the group is restarted, so
-       software restarts the group after such a change.
+       change of group enable runs or stops the start sequence. A change of numerology leaves the decimated
+       stream and the tracker's errors unspecified until the group is restarted, so software restarts the
+       group after such a change. The tracker's errors are also unspecified after a change of reference
+       carrier until the group is restarted.
+   * - APPLY that changes a reference carrier
+     - The decimator takes each egress sample of the carrier named at the lane pins as the sample leaves. The
+       reference carrier may be changed only by an APPLY while the group's traffic is stopped, or by one whose
+       change reaches the lanes between two rounds. A change inside an NR round can bring two reference
+       samples closer than the 4 cycles that the decimator needs, and its output is then unspecified. LTE
+       samples are at least 9 cycles apart, so in LTE every change meets the rule.
    * - APPLY during a core reset
      - No effect of its own. The shadow registers load from the register file as the core reset ends.
    * - RESTART during a start sequence, or of a disabled group

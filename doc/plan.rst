@@ -24,27 +24,32 @@ Levels and partitions
      - Module
      - Instances
      - Cells (estimate)
+     - Cells (trial netlist)
      - SRAMs
    * - Top
      - ``rxa``
      - 1
      - 10,000 own
+     - 10,417 own
      - none
    * - Lane partition
      - ``rxa_lane``
      - ``u_lane0`` to ``u_lane3``
      - 22,000 each
+     - 43,915 each
      - two ``fakeram_256x128`` (``u_ring_lte``, ``u_ring_nr``)
    * - Tracker partition
      - ``rxa_tracker``
      - ``u_tracker``
      - 19,000
+     - 26,128
      - two ``fakeram_256x64`` (``u_hist_lte``, ``u_hist_nr``)
 
-The block holds about 117,000 placed cells and ten SRAMs. Both partitions are hardened once and placed as
-copies, all four lanes in orientation R0, so their internal timing is identical. The resampler length
-``RESAMPLER_TAPS`` moves the lane's size most. It is planned at 6 and may be set from 4 to 8 at the same
-throughput, once, after the first synthesis, so that a lane comes nearest 22,000 cells.
+The estimates gave about 117,000 cells and ten SRAMs for the block. The trial netlist comes to about 212,000
+cells mapped with ABC (section Sizes), because the lane and the tracker are about twice and 1.4 times their
+estimates. Both partitions are hardened once and placed as copies, all four lanes in orientation R0, so their
+internal timing is identical. The resampler length ``RESAMPLER_TAPS`` moves the lane's size most. It may be set
+from 4 to 8 at the same throughput, and the trial netlist has 6.
 
 Data flow
 ---------
@@ -117,9 +122,21 @@ There is one asynchronous active-low reset per clock domain (``core_rst_n``, ``c
 ``ul_rst_n``). Each passes the synchronizer wrapper ``rxa_reset_sync``, which has two stages with
 asynchronous clear and then two plain stages on the ungated clock. Assertion and release both reach the logic on
 a clock edge, because the plain stages follow the synchronizer. The synchronized core reset then passes two
-further register stages to each of the five partitions and to the top's own core logic. Every other flop is
-reset synchronously (ASAP7 scan flops have no asynchronous reset). In ``test_mode`` the wrapper's output is
-the port itself.
+further register stages to each of the five partitions and to the top's own core logic. In ``test_mode`` the
+wrapper's output is the port itself.
+
+Beyond the synchronizers, only control registers are reset, and they are reset synchronously:
+
+- Every valid bit, pointer, counter and state register, every output register, and the register file's
+  fields are reset.
+- Registers that hold pure data have no reset. These are the lane's window words, packer slots, write-queue
+  data, resampler and decimator pipelines, and the tracker's pipeline data.
+
+ASAP7's scan flops have no reset of their own, so every synchronous reset costs a gate in front of its flop.
+We spend that gate only where a value is seen before it is written. The data outputs that travel with a valid
+(``dmd_`` and ``dec_``) are 0 in every cycle in which that valid is 0, so no unreset data reaches a port. The
+tracker's timing, frequency and peak outputs hold their last values, which are 0 after reset. A four-state
+simulation of the lane shows no control or data output unknown after reset.
 
 What each reset alone does:
 
@@ -170,11 +187,12 @@ running.
      - 5 ul cycles (5.09 ns)
 
 The last row's edge also clears the registers behind a clock gate. Each gate is opened while its domain's
-synchronized reset is asserted, and its latch takes that enable in the low phase before the clearing edge.
-That half cycle is the latch cycle, and it is why the clearing edge is counted as a cycle of its own. The
-partitions' boundary registers on ``loop_``, ``ctl_``, ``dec_``, ``err_`` and ``dfe_`` clear on edge 7 with the
-rest. The top's broadcast and shadow registers see the reset through the same two stages, so no pulse in flight
-between the top and a partition survives the reset.
+synchronized reset is asserted, and its latch takes that enable in the low phase before the clearing edge. That
+half cycle is the latch cycle, and it is why the clearing edge is counted as a cycle of its own. The partitions'
+boundary registers for valid bits, pulses and control fields clear on edge 7 with the rest. Their data registers
+(samples, rate, step and frequency shift) have no reset and copy the pins in every cycle. The top's broadcast
+and shadow registers see the reset through the same two stages, so no pulse in flight between the top and a
+partition survives the reset.
 
 After release the synchronizer's output rises on the fourth edge, or the fifth if its first stage resolves late.
 The partition pins and the top's core logic see the release two edges later, all in the same cycle. The resets
@@ -192,9 +210,13 @@ Write side
   [32j+31 : 32j]. Carrier c's word k has SRAM address {c[1:0], k[5:0]}.
 - Full words enter the group's write queue (four entries, carrier tagged). A per-carrier write pointer (6 bits
   and a wrap bit) counts words written.
-- At most one sample arrives a cycle, and a packer can hold three samples before a burst. In any W cycles at
-  most min(W, 3 + W/4) words complete while at least floor(W/2) write cycles pass, so the queue never holds
-  more than two waiting words. Its fourth entry is margin, and a fifth entry cannot arise.
+- Four entries are enough at one sample a cycle. A packer completes a word at most once in four of its own
+  samples, and write slots come every second cycle, so at most four words can be pending and a fifth entry
+  cannot arise.
+- One full-word register per packer would not be enough. Let carriers c2, c0 and c1 each hold three samples,
+  and let the next samples arrive as c2, c0, c1, c1, c1, c1, c1 in cycles t - 2 to t + 4, with SRAM write
+  cycles at t - 2, t, t + 2 and t + 4. The words of c2 and c0 are written first, so c1's first word reaches
+  the SRAM only at the edge that starts cycle t + 5, while its next word completes in cycle t + 4.
 
 Read side
 ~~~~~~~~~
@@ -253,6 +275,13 @@ The shift keeps an off-centre NR sync block. A block 30 MHz above the centre of 
 the 15.36 MHz left on each side after decimating by 4, and a shift of 30/122.88 turn a sample (16,000 in
 units of 2^-16 turn) brings it to the centre.
 
+Each decimator is time-shared. One mixer multiplier serves an input over four cycles, and the filter is a
+polyphase multiply-accumulate, so an input must follow the previous one by at least 4 cycles. NR reference
+samples are 9 cycles apart, and an inserted round puts them 5 and then 4 apart. LTE samples of different
+carriers are at least 9 cycles apart, so LTE keeps its spacing whatever the reference carrier. In NR a change of
+``ctl_nr_ref_carrier`` inside a round can bring two inputs closer than 4 cycles, which is why the reference
+carrier may change only as the interface specification states (section Requests that meet).
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -298,10 +327,14 @@ z = 32,768. For i = 0 to 15, if y >= 0 it sets (x, y, z) to (x + (y >>> i), y - 
 otherwise to (x - (y >>> i), y + (x >>> i), z - atan_i). The result is z mod 2^16 as a signed angle, in units of
 2^-16 turn per useful symbol.
 
-History depth. The moving sum reads back to r(n - L - N), which spans 1,113 samples at the longest CP
-(N = 1,024 and L = 88 decimated samples). Five 12-bit samples a 64-bit word give 1,280 samples, which leaves
-167 in hand. At one NR sample every 36 cycles and one LTE sample every 72, the correlators, the matched filter
-and the CORDIC are time-multiplexed.
+History depth. The moving sum reads r(n - L - N) in the cycle in which r(n) is written, so the history must
+hold N + L + 1 samples. Five 12-bit samples a 64-bit word give 1,280, which allows a decimated normal CP L of
+at most 255 samples, that is ``cp_normal`` of at most 511 in LTE and 1,023 in NR. The reset values (L = 72 in
+both groups) leave 183 samples in hand.
+
+Time sharing. Each group's units (co-phasing, correlators, matched filter and CORDIC) are time-multiplexed
+over a window of 9 cycles, so a group's decimated samples must be at least 9 cycles apart. The lanes give at
+least 36 in NR and 72 in LTE.
 
 Top
 ---
@@ -348,6 +381,9 @@ reaches every lane's ``loop_`` pins in cycle D + 3, and is held in the lane's pe
 The per-group symbol-start strobe and its long-CP mark take the same stages. Every lane therefore applies a
 slip to the same sample.
 
+The loop filters use serial multipliers, since they update only once per symbol. A slip therefore reaches the
+lanes' ``loop_slip`` pins 25 cycles after the ``err_<g>_valid`` that caused it.
+
 Uplink
 ~~~~~~
 
@@ -358,7 +394,19 @@ them.
 Floorplan
 ---------
 
-Coordinates are in um from the die's south-west corner. The die is 360 x 176 um (2.05:1, long east-west).
+The floorplan below follows the trial netlist's measured areas. The first cut was made from the estimates,
+and these of its figures no longer hold:
+
+- the die of 360 x 176 um (2.05:1), the lane of 86 x 112 um, and the tracker and south band of 143 x 48 um
+- the top regions of 106.5 x 48 um and the top's 8% utilization
+- the 62 um DFE drop to lanes 1 and 2, the clock tree's coordinates and the 350 um uplink crossing
+- the power estimate and the scan chain lengths
+
+The 12 um channel and its wire count, the pin counts and sides, the macro orientations and the layers still
+hold. The outline joins the sign-off limits at RTL freeze, and until then it follows each partition's measured
+area.
+
+Coordinates are in um from the die's south-west corner. The die is 520 x 242 um (2.15:1, long east-west).
 
 .. list-table::
    :header-rows: 1
@@ -367,25 +415,31 @@ Coordinates are in um from the die's south-west corner. The die is 360 x 176 um 
      - x
      - y
      - Size
+     - First cut
    * - lane k (k = 0 to 3)
-     - 2 + 90k to 88 + 90k
-     - 62 to 174
+     - 2 + 130k to 128 + 130k
+     - 76 to 240
+     - 126 x 164
      - 86 x 112
    * - channel
-     - 2 to 358
-     - 50 to 62
+     - 2 to 518
+     - 64 to 76
+     - 12 tall
      - 12 tall
    * - tracker
-     - 108.5 to 251.5
-     - 2 to 50
+     - 169 to 351
+     - 2 to 64
+     - 182 x 62
      - 143 x 48
    * - west top region
-     - 2 to 108.5
-     - 2 to 50
+     - 2 to 169
+     - 2 to 64
+     - 167 x 62
      - 106.5 x 48
    * - east top region
-     - 251.5 to 358
-     - 2 to 50
+     - 351 to 518
+     - 2 to 64
+     - 167 x 62
      - 106.5 x 48
 
 - Lanes 0 to 3 form a row along the north edge, west to east, 4 um apart. Ingress enters each lane's south
@@ -399,19 +453,66 @@ Coordinates are in um from the die's south-west corner. The die is 360 x 176 um 
   staging use the full width of the north part above them.
 - In the tracker the two SRAMs stand upright at its west and east ends, flush with the core edge and its
   south edge, pins facing inward (MY at the west, R0 at the east). No macro is turned by 90 degrees.
-- Lanes 1 and 2 send ``dec_`` straight down into the tracker's north edge. Lanes 0 and 3 send theirs through
-  the west and east regions to the ends of the tracker's north edge, where its ``err_``, ``ctl_`` and ``sts_``
-  pins also sit.
+- Lane 1 sends ``dec_`` straight down into the tracker's north edge. Lane 2's ``dec_`` pins lie a few um east
+  of the tracker's east end, so its bus turns west in the channel. Lanes 0 and 3 send theirs through the west
+  and east regions to the ends of the tracker's north edge, where its ``err_``, ``ctl_`` and ``sts_`` pins
+  also sit. Lane 3's path is the longest, about 150 um, which is the length that the tracker's ``dec_`` input
+  budget allows.
 
 Sizes
 ~~~~~
 
-Cell area is estimated at 0.14 um2 per cell, scan flops included, until the first synthesis gives measured
-figures. Utilization is standard-cell area over the core area less the SRAMs and their keep-outs. Each SRAM
-keeps 4.3 um free on its two open sides (its north end and its pin side), which leaves a cell-free band for
-the escapes of its 267 pins on M4.
+Utilization is standard-cell area over the core area less the SRAMs and their keep-outs.
 
-.. list-table::
+.. list-table:: Trial netlist
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Tracker
+   * - estimate
+     - 22,000 cells
+     - 19,000 cells
+   * - cells mapped with ABC
+     - 43,915
+     - 26,128
+   * - cells in the flow
+     - 58,359 at synthesis (the flow's synthesis runs without ABC)
+     - 30,553 placed (run tracker-1)
+   * - flops
+     - 8,821
+     - 7,377
+   * - utilization target
+     - 52%
+     - 54%
+   * - outline
+     - 126 x 164 um
+     - 182 x 62 um
+   * - utilization measured
+     - not placed in this outline yet
+     - 53.2% placed (run tracker-1)
+
+Both partitions are over their estimates. In the lane the resampler alone is 20,697 cells mapped with ABC
+(the run record Lane area and first placed timing lists the units). In the tracker the sync correlators' delay lines hold 4,608
+flops. The function was not cut, so the outlines follow the measured area.
+
+- The lane's outline is the outline in the lane's flow configuration, 126 x 164 um. The configuration derives
+  it from the measured cell area with the scan flops, at 52%, with the SRAMs and their halos added and the
+  first cut's aspect of 86:112 kept. The final revision's 8% then fills it to about 56%.
+- The tracker's outline is 182 x 62 um, from its measured cell area at 54% with the first cut's aspect of
+  143:48. The south band is therefore 62 um tall and not 48. The band still holds the upright 42 um SRAMs with
+  about 19 um above them.
+- The die's width is four lanes, three 4 um gaps and 2 um at each side, 4 x 126 + 12 + 4 = 520 um.
+- The die's height is 2 + 62 + 12 + 164 + 2 = 242 um, which gives 2.15:1. That is still about 2:1, long
+  east-west, and the channel keeps its 12 um. For a lane of W x H um the die is (4W + 16) x (H + 78) um, so a
+  new lane outline carries straight through to the die.
+- The top's 10,417 cells (about 1,510 um2 with scan flops) spread over about 28,900 um2 of regions, channel and
+  gaps, about 5%. These regions are mostly routing.
+
+The first cut is kept below because it shows the method. It sized both partitions from the estimates at
+0.14 um2 a cell and gave each SRAM 4.3 um of keep-out on its two open sides. The flow now uses a 1 um halo.
+
+.. list-table:: First cut (from the estimates, no longer holds)
    :header-rows: 1
 
    * - Figure
@@ -445,28 +546,23 @@ the escapes of its 267 pins on M4.
      - 52.0% (56.2% with the final's 8%)
      - 54.1%
 
-The outline follows from these areas and the data flow:
-
-- The tracker's height is the upright 42 um SRAM and 6 um above it for its keep-out and the wiring round its
-  end, 48 um. Its width is then 6,864 / 48 = 143 um.
-- The die's width is 360 um. Less 2 um at each side and three 4 um gaps, four lanes get 86 um each, and the
-  lane's height is then 9,632 / 86 = 112 um. Its 84 um SRAMs leave 28 um across the full width at the north
-  for the resampler and egress staging.
-- The die's height is 2 + 48 + 12 + 112 + 2 = 176 um, which gives 2.05:1.
-- The top's 10,000 cells (1,400 um2) spread over about 18,000 um2 of regions, channel and gaps, about 8%.
-  These regions are mostly routing.
+The first cut took the tracker's height from the upright 42 um SRAM and 6 um above it, 48 um, and its width
+as 6,864 / 48 = 143 um. It took the die's width as 360 um, which gave four lanes of 86 um and a lane height of
+9,632 / 86 = 112 um, and the die's height as 2 + 48 + 12 + 112 + 2 = 176 um (2.05:1). The aspects of both
+partitions come from that cut.
 
 Channel and pins
 ~~~~~~~~~~~~~~~~
 
-Over the tracker's span (x from 108.5 to 251.5) the channel between the tracker and lanes 1 and 2 is held to
+Over the tracker's span (x from 169 to 351) the channel between the tracker and lanes 1 and 2 is held to
 12 um, and only the channel carries the top's east-west wires there, because over a partition only M7
-(vertical) is the top's. The worst cut lies between lanes 1 and 2 (x = 180).
+(vertical) is the top's. The worst cut lies between lanes 1 and 2 (x = 260). Its wires are those of the first
+cut, since the buses did not change.
 
 .. list-table::
    :header-rows: 1
 
-   * - East-west wires at x = 180
+   * - East-west wires at x = 260
      - Count
    * - uplink bus, stage 1 to stage 2
      - 257
@@ -490,13 +586,13 @@ buses of lanes 1 and 2 on M7, ``dec_`` of lanes 1 and 2) use only vertical layer
 The top has 1,078 pins. The south edge has the DFE buses (4 x 36) below their lanes, ``core_clk``,
 ``core_rst_n`` and the 14 test pins. The north edge has the egress buses (4 x 72) above their lanes. The west
 edge has the 112 AXI pins, the 257 uplink inputs, ``cfg_clk``, ``ul_clk``, ``cfg_rst_n`` and ``ul_rst_n``,
-all between y = 2 and 62 beside the south band and the channel (373 pins in 60 um, on M4 and M6 alternately).
+all between y = 2 and 76 beside the south band and the channel (373 pins in 74 um, on M4 and M6 alternately).
 The east edge has the 257 uplink outputs at the same height. The DFE pins of lanes 1 and 2 lie on the
-tracker's stretch of the south edge, so they are placed on M7 and cross the tracker on M7, about 62 um from
-pin to lane.
+tracker's stretch of the south edge, so they are placed on M7 and cross the tracker on M7, about 74 um from
+pin to lane (62 um in the first cut).
 
-A lane has 335 pins. All but the 72 egress pins sit on its south edge, in the centre column between its SRAMs
-(x from 18 to 68 um in the lane). The tracker has 312 pins on its north edge.
+A lane has 335 pins. All but the 72 egress pins sit on its south edge, in the centre column between its SRAMs.
+The tracker has 312 pins on its north edge.
 
 Layers
 ~~~~~~
@@ -564,7 +660,7 @@ period). We take 0.5 ps per um for a buffered top-level wire at SS. A 100 um pie
    * - DFE ingress (south)
      - 360 ps
      - 517 ps
-     - port buffer and about 62 um to the lane's input register
+     - port buffer and about 74 um to the lane's input register
    * - egress (north)
      - 450 ps
      - 427 ps
@@ -582,7 +678,7 @@ period). We take 0.5 ps per um for a buffered top-level wire at SS. A 100 um pie
      - 530 ps
      - from stage 2 at the east edge
 
-Stage 1 to stage 2 crosses about 350 um in 990 ps (1,017 ps less uncertainty), against about 175 ps of wire and
+Stage 1 to stage 2 crosses about 510 um in 990 ps (1,017 ps less uncertainty), against about 255 ps of wire and
 75 ps of clock-to-output and setup.
 
 At each partition boundary the cycle (877 ps after uncertainty) is split into the partition's share inside
@@ -599,7 +695,7 @@ register's timing and a short wire.
    * - lane ``dfe_``
      - 480 ps
      - 397 ps
-     - 360 ps at the die pin, then 120 ps for the port buffer and 62 um of M7 (about 60 ps) and the 45 ps
+     - 360 ps at the die pin, then 120 ps for the port buffer, the M7 drop to the lane and the 45 ps
        window
    * - lane ``dmd_``
      - 530 ps
@@ -613,10 +709,14 @@ register's timing and a short wire.
      - 627 ps
      - 250 ps
      - up to 300 um to the status registers (about 225 ps)
-   * - lane ``dec_`` to tracker ``dec<k>_``
-     - 627 ps each
-     - 250 ps each
-     - 377 ps between the two partitions for up to 100 um (about 95 ps)
+   * - lane ``dec_``
+     - 627 ps
+     - 250 ps
+     - the top's wiring and the tracker's share
+   * - tracker ``dec<k>_``
+     - 600 ps
+     - 277 ps
+     - the lane's 250 ps, then 350 ps for up to 150 um through the channel and the top's regions
    * - tracker ``ctl_``, ``err_``, ``sts_``
      - 627 ps
      - 250 ps
@@ -625,6 +725,10 @@ register's timing and a short wire.
      - 150 ps
      - 727 ps
      - the last reset stage stands at the partition's edge, and the inside fans out to every register
+
+The DFE drop from the die pin to lanes 1 and 2 is about 74 um in the current floorplan, against 62 um in the
+first cut, for which the lane's 120 ps were set. At the first cut's rate (about 60 ps for 62 um) it takes
+about 12 ps more, which leaves that allowance about full. The top's ingress timing will show whether it holds.
 
 Paths between ``cfg_clk`` and ``core_clk`` (register file to shadow registers, status to the read mux) have
 one core period, because the clocks are edge-aligned. Both ends sit in the west region.
@@ -635,15 +739,16 @@ Clock tree
 - Each partition builds its own tree from its ``core_clk`` pin on M5, with BUFx12 buffers, and hangs the SRAM
   clock pins on the register tree after the tree is built. We budget 200 ps of insertion at SS inside a
   partition. Its measured figure is in the partition's views, and the top's branch to it is matched to it.
-- The top's core tree runs from the ``core_clk`` pin on the south edge (M7, at x = 185) up to the channel,
-  then as an H to x = 95 and 275 and on to x = 50, 140, 230 and 320, which lie below the four lanes' clock pins.
-  Every lane branch has the same 135 um from the centre, so the four lanes' clock pins get the same arrival.
+- The top's core tree runs from the ``core_clk`` pin on the south edge (M7, at x = 270) up to the channel,
+  then as an H to x = 140 and 400 and on to x = 75, 205, 335 and 465, which lie below the four lanes' clock
+  pins. Every lane branch has the same 195 um from the centre (135 um in the first cut), so the four lanes'
+  clock pins get the same arrival.
   The tracker's clock pin, near the trunk, gets a padded branch to the same arrival.
 - Top registers that talk to partitions (broadcast, shadow and status registers) are balanced to the
   partitions' internal arrival. The ``cfg_clk`` tree is balanced to the ``core_clk`` tree at the register
   file and the shadow registers.
 - The ``ul_clk`` trunk runs from its west pin to the middle of the channel and branches equally west and east,
-  about 175 um each way, so both uplink stages stay within 30 ps of the mean arrival against a window of 51 ps
+  about 255 um each way, so both uplink stages stay within 30 ps of the mean arrival against a window of 51 ps
   (5% of the period). A tree that followed the bus east would clock stage 2 some 120 to 200 ps after stage 1.
 - Port registers on ``core_clk`` must sit within 45 ps of the mean arrival, and clock pin slew stays under
   60 ps at the typical corner.
@@ -664,12 +769,14 @@ Power
 Power estimate
 ~~~~~~~~~~~~~~
 
-The SRAMs count 3 mW per 256x128 and 1.5 mW per 256x64, 27 mW for the ten. For the logic we take a quarter of
-the 117,000 cells as flops, with about 1.5 fF of clock pin and tree wire each. At 0.7 V and 1,105.92 MHz that is
-0.81 uW a flop, 24 mW before gating. The remaining logic at 10% activity and 1.5 fF adds about 7 mW. The block
-then draws about 60 mW, 0.95 W/mm2 over its 0.063 mm2, or 86 mA spread over 21 bumps a rail (about 4 mA a bump).
-A lane draws about 12 mW, half of it in its SRAMs, on 9,632 um2. These figures are estimates until the
-workload run's activity gives measured power.
+The SRAMs count 3 mW per 256x128 and 1.5 mW per 256x64, 27 mW for the ten. For the logic we take the trial
+netlist's flops (8,821 a lane, 7,377 in the tracker and about 1,970 in the top, 44,600 in all), with about
+1.5 fF of clock pin and tree wire each. At 0.7 V and 1,105.92 MHz that is 0.81 uW a flop, 36 mW before gating.
+The remaining 168,000 cells (mapped with ABC) at 10% activity and 1.5 fF add about 14 mW. The block then draws
+about 77 mW, 0.61 W/mm2 over its 0.126 mm2, or 110 mA spread over 40 bumps a rail (about 3 mA a bump). A lane
+draws about 16 mW, 6 mW of it in its SRAMs, on 20,660 um2. The first cut's figures (60 mW over 0.063 mm2 and
+21 bumps a rail) no longer hold. These figures are estimates until the workload run's activity gives measured
+power.
 
 Vt plan
 -------
@@ -685,8 +792,9 @@ Every flop except the synchronizers' two stages with asynchronous clear is a sca
 inside one clock domain. Each partition has four chains on ``core_clk``. At the top, chains 0 to 3 pass chain k
 of every partition and the top's own core flops, chain 4 holds the ``cfg_clk`` flops and chain 5 the ``ul_clk``
 flops. ``scan_en`` drives every clock gate's test enable. The flow stitches the chains after placement by
-location, and ASAP7's scan flop has only an inverted output, so chains invert. With a quarter of the cells as
-flops, chains 0 to 3 hold about 7,000 flops each (an estimate), which take 35 us a load at 200 MHz.
+location, and ASAP7's scan flop has only an inverted output, so chains invert. With the trial netlist,
+chains 0 to 3 hold about 10,700 partition flops each and their share of the top's core flops, and a load takes
+about 55 us at 200 MHz.
 
 Verification plan
 -----------------
@@ -703,13 +811,14 @@ bench's runs take under 40 s.
    * - ``rxa_lane_tb +test=workload``
      - sustained traffic, every egress and decimated sample against the model, ``FIGURE egress_samples_per_cycle``
    * - ``rxa_lane_tb +test=slips``
-     - slips in both directions at every slot, the NR retard rule, a new slip over a pending one, phase steps
+     - slips in both directions at every slot, the NR retard rule, a new slip over a pending one, phase steps,
+       a read start while reading
    * - ``rxa_lane_tb +test=rate``
      - NR rate words of both signs, the drift count with round omission and insertion, every NR sample
    * - ``rxa_lane_tb +test=reset``
      - reset in mid-traffic with loop requests inside it, the first cycle after reset, a short reset
    * - ``rxa_lane_tb +test=enable``
-     - starts while a group is disabled, group disable and enable in mid-traffic
+     - starts while a group is disabled, group disable and enable in mid-traffic, a write start while reading
    * - ``rxa_lane_tb +test=decimator``
      - reference carrier and frequency shift, decimated samples
    * - ``rxa_lane_tb +test=overflow``
@@ -725,9 +834,13 @@ bench's runs take under 40 s.
    * - ``rxa_tracker_tb +test=freq``
      - frequency offsets, the CORDIC angle
    * - ``rxa_tracker_tb +test=history``
-     - the full history depth at the longest CP
+     - the full history depth, a decimated normal CP of 255 in both groups
+   * - ``rxa_tracker_tb +test=silent``
+     - a silent lane, dropped and stray lane samples, the reference lane's phase
+   * - ``rxa_tracker_tb +test=disable``
+     - group disables at every point of a symbol, outputs due on the disable edge
    * - ``rxa_tracker_tb +test=reset``, ``+test=enable``, ``+test=random``
-     - reset and enable in mid-symbol, random inputs
+     - reset and enable in mid-symbol, random inputs and CP lengths
    * - ``rxa_tb +test=workload``
      - four aligned streams, a drifting NR group, AXI traffic, 614.4 Msps per lane, activity for power
    * - ``rxa_tb +test=registers``
@@ -742,8 +855,8 @@ bench's runs take under 40 s.
    * - ``rxa_tb +test=uplink``
      - the pass-through and its reset
 
-No run yet covers a write start while started, a read start while reading, a constant NR carrier offset at
-the top level or an off-centre sync block at the top level.
+No run yet covers a constant NR carrier offset at the top level or an off-centre sync block at the top
+level.
 
 Beyond the benches:
 
@@ -752,7 +865,9 @@ Beyond the benches:
   modes at SS and FF, and the layout and deck checks.
 - The four-state reset simulation (Icarus) starts the top with every flop unknown, with a group disabled,
   asserts the resets for their minimum lengths with the clocks running, and fails if any top-level output or
-  any partition's ``ctl_`` or ``loop_`` pin is unknown after reset.
+  any partition's ``ctl_`` or ``loop_`` pin is unknown after reset. So far it has been run on the lane's RTL
+  alone, with both groups enabled and with each group alone, and shows no control or data output unknown. It
+  is not yet a script of the repository, and the top's run is not built yet.
 - The scan shift simulation flushes a pattern through every chain of the final netlist in mode ``shift``
   and checks each chain's length and inversion.
 - A floorplan check in CI holds the placed design to the floorplan and scan targets (utilization, keep-outs,
@@ -764,7 +879,7 @@ Final revision
 
 The final revision defers each slip to the start of the next cyclic prefix of the carrier being read. Each
 lane gains a symbol timer per carrier, a deferral term in the read-position update and two registers, about 8%
-more logic (1,760 cells, 56% utilization in the same outline).
+more logic (about 3,500 cells on the trial netlist's lane, about 56% utilization in the same outline).
 
 - The timers are loaded from the per-group symbol-start strobe and its long-CP mark on ``loop_``, which come
   from the tracker's symbol counter through the same stages as slips, and are moved with each applied slip.
