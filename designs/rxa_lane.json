@@ -40,7 +40,8 @@
       "+test=overflow",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -164,14 +164,26 @@ package rxa_lane_model_pkg;
 
   // LANE
 
-  // One lane at its pins. In each cycle t, report that cycle's pins in this order: levels
-  // (group enables first), the DFE sample, then pulses. Then call advance(t) and read
-  // egress(g, t), dec_pop(g, ..) and the status functions. Cycles never decrease. In core reset
-  // report nothing and call reset() each cycle. Egress is predicted once set_grid_phase() has
-  // given the period start, which a bench learns from the first valid sample after reset. After
-  // a group disable or a write start while reading, the old stream drains by the sampling-instant
-  // rule, and a bench should also accept no output for 60 cycles. drift_decisions holds the
-  // sampling instant (P - S) and D of every decision, and a caller may pop it.
+  // One lane at its pins. In each cycle t, report the levels first (group enables first), then
+  // the DFE sample and the pulses of t in either order, then call advance(t) and read
+  // egress(g, t), dec_pop(g, ..) and the status functions. A write start in t discards the sample
+  // of t whichever comes first, since samples are accepted from t+1. Cycles never decrease. In
+  // core reset report nothing and call reset() each cycle. Egress is predicted once
+  // set_grid_phase() has given the period start, which a bench learns from the first valid sample
+  // after reset. drift_decisions holds the sampling instant (P - S) and D of every decision, and a
+  // caller may pop it.
+  //
+  // At a write start or read start while reading, the old run's outputs whose sampling instant
+  // is before the pulse are predicted with their data. That data is marked unknown where the
+  // specification leaves it open: a word that was completed less than WRITE_LATENCY cycles before
+  // a write start may still have been in the write queue that the restart empties, and a word
+  // whose address the new run has already written again may have been fetched after that write.
+  // Their fetches, and those still queued at the stop, may be served against the new write
+  // pointers, so they count as possible underflows only. Fetches of a lapped ring count as
+  // possible underflows too, because a wrap-aware compare on the 7-bit pointers cannot tell the
+  // side. After a group disable or a write start while reading, old outputs may still leave for
+  // 60 cycles but need not, so a bench should also accept none in that window, together with the
+  // decimator outputs that depend on them.
   class rxa_lane_model;
 
     int taps;
@@ -199,6 +211,9 @@ package rxa_lane_model_pkg;
     int run_word_base[8];
     int run_word_limit[8];
     bit run_draining[2];             // the read side still drains an epoch that a write start ended
+    int write_start_at[2];           // cycle of the last write start pulse
+    int accepted_at[8];              // cycle of the last accepted sample
+    int run_stop_at[8];              // write start that ended the epoch being read, or UNSET
 
     // read side: start and stop requests waiting for their sampling instant
     change_t run_events[2][$];       // value 1 start, 0 stop
@@ -272,7 +287,11 @@ package rxa_lane_model_pkg;
         freq_shift_changes[g].delete();
         slips[g].delete();
         processed[g] = UNSET;
-        for (int c = 0; c < 4; c++) slip_next[g * 4 + c] = 0;
+        write_start_at[g] = UNSET;
+        for (int c = 0; c < 4; c++) begin
+          slip_next[g * 4 + c] = 0;
+          accepted_at[g * 4 + c] = UNSET;
+        end
         overflow_definite[g] = 0;
         overflow_possible[g] = 0;
         underflow_definite[g] = 0;
@@ -329,7 +348,19 @@ package rxa_lane_model_pkg;
     // side from the output whose sampling instant it reaches.
     function void write_start(int cycle, int g);
       if (!enabled[g]) return;
+      for (int c = 0; c < 4; c++) begin
+        int index;
+        index = g * 4 + c;
+        if (started[g] && accepted_at[index] == cycle) begin
+          if ((samples[index].size() - write_sample_base[index]) % 4 == 0) void'(word_done[index].pop_back());
+          void'(samples[index].pop_back());
+        end
+      end
       clear_write_side(g, 1'b1);
+      write_start_at[g] = cycle;
+      for (int c = 0; c < 4; c++) begin
+        if (run_stop_at[g * 4 + c] == UNSET) run_stop_at[g * 4 + c] = cycle;
+      end
       started[g] = 1'b1;
       run_draining[g] = reading[g];
       run_events[g].push_back('{cycle, 0});
@@ -350,7 +381,8 @@ package rxa_lane_model_pkg;
       index = g * 4 + tag[1:0];
       if (!enabled[g]) return;
       seen[index] = 1'b1;
-      if (!started[g]) return;
+      if (!started[g] || cycle <= write_start_at[g]) return;
+      accepted_at[index] = cycle;
       samples[index].push_back(data);
       if ((samples[index].size() - write_sample_base[index]) % 4 == 0) begin
         word_done[index].push_back(cycle);
@@ -487,6 +519,38 @@ package rxa_lane_model_pkg;
       for (int c = 0; c < 4; c++) seen[g * 4 + c] = 1'b0;
     endfunction
 
+    // Fetches that the old run queued and never used. After a write start they may be served
+    // against the new write pointers; before a read restart, against the old ones.
+    function void close_fetches(int g, int pulse);
+      int stale[$];
+      foreach (fetch_time[key]) begin
+        int index;
+        int word;
+        index = key >> 20;
+        word = key & 20'hfffff;
+        if (index / 4 != g) continue;
+        if (word > used_word[index] &&
+            (run_stop_at[index] != UNSET ||
+             run_word_base[index] + word >= run_word_limit[index] ||
+             run_word_base[index] + word >= word_done[index].size() ||
+             word_done[index][run_word_base[index] + word] + WRITE_LATENCY >= fetch_time[key] ||
+             lapped(index, word, pulse + LOOP_SAMPLE_LEAD))) begin
+          underflow_possible[g]++;
+        end
+        stale.push_back(key);
+      end
+      foreach (stale[i]) fetch_time.delete(stale[i]);
+    endfunction
+
+    // The write side may have written word w + RING_WORDS by the cycle, so that the 7-bit pointers
+    // no longer tell whether w is behind or ahead.
+    function bit lapped(int index, int w, int cycle);
+      int later;
+      later = run_word_base[index] + w + RING_WORDS;
+      if (later >= run_word_limit[index]) return 1'b0;
+      return later < word_done[index].size() && word_done[index][later] <= cycle;
+    endfunction
+
     function void begin_run(int g, int start);
       int earliest;
       reading[g] = 1'b1;
@@ -501,6 +565,7 @@ package rxa_lane_model_pkg;
         run_sample_base[index] = write_sample_base[index];
         run_word_base[index] = write_word_base[index];
         run_word_limit[index] = 32'h7fffffff;
+        run_stop_at[index] = UNSET;
         run_draining[g] = 1'b0;
         history_cycle[index].delete();
         history_position[index].delete();
@@ -528,6 +593,7 @@ package rxa_lane_model_pkg;
       while (run_events[g].size() > 0 && cycle - LOOP_SAMPLE_LEAD >= run_events[g][0].cycle) begin
         change_t run_event;
         run_event = run_events[g].pop_front();
+        if (reading[g]) close_fetches(g, run_event.cycle);
         if (run_event.value == 1) begin_run(g, run_event.cycle);
         else reading[g] = 1'b0;
       end
@@ -701,6 +767,7 @@ package rxa_lane_model_pkg;
       int fetched;
       bit possible;
       bit overwritten;
+      bit late;                      // may meet write pointers that cannot tell it
       index = g * 4 + carrier;
       key = (index << 20) | w;
       fetched = fetch_time.exists(key) ? fetch_time[key] : cycle - LOOP_SAMPLE_LEAD;
@@ -712,6 +779,18 @@ package rxa_lane_model_pkg;
       overwritten = (run_word_base[index] + w + RING_WORDS < word_done[index].size()) &&
                     (word_done[index][run_word_base[index] + w + RING_WORDS] + 1 < cycle);
       if (run_word_base[index] + w >= run_word_limit[index]) overwritten = 1'b1;
+      late = lapped(index, w, cycle);
+
+      // old run after a write start: the restart empties the write queue, and the new run
+      // writes the same addresses again from word 0
+      if (run_stop_at[index] != UNSET) begin
+        int again;
+        if (cycle > run_stop_at[index] + 1) late = 1'b1;
+        if (done != 32'h7fffffff && done + WRITE_LATENCY >= run_stop_at[index]) overwritten = 1'b1;
+        again = write_word_base[index] + (w % RING_WORDS);
+        if (again < word_done[index].size() && word_done[index][again] < cycle) overwritten = 1'b1;
+      end
+      if (late && !possible) underflow_possible[g]++;
       word_known[key] = !possible && !overwritten;
       if (fetch_time.exists(key)) fetch_time.delete(key);
     endfunction

@@ -5,11 +5,11 @@ module rxa_lane_tb;
   import rxa_pkg::*;
   import rxa_lane_model_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 30000;
+  localparam int WATCHDOG_CYCLES = 40000;
   localparam int MAX_ERRORS = 10;
   localparam int STATUS_LATENCY_LIMIT = 12;
   localparam int DEC_LATENCY_LIMIT = 64;
-  localparam int STOP_WINDOW = 60;           // cycles after a stop in which outputs may still drain
+  localparam int STOP_WINDOW = 60;           // cycles after a stop in which outputs may still leave
 
   // CLOCK AND PINS
 
@@ -196,6 +196,7 @@ module rxa_lane_tb;
   int traffic_order = FIXED;
   bit traffic_full_scale = 1'b0;
   bit [7:0] traffic_mask = 8'hff;            // bit g*4+c
+  int traffic_extra[8] = '{default: 0};      // FIXED only: more samples a period, in the free slots
   bit request_sample = 1'b0;                 // one extra NR carrier 0 sample
   bit traffic_constant = 1'b0;
   logic [31:0] traffic_value = '0;
@@ -301,6 +302,19 @@ module rxa_lane_tb;
         end
         traffic_plan_valid[9 * r + 5] = 1'b1;
         traffic_plan[9 * r + 5] = {1'b0, r[1:0]};
+      end
+      begin
+        int free;
+        free = 0;
+        for (int index = 0; index < 8; index++) begin
+          for (int k = 0; k < traffic_extra[index]; k++) begin
+            int slot;
+            slot = 9 * (free % 4) + ((free / 4 == 0) ? 4 : 5 + free / 4);
+            traffic_plan_valid[slot] = 1'b1;
+            traffic_plan[slot] = 3'(index);
+            free++;
+          end
+        end
       end
       return;
     end
@@ -426,7 +440,7 @@ module rxa_lane_tb;
     pushed_rate = request_rate;
     force_push = 1'b0;
 
-    if (dfe_valid) model.dfe_sample(cycle, dfe_tag, dfe_data);
+    // pulses ahead of the sample, so that a write start must discard the sample of its own cycle
     for (int g = 0; g < 2; g++) begin
       if (loop_write_start[g] && enable[g]) begin
         if (model.read_active(g)) note_stop(g);
@@ -443,6 +457,7 @@ module rxa_lane_tb;
       if (loop_slip[g]) model.slip(cycle, g, loop_slip_retard[g]);
     end
     if (loop_nr_step_valid) model.nr_step(cycle, int'($signed(loop_nr_step)));
+    if (dfe_valid) model.dfe_sample(cycle, dfe_tag, dfe_data);
     if (verbose && loop_nr_step_valid) $display("cycle %0d: step %0d", cycle, $signed(loop_nr_step));
     if (verbose && loop_slip != 0) $display("cycle %0d: slip %b retard %b", cycle, loop_slip, loop_slip_retard);
     model.advance(cycle);
@@ -479,7 +494,7 @@ module rxa_lane_tb;
       if (level[g] && !ready_level[modulo(cycle - 1, 64)][g]) ready_rise[g] = cycle;
     end
     ready_level[modulo(cycle, 64)] = level;
-    if (reset_run >= 3) begin
+    if (reset_run >= 1) begin
       check_reset_outputs();
     end else if (cycle - reset_cycle > 3 && cycle > 3) begin
       check_egress(LTE, dmd_lte_valid, dmd_lte_carrier, dmd_lte_data, dmd_lte_slip);
@@ -662,9 +677,7 @@ module rxa_lane_tb;
       end else if (sts_overflow[g] !== 1'b0) begin
         fail($sformatf("sts_overflow[%0d] unknown", g));
       end
-      if (sts_underflow[g] === 1'b1 && cycle <= tolerant_until[g]) begin
-        // a draining read side may compare against the new write pointers
-      end else if (sts_underflow[g] === 1'b1) begin
+      if (sts_underflow[g] === 1'b1) begin
         underflow_pulses[g]++;
         underflow_times[g].push_back(cycle);
       end else if (sts_underflow[g] !== 1'b0) begin
@@ -752,10 +765,10 @@ module rxa_lane_tb;
   endfunction
 
   // Overflow and underflow totals of both groups against the model's bounds. Expectation per
-  // group: NONE, SOME or ANY (not judged).
+  // group: NONE, SOME (at least one certain) or BOUNDED (within the bounds only).
   localparam int NONE = 0;
   localparam int SOME = 1;
-  localparam int ANY = 2;
+  localparam int BOUNDED = 2;
 
   function automatic void check_fault_totals(int overflow_lte, int overflow_nr, int underflow_lte, int underflow_nr);
     int expect_overflow[2];
@@ -768,11 +781,11 @@ module rxa_lane_tb;
       int underflow_low;
       int underflow_high;
       model.fault_bounds(g, overflow_low, overflow_high, underflow_low, underflow_high);
-      if (expect_overflow[g] != ANY && (overflow_pulses[g] < overflow_low || overflow_pulses[g] > overflow_high)) begin
+      if (overflow_pulses[g] < overflow_low || overflow_pulses[g] > overflow_high) begin
         fail($sformatf("sts_overflow[%0d]: %0d pulses, expected %0d to %0d", g, overflow_pulses[g],
                        overflow_low, overflow_high));
       end
-      if (expect_underflow[g] != ANY && (underflow_pulses[g] < underflow_low || underflow_pulses[g] > underflow_high)) begin
+      if (underflow_pulses[g] < underflow_low || underflow_pulses[g] > underflow_high) begin
         fail($sformatf("sts_underflow[%0d]: %0d pulses, expected %0d to %0d", g, underflow_pulses[g],
                        underflow_low, underflow_high));
       end
@@ -794,6 +807,15 @@ module rxa_lane_tb;
   task automatic at_cycle(int target);
     if (cycle >= target) fail($sformatf("test step for cycle %0d came late", target));
     while (cycle < target - 1) step();
+  endtask
+
+  // Returns so that a reset requested now has its first edge where group g's decimator output
+  // would have been registered.
+  task automatic wait_decimator_output(int g);
+    while (!dec_latency_known[g] || dec_expected[g].size() == 0 ||
+           dec_expected[g][0].cycle + dec_latency[g] != cycle + 2) begin
+      step();
+    end
   endtask
 
   task automatic core_reset(int length);
@@ -1054,8 +1076,9 @@ module rxa_lane_tb;
     random_loop_events(500, 60, 60, 1'b0);
     check_fault_totals(NONE, NONE, NONE, NONE);
 
-    // reset in mid-traffic with loop requests inside it
+    // reset in mid-traffic with loop requests inside it, and its first edge on a decimator output
     step(random_range(0, 35));
+    wait_decimator_output(LTE);
     request_rst_n = 1'b0;
     step(3);
     request_slip = 2'b11;
@@ -1085,6 +1108,7 @@ module rxa_lane_tb;
     check_fault_totals(NONE, NONE, NONE, NONE);
 
     // a reset of the minimum length, seven cycles as the top distributes it, then the start sequence
+    wait_decimator_output(NR);
     core_reset(7);
     start_both(700, 400);
     wait_reading(LTE);
@@ -1196,7 +1220,8 @@ module rxa_lane_tb;
     wait_reading(LTE);
     step(1200);
     traffic_constant = 1'b0;
-    check_fault_totals(NONE, NONE, NONE, NONE);
+    // fetches of the old run may meet the new write pointers
+    check_fault_totals(NONE, NONE, BOUNDED, BOUNDED);
   endtask
 
   task automatic test_overflow();
@@ -1221,7 +1246,60 @@ module rxa_lane_tb;
     wait_reading(NR);
     step(800);
     // The 7-bit pointers cannot tell the underflow side once the ring is lapped.
-    check_fault_totals(NONE, SOME, NONE, ANY);
+    check_fault_totals(NONE, SOME, NONE, BOUNDED);
+  endtask
+
+  // The LTE carriers pass word 128 and the NR carriers word 256 while they are read, so that
+  // every bit of the write pointers turns over. Around these wraps one carrier of each group is
+  // starved into underflow and one flooded into overflow, and each is then brought back.
+  task automatic test_wrap();
+    int lte_start;
+    int nr_start;
+    traffic_order = FIXED;
+    bring_up(2'b11);
+    request_ref = '{3, 1};
+    start_both(700, 400);
+    lte_start = write_start_cycle[LTE];
+    nr_start = write_start_cycle[NR];
+    wait_reading(NR);
+
+    // NR carrier 1 starved across word 128
+    at_cycle(nr_start + 120 * GRID_PERIOD);
+    traffic_mask[5] = 1'b0;
+    step(16 * GRID_PERIOD);
+    traffic_mask[5] = 1'b1;
+    traffic_extra[5] = 4;
+    step(16 * GRID_PERIOD);
+    traffic_extra[5] = 0;
+
+    // NR carrier 2 flooded until it overflows near word 256
+    at_cycle(nr_start + 153 * GRID_PERIOD);
+    traffic_extra[6] = 4;
+    while (model.overflow_definite[NR] == 0) step();
+    traffic_extra[6] = 0;
+    traffic_mask[6] = 1'b0;
+    step(6 * GRID_PERIOD);
+    traffic_mask[6] = 1'b1;
+
+    // LTE carrier 1 flooded until it overflows near word 128
+    at_cycle(lte_start + 7900);
+    traffic_extra[1] = 4;
+    while (model.overflow_definite[LTE] == 0) step();
+    traffic_extra[1] = 0;
+    traffic_mask[1] = 1'b0;
+    step(12 * GRID_PERIOD);
+    traffic_mask[1] = 1'b1;
+
+    // LTE carrier 3 starved across word 128
+    at_cycle(lte_start + 124 * 4 * GRID_PERIOD);
+    traffic_mask[3] = 1'b0;
+    step(30 * GRID_PERIOD);
+    traffic_mask[3] = 1'b1;
+    traffic_extra[3] = 1;
+    step(30 * GRID_PERIOD);
+    traffic_extra[3] = 0;
+    step(40 * GRID_PERIOD);
+    check_fault_totals(SOME, SOME, SOME, SOME);
   endtask
 
   task automatic test_random();
@@ -1271,6 +1349,7 @@ module rxa_lane_tb;
       "decimator": test_decimator();
       "overflow": test_overflow();
       "random": test_random();
+      "wrap": test_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
