@@ -1,4 +1,4 @@
-// Sum of samples times fixed coefficients, built from signed-digit shifts.
+// Sum of samples times fixed coefficients in carry-save form, built from signed-digit shifts.
 module rxa_lane_constant_sum #(
   parameter int COUNT = 3,
   parameter int SAMPLE_WIDTH = 16,
@@ -8,7 +8,8 @@ module rxa_lane_constant_sum #(
   parameter logic [RESULT_WIDTH-1:0] BIAS = '0               // constant added to the sum
 ) (
   input  logic [COUNT-1:0][SAMPLE_WIDTH-1:0] samples,
-  output logic signed [RESULT_WIDTH-1:0]     sum
+  output logic [RESULT_WIDTH-1:0]            sum,      // sum + carry is the total, modulo 2^RESULT_WIDTH
+  output logic [RESULT_WIDTH-1:0]            carry
 );
 
   localparam int DIGITS = COEFF_WIDTH + 1;
@@ -72,17 +73,53 @@ module rxa_lane_constant_sum #(
     assign minus[i] = {samples[i][SAMPLE_WIDTH-1], ~samples[i][SAMPLE_WIDTH-2:0]};
   end
 
-  always_comb begin
-    sum = OFFSET;
-    for (int i = 0; i < COUNT; i++) begin
-      for (int p = 0; p < DIGITS; p++) begin
-        if (RECODED[2*(i*DIGITS+p) +: 2] == 2'b01) begin
-          sum = sum + (RESULT_WIDTH'(plus[i]) << p);
-        end else if (RECODED[2*(i*DIGITS+p) +: 2] == 2'b11) begin
-          sum = sum + (RESULT_WIDTH'(minus[i]) << p);
-        end
+  // One operand per nonzero digit, and the offset
+  function automatic int terms();
+    int count;
+    count = 0;
+    for (int k = 0; k < 2 * COUNT * DIGITS; k += 2) begin
+      if (RECODED[k] != 1'b0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int term_index(input int i, input int p);
+    int count;
+    count = 1;
+    for (int k = 0; k < 2 * (i * DIGITS + p); k += 2) begin
+      if (RECODED[k] != 1'b0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  localparam int TERMS = terms() + 1;
+
+  logic [TERMS-1:0][RESULT_WIDTH-1:0] operands;
+
+  assign operands[0] = OFFSET;
+
+  for (genvar i = 0; i < COUNT; i++) begin : g_sample
+    for (genvar p = 0; p < DIGITS; p++) begin : g_digit
+      if (RECODED[2*(i*DIGITS+p) +: 2] == 2'b01) begin : g_plus
+        assign operands[term_index(i, p)] = RESULT_WIDTH'(plus[i]) << p;
+      end else if (RECODED[2*(i*DIGITS+p) +: 2] == 2'b11) begin : g_minus
+        assign operands[term_index(i, p)] = RESULT_WIDTH'(minus[i]) << p;
       end
     end
   end
+
+  // CARRY-SAVE SUM
+  rxa_lane_compressor #(
+    .COUNT (TERMS),
+    .WIDTH (RESULT_WIDTH)
+  ) u_compressor (
+    .operands (operands),
+    .sum      (sum),
+    .carry    (carry)
+  );
 
 endmodule

@@ -82,17 +82,21 @@ module rxa_lane_decimation_filter #(
   logic signed [PRODUCT_WIDTH-1:0]     product_q;
   logic                                add_valid;
   logic [1:0]                          add_target;
-  logic                                add_clear;
   logic                                add_complete;
   logic                                add_quadrature;
   logic signed [PRODUCT_WIDTH-1:0]     add_product;
   logic signed [PRODUCT_WIDTH-1:0]     add_product_q;
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_i [4];
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_q [4];
-  logic signed [ACCUMULATOR_WIDTH-1:0] old;
-  logic signed [ACCUMULATOR_WIDTH-1:0] old_q;
+  logic [1:0]                          issue_target;
+  logic signed [ACCUMULATOR_WIDTH-1:0] add_old;    // accumulator before the add, 0 after a clear
+  logic signed [ACCUMULATOR_WIDTH-1:0] add_old_q;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum_q;
+  logic                                finish_valid;
+  logic                                finish_quadrature;
+  logic signed [ACCUMULATOR_WIDTH-1:0] finish_sum;
+  logic signed [ACCUMULATOR_WIDTH-1:0] finish_sum_q;
   logic [7:0]                          result_i;   // serial: I of the output, until its Q is done
 
   // INPUT SEQUENCE
@@ -173,31 +177,34 @@ module rxa_lane_decimation_filter #(
     if (!rst_n) begin
       add_valid <= 1'b0;
       add_target <= '0;
-      add_clear <= 1'b0;
       add_complete <= 1'b0;
       add_quadrature <= 1'b0;
     end else begin
       add_valid <= issue_valid;
-      add_target <= issue_base + tap_group;
-      add_clear <= issue_first;
+      add_target <= issue_target;
       add_complete <= (tap_group == 2'd0) & (issue_phase == COUNT_BITS'(FACTOR - 1));
       add_quadrature <= quadrature;
     end
   end
 
+  // The accumulator is read one cycle ahead of its add, so that the select by target is off
+  // the adder's path. Inputs come at least four cycles apart (nine in serial order), so every
+  // write of an earlier input has landed before a later input reads the same accumulator.
+  assign issue_target = issue_base + tap_group;
+
   always_ff @(posedge clk) begin
     add_product <= product;
     add_product_q <= product_q;
+    add_old <= issue_first ? '0 : (quadrature ? accumulator_q[issue_target] : accumulator_i[issue_target]);
+    add_old_q <= issue_first ? '0 : accumulator_q[issue_target];
   end
 
   // ACCUMULATE
   // The first input after a clear finds every accumulator as 0, since it touches all four.
   // In serial order a step adds its product to the I or the Q accumulator, and in parallel
   // order the first adder takes I and the second Q.
-  assign old = add_clear ? '0 : (add_quadrature ? accumulator_q[add_target] : accumulator_i[add_target]);
-  assign old_q = add_clear ? '0 : accumulator_q[add_target];
-  assign sum = old + ACCUMULATOR_WIDTH'(add_product);
-  assign sum_q = old_q + ACCUMULATOR_WIDTH'(add_product_q);
+  assign sum = add_old + ACCUMULATOR_WIDTH'(add_product);
+  assign sum_q = add_old_q + ACCUMULATOR_WIDTH'(add_product_q);
 
   always_ff @(posedge clk) begin
     if (add_valid && (!SERIAL || !add_quadrature)) begin
@@ -212,9 +219,28 @@ module rxa_lane_decimation_filter #(
   end
 
   // ROUND AND SATURATE
+  // A completed sum is registered before its rounding, so that the accumulate adder and the
+  // rounding adder sit in different cycles.
   always_ff @(posedge clk) begin
-    if (add_valid && add_complete && !add_quadrature) begin
-      result_i <= saturate(sum);
+    if (!rst_n) begin
+      finish_valid <= 1'b0;
+      finish_quadrature <= 1'b0;
+    end else begin
+      finish_valid <= add_valid & add_complete;
+      finish_quadrature <= add_quadrature;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_valid && add_complete) begin
+      finish_sum <= sum;
+      finish_sum_q <= sum_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish_valid && !finish_quadrature) begin
+      result_i <= saturate(finish_sum);
     end
   end
 
@@ -222,16 +248,16 @@ module rxa_lane_decimation_filter #(
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= add_valid & add_complete & (SERIAL == add_quadrature);
+      out_valid <= finish_valid & (SERIAL == finish_quadrature);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (add_valid && add_complete && !SERIAL) begin
-      out_data <= {saturate(sum), saturate(sum_q)};
+    if (finish_valid && !SERIAL) begin
+      out_data <= {saturate(finish_sum), saturate(finish_sum_q)};
     end
-    if (add_valid && add_complete && SERIAL && add_quadrature) begin
-      out_data <= {result_i, saturate(sum)};
+    if (finish_valid && SERIAL && finish_quadrature) begin
+      out_data <= {result_i, saturate(finish_sum)};
     end
   end
 

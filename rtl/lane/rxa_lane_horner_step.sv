@@ -11,50 +11,51 @@ module rxa_lane_horner_step #(
   output logic signed [RESULT_WIDTH-1:0] result
 );
 
-  // mu is split into a low slice of 9 bits and a high slice of 7, so that each stage holds
-  // one short multiply and the two slices take nine Booth digits together.
-  localparam int LOW_BITS = 9;
-  localparam int HIGH_BITS = 16 - LOW_BITS;
+  localparam int WIDTH = 40;
+  localparam int ROWS = 9 + 2;    // Booth digits of {0, mu}, then their corrections
 
-  logic signed [H_WIDTH+LOW_BITS:0]  low_product;
-  logic signed [H_WIDTH+HIGH_BITS:0] high_product;
-  logic signed [H_WIDTH+LOW_BITS:0]  low_held;
-  logic signed [H_WIDTH+HIGH_BITS:0] high_held;
-  logic signed [19:0] v_held;
-  logic signed [39:0] total;
-  logic signed [23:0] shifted;
+  logic [ROWS-1:0][WIDTH-1:0] rows;
+  logic [ROWS:0][WIDTH-1:0]   operands;
+  logic [WIDTH-1:0]           sum;
+  logic [WIDTH-1:0]           carry;
+  logic [WIDTH-1:0]           sum_held;
+  logic [WIDTH-1:0]           carry_held;
+  logic [WIDTH-1:0]           total;
+  logic signed [23:0]         shifted;
 
-  // PARTIAL PRODUCTS
-  rxa_lane_multiplier #(
+  // PRODUCT IN CARRY-SAVE FORM
+  // The product and v are reduced to two words without carry propagation, so that the first
+  // stage holds no long adder. v and the rounding bit enter above and at bit 15, so one shift
+  // of the final sum gives round(h * mu, 16) + v exactly.
+  rxa_lane_booth_rows #(
     .A_WIDTH (H_WIDTH),
-    .B_WIDTH (LOW_BITS + 1)
-  ) u_low (
-    .a       (h),
-    .b       ({1'b0, mu[LOW_BITS-1:0]}),
-    .product (low_product)
+    .B_WIDTH (17),
+    .WIDTH   (WIDTH)
+  ) u_rows (
+    .a    (h),
+    .b    ({1'b0, mu}),
+    .rows (rows)
   );
 
-  rxa_lane_multiplier #(
-    .A_WIDTH (H_WIDTH),
-    .B_WIDTH (HIGH_BITS + 1)
-  ) u_high (
-    .a       (h),
-    .b       ({1'b0, mu[15:LOW_BITS]}),
-    .product (high_product)
+  assign operands = {rows, {{4{v[19]}}, v, 1'b1, 15'd0}};
+
+  rxa_lane_compressor #(
+    .COUNT (ROWS + 1),
+    .WIDTH (WIDTH)
+  ) u_compressor (
+    .operands (operands),
+    .sum      (sum),
+    .carry    (carry)
   );
 
   always_ff @(posedge clk) begin
-    low_held <= low_product;
-    high_held <= high_product;
-    v_held <= v;
+    sum_held <= sum;
+    carry_held <= carry;
   end
 
   // SUM AND ROUND
-  // v and the rounding bit enter above and at bit 15, so one shift gives round(h * mu, 16) + v
-  // exactly, and the two share one operand.
-  assign total = {{4{v_held[19]}}, v_held, 1'b1, 15'd0} + 40'(low_held) + (40'(high_held) <<< LOW_BITS);
-
-  assign shifted = 24'(total >>> 16);
+  assign total = sum_held + carry_held;
+  assign shifted = 24'(total[WIDTH-1:16]);
 
   always_ff @(posedge clk) begin
     if (SATURATE && shifted > 24'sd32767) begin

@@ -27,12 +27,17 @@ module rxa_lane_mixer (
   logic               table_first;
   logic signed [11:0] table_value;
   logic signed [15:0] table_operand;
-  logic signed [27:0] product;
+  logic [7:0][28:0]   rows;              // Booth rows of the product, with their corrections
+  logic [28:0]        product_sum;
+  logic [28:0]        product_carry;
   logic               product_valid;
   logic [1:0]         product_step;
   logic               product_first;
-  logic signed [27:0] product_held;
-  logic signed [27:0] partial;
+  logic [28:0]        product_sum_held;
+  logic [28:0]        product_carry_held;
+  logic [28:0]        pair_sum;          // first product of the pair, on the second
+  logic [28:0]        pair_carry;
+  logic [10:0][28:0]  operands;
   logic signed [28:0] sum;
   logic signed [17:0] rounded;
   logic signed [15:0] saturated;
@@ -114,13 +119,30 @@ module rxa_lane_mixer (
   end
 
   // MULTIPLY
-  rxa_lane_multiplier #(
+  // The product is reduced in carry-save form. The first product of each pair (even steps)
+  // takes the rounding constant, and the second takes the first, still in carry-save form,
+  // into its own reduction, so that the sum stage holds one adder ahead of the saturation.
+  rxa_lane_booth_rows #(
     .A_WIDTH (16),
-    .B_WIDTH (12)
-  ) u_multiplier (
-    .a       (table_operand),
-    .b       (table_value),
-    .product (product)
+    .B_WIDTH (12),
+    .WIDTH   (29)
+  ) u_rows (
+    .a    (table_operand),
+    .b    (table_value),
+    .rows (rows)
+  );
+
+  assign pair_sum = table_step[0] ? product_sum_held : 29'd0;
+  assign pair_carry = table_step[0] ? product_carry_held : 29'd0;
+  assign operands = {rows, pair_sum, pair_carry, 18'd0, ~table_step[0], 10'd0};
+
+  rxa_lane_compressor #(
+    .COUNT (11),
+    .WIDTH (29)
+  ) u_compressor (
+    .operands (operands),
+    .sum      (product_sum),
+    .carry    (product_carry)
   );
 
   always_ff @(posedge clk) begin
@@ -136,18 +158,16 @@ module rxa_lane_mixer (
   end
 
   always_ff @(posedge clk) begin
-    product_held <= product;
+    product_sum_held <= product_sum;
+    product_carry_held <= product_carry;
   end
 
   // SUM, ROUND AND SATURATE
-  assign sum = 29'(partial) + 29'(product_held);
-  assign rounded = 18'((sum + 29'sd1024) >>> 11);
+  assign sum = product_sum_held + product_carry_held;
+  assign rounded = 18'(sum >>> 11);
   assign saturated = saturate(rounded);
 
   always_ff @(posedge clk) begin
-    if (product_valid && !product_step[0]) begin
-      partial <= product_held;
-    end
     if (product_valid && product_step == 2'd1) begin
       first_result <= saturated;
     end

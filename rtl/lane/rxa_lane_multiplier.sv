@@ -8,59 +8,25 @@ module rxa_lane_multiplier #(
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
-  localparam int DIGITS = (B_WIDTH + 1) / 2;
+  localparam int ROWS = (B_WIDTH + 1) / 2 + 2;
   localparam int WIDTH = A_WIDTH + B_WIDTH;
 
-  // Each row is kept unsigned with its sign bit inverted, and one constant takes back the
-  // offsets, so that no row needs sign extension.
-  function automatic logic [WIDTH-1:0] offset();
-    logic [WIDTH-1:0] total;
-    total = '0;
-    for (int d = 0; d < DIGITS; d++) begin
-      total = total - (WIDTH'(1) << (A_WIDTH + 2 * d));
-    end
-    return total;
-  endfunction
+  logic [ROWS-1:0][WIDTH-1:0] rows;
 
-  localparam logic [WIDTH-1:0] OFFSET = offset();
-
-  logic [2*DIGITS:0]            extended;
-  logic [DIGITS-1:0][WIDTH-1:0] rows;
-  logic [WIDTH-1:0]             negatives;
-
-  assign extended = {{(2 * DIGITS - B_WIDTH){b[B_WIDTH-1]}}, b, 1'b0};
-
-  // DIGIT ROWS
-  for (genvar d = 0; d < DIGITS; d++) begin : g_digit
-    logic [2:0]       group;
-    logic             single;
-    logic             double;
-    logic             negative;
-    logic [A_WIDTH:0] multiple;
-    logic [A_WIDTH:0] term;
-
-    assign group = extended[2*d +: 3];
-    assign single = group[0] ^ group[1];
-    assign double = (group == 3'b011) | (group == 3'b100);
-    assign negative = group[2] & ~(group[1] & group[0]);
-    assign multiple = ({(A_WIDTH + 1){single}} & {a[A_WIDTH-1], a}) | ({(A_WIDTH + 1){double}} & {a, 1'b0});
-    assign term = multiple ^ {(A_WIDTH + 1){negative}};
-    assign rows[d] = WIDTH'({~term[A_WIDTH], term[A_WIDTH-1:0]}) << (2 * d);
-    assign negatives[2*d] = negative;
-    if (2 * d + 1 < WIDTH) begin : g_gap
-      assign negatives[2*d+1] = 1'b0;
-    end
-  end
-
-  for (genvar i = 2 * DIGITS; i < WIDTH; i++) begin : g_upper
-    assign negatives[i] = 1'b0;
-  end
+  rxa_lane_booth_rows #(
+    .A_WIDTH (A_WIDTH),
+    .B_WIDTH (B_WIDTH)
+  ) u_rows (
+    .a    (a),
+    .b    (b),
+    .rows (rows)
+  );
 
   // SUM
   always_comb begin
-    product = OFFSET + negatives;
-    for (int d = 0; d < DIGITS; d++) begin
-      product = product + rows[d];
+    product = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      product = product + rows[r];
     end
   end
 

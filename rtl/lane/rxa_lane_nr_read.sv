@@ -32,6 +32,8 @@ module rxa_lane_nr_read (
 
   logic        capture;
   logic [2:0]  capture_slot;
+  logic        prepare_next;
+  logic [2:0]  prepare_next_slot;
   logic        prepare;
   logic [2:0]  prepare_slot;
   logic        update;
@@ -91,19 +93,31 @@ module rxa_lane_nr_read (
     endcase
   end
 
+  // The prepare decode is registered from the phase before, so that the increment add starts
+  // at a register. Phase 1, the first after a reset, is no prepare phase.
   always_comb begin
-    prepare = 1'b1;
+    prepare_next = 1'b1;
     case (grid)
-      6'd34:   prepare_slot = 3'd0;
-      6'd7:    prepare_slot = 3'd1;
-      6'd16:   prepare_slot = 3'd2;
-      6'd25:   prepare_slot = 3'd3;
-      6'd30:   prepare_slot = 3'd4;
+      6'd33:   prepare_next_slot = 3'd0;
+      6'd6:    prepare_next_slot = 3'd1;
+      6'd15:   prepare_next_slot = 3'd2;
+      6'd24:   prepare_next_slot = 3'd3;
+      6'd29:   prepare_next_slot = 3'd4;
       default: begin
-        prepare = 1'b0;
-        prepare_slot = 3'd0;
+        prepare_next = 1'b0;
+        prepare_next_slot = 3'd0;
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepare <= 1'b0;
+      prepare_slot <= '0;
+    end else begin
+      prepare <= prepare_next;
+      prepare_slot <= prepare_next_slot;
+    end
   end
 
   always_comb begin

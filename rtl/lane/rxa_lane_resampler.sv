@@ -69,7 +69,6 @@ module rxa_lane_resampler #(
     .TAPS (TAPS)
   ) u_farrow_i (
     .clk       (clk),
-    .rst_n     (rst_n),
     .samples   (samples_i),
     .mu_cubic  (mu_cubic),
     .mu_square (mu_square),
@@ -81,7 +80,6 @@ module rxa_lane_resampler #(
     .TAPS (TAPS)
   ) u_farrow_q (
     .clk       (clk),
-    .rst_n     (rst_n),
     .samples   (samples_q),
     .mu_cubic  (mu_cubic),
     .mu_square (mu_square),
