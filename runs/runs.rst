@@ -46,5 +46,24 @@ timing at placement. Cells are the placed instance count, taps and fill included
      - not routed
      - 30,553 / 5,034 um2, utilization 0.532 placed, 0.596 after the tree
 
-Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_ and
-`tracker-1 <tracker_place.rst>`_.
+   * - lane-3
+     - rxa_lane, commit 093ddb4 (area pass, before repipelining)
+     - detailed placement
+     - -240.5
+     - -81,666
+     - -2.6
+     - 0 (19.8% global route usage)
+     - not routed
+     - 66,512 / 9,262 um2, utilization 0.535 in the 126 x 164 um outline
+   * - lane-4
+     - rxa_lane, commit 693c3d1 (repipelined)
+     - detailed placement
+     - -7.8 (3 endpoints)
+     - -12.2
+     - -8.3
+     - 0 (21.2% global route usage)
+     - not routed
+     - 57,014 / 8,642 um2, utilization 0.520 in the 124 x 161 um outline
+
+Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
+`lane-3 and lane-4 <lane_pipeline.rst>`_ and `tracker-1 <tracker_place.rst>`_.

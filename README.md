@@ -7,27 +7,28 @@ timing and frequency error on the antenna-combined stream, and the top level clo
 AXI4-Lite register file and passes the uplink bus through. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-<img src="runs/rxa_tracker_3_place.png" width="420" alt="rxa_tracker after detailed placement">
+<img src="runs/rxa_lane_3_place.png" width="300" alt="rxa_lane after detailed placement">
 
-*The tracker partition after detailed placement (run tracker-1): the two 256x64 history SRAMs at its west
-and east ends, pins on the north edge.*
+*A lane partition after detailed placement (run lane-4): the LTE and NR ring SRAMs on the west and east
+edges, ingress pins on the south edge and egress pins on the north edge. The tracker's picture is
+`runs/rxa_tracker_3_place.png`.*
 
 ## Status
 
 This is the trial netlist. RTL, models and benches exist for every level; the partitions are placed, the top
 is synthesized. Nothing is routed and nothing is signed off: no level has a `signoff run` without `--only`
-or `--early`. The figures below come from commit `TBD` unless a row names a run in `runs/runs.rst`.
+or `--early`. Each layout figure names its run in `runs/runs.rst`, which gives the commit it was made from; bench and size figures without a run come from the commit that last changed this file.
 
 | Item | Target | Measured |
 |---|---|---|
 | Lane throughput | 614.4 Msps per lane | 614.40 Msps (`rxa_tb +test=workload`, 0.555556 samples a cycle) |
-| Core clock, lane placed at SS | 904.225 ps, WNS within -45 ps at placement | not met yet, see runs/runs.rst (lane-1: -248 ps) |
+| Core clock, lane placed at SS | 904.225 ps, WNS within -45 ps at placement | -7.8 ps, 3 endpoints (lane-4); not routed |
 | Core clock, tracker placed at SS | 904.225 ps | +17.3 ps placed, +0.4 ps after the tree (tracker-1) |
-| Lane size | about 22,000 cells | 43,915 cells mapped with ABC, 8,821 flops (estimate was 22,000) |
+| Lane size | about 22,000 cells | 58,359 cells at the flow's synthesis, 57,014 placed, 8,981 flops (lane-4) |
 | Tracker size | about 19,000 cells | 26,128 cells mapped with ABC, 30,553 placed (tracker-1) |
 | Top size, own logic | about 10,000 cells | 10,417 cells at synthesis, partitions as black boxes |
-| Utilization | lanes 52%, tracker 54% | tracker 53.2% placed; lane outline resized for the new area, not yet placed |
-| Outline | about 2:1, die about 360 x 176 um | not met: partition outlines grew with the measured area (tracker 182 x 62 um) |
+| Utilization | lanes 52%, tracker 54% | lane 52.0% (lane-4), tracker 53.2% (tracker-1), at placement |
+| Outline | about 2:1, die about 360 x 176 um | about 512 x 239 um (2.14:1) from lane 124 x 161 um and tracker 182 x 62 um; the die is not built |
 | DFE, egress, AXI, uplink budgets | 360, 450, 800, 410/460 ps | in the SDC and passed by `signoff --early` at every level; not timed on a layout |
 | Channels, IR drop, Vt mix, clock skew | see doc/plan.rst | not measured (no top floorplan, grid or tree yet) |
 
@@ -44,9 +45,10 @@ Closed:
 
 Open:
 
-- Lane placed timing at SS (repipelining the resampler, mixer, filter and phase increment).
-- Lane and tracker sizes stand at about twice and 1.4 times their estimates, and the die outline of the plan
-  no longer holds them; the plan's floorplan figures are those of the first cut.
+- Three lane endpoints between -7.8 and -0.4 ps at placement, and every figure after placement.
+- Lane and tracker sizes stand at about 2.6 and 1.6 times their estimates, so the die grows from the first
+  cut's 360 x 176 um to about 512 x 239 um; the plan derives it and the outline joins the limits at RTL
+  freeze.
 - Clock trees, routing, GDS, views, the top floorplan and grid, full sign-off, the scan shift simulation, the
   four-state reset simulation as a committed script, flat timing and the remaining target scripts.
 - The final revision.
