@@ -448,7 +448,7 @@ Lane status and decimated outputs
   1, at a fixed latency of at most 12 cycles that is the same in every lane.
 - ``sts_first_word[g]`` is 1 from at most 12 cycles after carrier 0's first word is complete at the pins
   until reset, group disable or a new write start.
-- ``dec_<g>_valid`` pulses once per decimated sample, 10 cycles (NR) or 11 cycles (LTE) after the egress
+- ``dec_<g>_valid`` pulses once per decimated sample, 11 cycles (NR) or 12 cycles (LTE) after the egress
   sample that completes it, in every lane. ``dec_<g>_data`` is 0 in every cycle in which ``dec_<g>_valid`` is
   0.
 
