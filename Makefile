@@ -138,7 +138,8 @@ early:
 .PHONY: ci-benches ci-netlists ci
 # The top's bench is the longest, so it runs beside the two partitions' benches.
 ci-benches:
-	@$(MAKE) bench LEVEL=rxa SIGNOFF_CORES=6 > build/ci/bench_rxa.log 2>&1; echo $$? > build/ci/bench_rxa.rc & \
+	@mkdir -p build/ci
+	@( $(MAKE) bench LEVEL=rxa SIGNOFF_CORES=6 > build/ci/bench_rxa.log 2>&1; echo $$? > build/ci/bench_rxa.rc ) & \
 	$(MAKE) bench LEVEL=rxa_tracker SIGNOFF_CORES=4 && $(MAKE) bench LEVEL=rxa_lane SIGNOFF_CORES=4; \
 	rc=$$?; wait; cat build/ci/bench_rxa.log; [ $$rc = 0 ] && [ "$$(cat build/ci/bench_rxa.rc)" = 0 ]
 
@@ -151,10 +152,9 @@ ci-netlists:
 # The test command: three independent streams side by side, each failing CI on its own.
 ci:
 	@mkdir -p build/ci
-	@$(MAKE) ci-flow > build/ci/flow.log 2>&1 && $(MAKE) early LEVEL=rxa_lane >> build/ci/flow.log 2>&1; \
-	  echo $$? > build/ci/flow.rc & \
-	$(MAKE) ci-netlists > build/ci/netlists.log 2>&1; echo $$? > build/ci/netlists.rc & \
-	$(MAKE) ci-benches > build/ci/benches.log 2>&1; echo $$? > build/ci/benches.rc & \
+	@( ( $(MAKE) ci-flow && $(MAKE) early LEVEL=rxa_lane ) > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.rc ) & \
+	( $(MAKE) ci-netlists > build/ci/netlists.log 2>&1; echo $$? > build/ci/netlists.rc ) & \
+	( $(MAKE) ci-benches > build/ci/benches.log 2>&1; echo $$? > build/ci/benches.rc ) & \
 	wait; \
 	status=0; \
 	for part in flow netlists benches; do \
