@@ -101,10 +101,10 @@ test-check-floorplan:
 	  { echo "check_floorplan did not fail the bad case"; exit 1; }
 
 # CI
-# The flow through global placement of the lane on 4 threads, then the checks that CI holds it to.
+# The flow through global placement of the lane on 6 threads, then the checks that CI holds it to.
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) global-place LEVEL=rxa_lane NUM_CORES=4
+	$(MAKE) global-place LEVEL=rxa_lane NUM_CORES=6
 	$(MAKE) check-constraints LEVEL=rxa_lane NUM_CORES=4 CONSTRAINT_STAGE=3_3_place_gp
 	$(MAKE) check-floorplan LEVEL=rxa_lane NUM_CORES=4 FLOORPLAN_STAGE=3_3_place_gp
 	$(MAKE) test-check-floorplan LEVEL=rxa_lane NUM_CORES=4
@@ -131,15 +131,17 @@ bench:
 EARLY_INPUT_rxa_lane = $(RESULTS)/3_3_place_gp.odb
 EARLY_INPUT = $(or $(EARLY_INPUT_$(LEVEL)),$(RESULTS)/1_2_yosys.v)
 
+EARLY_CORES ?= 2
+
 .PHONY: early
 early:
-	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) -j 2 --out build/signoff/$(LEVEL).early
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) -j $(EARLY_CORES) --out build/signoff/$(LEVEL).early
 
 .PHONY: ci-benches ci-netlists ci
 # The top's bench is the longest, so it runs beside the two partitions' benches.
 ci-benches:
 	@mkdir -p build/ci
-	@( $(MAKE) bench LEVEL=rxa SIGNOFF_CORES=6 > build/ci/bench_rxa.log 2>&1; echo $$? > build/ci/bench_rxa.rc ) & \
+	@( $(MAKE) bench LEVEL=rxa SIGNOFF_CORES=5 > build/ci/bench_rxa.log 2>&1; echo $$? > build/ci/bench_rxa.rc ) & \
 	$(MAKE) bench LEVEL=rxa_tracker SIGNOFF_CORES=4 && $(MAKE) bench LEVEL=rxa_lane SIGNOFF_CORES=4; \
 	rc=$$?; wait; cat build/ci/bench_rxa.log; [ $$rc = 0 ] && [ "$$(cat build/ci/bench_rxa.rc)" = 0 ]
 
@@ -152,7 +154,7 @@ ci-netlists:
 # The test command: three independent streams side by side, each failing CI on its own.
 ci:
 	@mkdir -p build/ci
-	@( ( $(MAKE) ci-flow && $(MAKE) early LEVEL=rxa_lane ) > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.rc ) & \
+	@( ( $(MAKE) ci-flow && $(MAKE) early LEVEL=rxa_lane EARLY_CORES=4 ) > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.rc ) & \
 	( $(MAKE) ci-netlists > build/ci/netlists.log 2>&1; echo $$? > build/ci/netlists.rc ) & \
 	( $(MAKE) ci-benches > build/ci/benches.log 2>&1; echo $$? > build/ci/benches.rc ) & \
 	wait; \

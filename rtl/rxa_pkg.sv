@@ -1,7 +1,7 @@
 // Block-wide sizes and timing constants.
 package rxa_pkg;
 
-  localparam int RESAMPLER_TAPS = 6;       // 4 to 8 accepted
+  localparam int RESAMPLER_TAPS = 4;       // 4 to 8 accepted
   localparam int GRID_PERIOD = 36;         // egress period in core cycles
   localparam int LOOP_SAMPLE_LEAD = 40;    // loop inputs apply to outputs leaving this many cycles later
   localparam int READ_START_LEAD = 80;     // read start to the first egress period, at least

@@ -62,4 +62,3 @@ Open: three endpoints between -7.8 and -0.4 ps at placement, fast-corner hold of
 (hold is repaired after the tree), and the synthesis target of 904 ps, which leaves paths near zero slack
 exposed to later growth. Not run on this RTL: the clock tree, routing, and timing with extracted parasitics.
 
-.. image:: rxa_lane_3_place.png

@@ -64,6 +64,15 @@ timing at placement. Cells are the placed instance count, taps and fill included
      - 0 (21.2% global route usage)
      - not routed
      - 57,014 / 8,642 um2, utilization 0.520 in the 124 x 161 um outline
+   * - lane-5
+     - rxa_lane, RESAMPLER_TAPS = 4 (this commit's parent plus the change)
+     - detailed placement
+     - -31.1
+     - -444.3
+     - -6.2
+     - 0 (20.8% global route usage)
+     - not routed
+     - 52,335 / 8,016 um2, utilization 0.521 in the 120 x 156 um outline
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
-`lane-3 and lane-4 <lane_pipeline.rst>`_ and `tracker-1 <tracker_place.rst>`_.
+`lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_ and `tracker-1 <tracker_place.rst>`_.

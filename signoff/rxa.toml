@@ -58,144 +58,12 @@ name = ["ul_out_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.46]
 
-# Each partition's mutants are drawn and judged at its own level, by its own bench.
-
+# Each partition's mutants are drawn and judged at its own level, by its own bench. Keeping a module keeps
+# every module below it.
 [[mutants.keep]]
 module = "rxa_lane"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_booth_rows"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_compressor"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_constant_sum"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_decimation_filter"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_decimator"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_delay"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_farrow"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_horner_step"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_lte_group"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_lte_read"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_mixer"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_multiplier"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_nr_group"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_nr_read"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_nr_window"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_oscillator"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_packer"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_phase_accumulator"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_queue"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_read_position"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_resampler"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_ring_port"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_word_queue"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_lane_write_side"
-reason = "part of a hardened partition, whose mutants rxa_lane_tb catches at its own level"
+reason = "a hardened partition, whose mutants rxa_lane_tb catches at its own level"
 
 [[mutants.keep]]
 module = "rxa_tracker"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_tracker_combiner"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_tracker_cophase"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_tracker_cordic"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_tracker_cp_correlator"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_tracker_group"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_tracker_history"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_tracker_symbol_counter"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_tracker_sync_correlator"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
-
-[[mutants.keep]]
-module = "rxa_tracker_sync_line"
-reason = "part of a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
+reason = "a hardened partition, whose mutants rxa_tracker_tb catches at its own level"

@@ -16,12 +16,12 @@ export MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # FLOORPLAN
-# OUTLINE: synthesis gives 7,970 um2 of cells and 8,981 flops, and scan flops add 0.073 um2 each, so
-# 8,625 um2. At 52% that needs 16,587 um2 of rows, and the two SRAMs with their 1 um halos take 3,012 um2
-# more. The architecture's aspect of 86:112 then gives a core of 122.7 x 159.8 um, on a die of 124 x 161.
+# OUTLINE: synthesis gives 7,273 um2 of cells and 8,915 flops, and scan flops add 0.073 um2 each, so
+# 7,924 um2. At 52% that needs 15,238 um2 of rows, and the two SRAMs with their 1 um halos take 3,012 um2
+# more. The architecture's aspect of 86:112 then gives a core of 118.4 x 154.2 um, on a die of 120 x 156.
 # The core stands 0.54 um (ten sites, two rows) inside the die, so that the outer rails keep their vias.
-export DIE_AREA = 0 0 124 161
-export CORE_AREA = 0.54 0.54 123.46 160.46
+export DIE_AREA = 0 0 120 156
+export CORE_AREA = 0.54 0.54 119.46 155.46
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/common/macro_place.tcl
 export MACRO_PLAN = *u_lte.*u_ring* west MY *u_nr.*u_ring* east R0
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/rxa_lane/pins.tcl

@@ -9,7 +9,7 @@ AXI4-Lite register file and passes the uplink bus through. The specification is 
 
 <img src="runs/rxa_lane_3_place.png" width="300" alt="rxa_lane after detailed placement">
 
-*A lane partition after detailed placement (run lane-4): the LTE and NR ring SRAMs on the west and east
+*A lane partition after detailed placement (run lane-5): the LTE and NR ring SRAMs on the west and east
 edges, ingress pins on the south edge and egress pins on the north edge. The tracker's picture is
 `runs/rxa_tracker_3_place.png`.*
 
@@ -22,13 +22,13 @@ or `--early`. Each layout figure names its run in `runs/runs.rst`, which gives t
 | Item | Target | Measured |
 |---|---|---|
 | Lane throughput | 614.4 Msps per lane | 614.40 Msps (`rxa_tb +test=workload`, 0.555556 samples a cycle) |
-| Core clock, lane placed at SS | 904.225 ps, WNS within -45 ps at placement | -7.8 ps, 3 endpoints (lane-4); not routed |
+| Core clock, lane placed at SS | 904.225 ps, WNS within -45 ps at placement | -31.1 ps (lane-5, four taps); -7.8 ps with six taps (lane-4); not routed |
 | Core clock, tracker placed at SS | 904.225 ps | +17.3 ps placed, +0.4 ps after the tree (tracker-1) |
-| Lane size | about 22,000 cells | 58,359 cells at the flow's synthesis, 57,014 placed, 8,981 flops (lane-4) |
+| Lane size | about 22,000 cells | 53,200 cells at the flow's synthesis with RESAMPLER_TAPS = 4, 52,335 placed, 8,915 flops (lane-5) |
 | Tracker size | about 19,000 cells | 26,128 cells mapped with ABC, 30,553 placed (tracker-1) |
 | Top size, own logic | about 10,000 cells | 10,417 cells at synthesis, partitions as black boxes |
-| Utilization | lanes 52%, tracker 54% | lane 52.0% (lane-4), tracker 53.2% (tracker-1), at placement |
-| Outline | about 2:1, die about 360 x 176 um | about 512 x 239 um (2.14:1) from lane 124 x 161 um and tracker 182 x 62 um; the die is not built |
+| Utilization | lanes 52%, tracker 54% | lane 52.1% (lane-5), tracker 53.2% (tracker-1), at placement |
+| Outline | about 2:1, die about 360 x 176 um | about 496 x 234 um (2.12:1) from lane 120 x 156 um and tracker 182 x 62 um; the die is not built |
 | DFE, egress, AXI, uplink budgets | 360, 450, 800, 410/460 ps | in the SDC and passed by `signoff --early` at every level; not timed on a layout |
 | Channels, IR drop, Vt mix, clock skew | see doc/plan.rst | not measured (no top floorplan, grid or tree yet) |
 
@@ -45,10 +45,10 @@ Closed:
 
 Open:
 
-- Three lane endpoints between -7.8 and -0.4 ps at placement, and every figure after placement.
-- Lane and tracker sizes stand at about 2.6 and 1.6 times their estimates, so the die grows from the first
-  cut's 360 x 176 um to about 512 x 239 um; the plan derives it and the outline joins the limits at RTL
-  freeze.
+- The lane's worst paths at placement (-31.1 ps, within the 45 ps allowed there), and every figure after placement.
+- Lane and tracker sizes stand at about 2.4 and 1.6 times their estimates, with RESAMPLER_TAPS = 4, the
+  value within 4 to 8 that comes nearest 22,000 cells; the die grows from the first cut's 360 x 176 um to
+  about 496 x 234 um. The plan derives it, and the outline joins the limits at RTL freeze.
 - Clock trees, routing, GDS, views, the top floorplan and grid, full sign-off, the scan shift simulation, the
   four-state reset simulation as a committed script, flat timing and the remaining target scripts.
 - The final revision.
