@@ -101,9 +101,10 @@ Findings of the review
      - serious
      - The address is registered from the next pointer in the cycle before each read cycle, and the loop
        closes pointer to pointer.
-     - runs lane-1, lane-2 and lane-4 in the runs table, placed at SS. In lane-4, after the repipelining, the
-       phase fraction is at +5.4 ps, the read advance at +8.8 ps and the read positions positive, and both
-       loops are still single-cycle.
+     - runs lane-1, lane-2, lane-4 and lane-5 in the runs table, placed at SS. In lane-4, after the
+       repipelining, the phase fraction is at +5.4 ps, the read advance at +8.8 ps and the read positions
+       positive, and both loops are still single-cycle. In lane-5, with 4 taps, the read advance is 9.5 ps
+       short before timing repair, and the loops' other endpoints pass.
    * - 14
      - A 36 um tracker forces the 42 um SRAMs to turn by 90 degrees, which lays the M4 pins along M4, removes
        the M4 to M5 supply crossings and is outside what the macro placer offers.
@@ -179,8 +180,9 @@ The first synthesis of every level changed the floorplan, and the row below keep
        19,000. The tracker's cell area with scan flops (about 5,080 um2) fills 93% of the first cut's
        143 x 48 um less its SRAMs, against a target of 54%, and the lane does not fit its 86 x 112 um at 52%.
      - serious
-     - The function is not cut, and the floorplan follows the measured area. The lane's outline is the one in
-       its flow configuration (52%, aspect 86:112), now 124 x 161 um, the tracker is 182 x 62 um (54%), the
-       south band 62 um and the die 512 x 239 um (2.14:1). The outline joins the limits at RTL freeze.
-     - the runs table (lane-1, lane-2, lane-4 and tracker-1), with the repipelined lane placed at 52.0% in
-       its outline in lane-4
+     - The function is not cut, and the floorplan follows the measured area. ``RESAMPLER_TAPS`` is 4, the
+       length within 4 to 8 that comes nearest 22,000 cells. The lane's outline is the one in its flow
+       configuration (52%, aspect 86:112), now 120 x 156 um, the tracker is 182 x 62 um (54%), the south band
+       62 um and the die 496 x 234 um (2.12:1). The outline joins the limits at RTL freeze.
+     - the runs table (lane-1, lane-2, lane-4, lane-5 and tracker-1), with the 4-tap lane placed at 52.1% in
+       its outline in lane-5

@@ -6,7 +6,7 @@ DFE streams at its south edge, gives aligned samples to the demodulators at its 
 AXI4-Lite at its west edge, and passes the transmit front end's uplink bus from west to east. Ports and
 registers are specified in the interface specification.
 
-The current floorplan is 512 x 239 um, sized from the trial netlist. The outline is fixed at RTL freeze, and
+The current floorplan is 496 x 234 um, sized from the trial netlist. The outline is fixed at RTL freeze, and
 until then a chip floorplan should allow for it to change.
 
 DFE streams

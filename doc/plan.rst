@@ -36,7 +36,7 @@ Levels and partitions
      - ``rxa_lane``
      - ``u_lane0`` to ``u_lane3``
      - 22,000 each
-     - about 44,000 each
+     - about 40,000 each (estimate)
      - two ``fakeram_256x128`` (``u_ring_lte``, ``u_ring_nr``)
    * - Tracker partition
      - ``rxa_tracker``
@@ -45,11 +45,16 @@ Levels and partitions
      - 26,128
      - two ``fakeram_256x64`` (``u_hist_lte``, ``u_hist_nr``)
 
-The estimates gave about 117,000 cells and ten SRAMs for the block. The trial netlist comes to about 213,000
-cells mapped with ABC (section Sizes), because the lane and the tracker are about twice and 1.4 times their
+The estimates gave about 117,000 cells and ten SRAMs for the block. The trial netlist comes to about 197,000
+cells mapped with ABC (section Sizes), because the lane and the tracker are about 1.8 and 1.4 times their
 estimates. Both partitions are hardened once and placed as copies, all four lanes in orientation R0, so their
-internal timing is identical. The resampler length ``RESAMPLER_TAPS`` moves the lane's size most. It may be set
-from 4 to 8 at the same throughput, and the trial netlist has 6.
+internal timing is identical.
+
+The resampler length ``RESAMPLER_TAPS`` moves the lane's size most. Any length from 4 to 8 gives the same
+throughput, and we set it once, after the first synthesis, to the length at which a lane comes nearest
+22,000 cells. At the flow's synthesis the trial netlist has 58,192 cells with 6 taps and 53,200 with 4 (run
+lane-5), so ``RESAMPLER_TAPS`` is 4 in ``rxa_pkg``. Only 4 to 6 taps fit the read side's fetch timing (section
+NR phase accumulator and resampler), and the lane bench passes at 4 and at 6.
 
 Data flow
 ---------
@@ -233,6 +238,9 @@ Read side
 NR phase accumulator and resampler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The resampler is a cubic Farrow filter with 4 taps (``RESAMPLER_TAPS``). The read side can serve 4 to 6 taps.
+With 7 or 8, an inserted round leaves too little time for a window fetch to land.
+
 One phase accumulator per lane serves the four NR carriers. Its state is a 24-bit unsigned fraction ``frac``.
 Each processed round R takes a rate word and a pending phase step by the rule in the interface specification
 (section Loop inputs) and computes, in 26-bit signed arithmetic::
@@ -406,7 +414,7 @@ The 12 um channel and its wire count, the pin counts and sides, the macro orient
 hold. The outline joins the sign-off limits at RTL freeze, and until then it follows each partition's measured
 area.
 
-Coordinates are in um from the die's south-west corner. The die is 512 x 239 um (2.14:1, long east-west).
+Coordinates are in um from the die's south-west corner. The die is 496 x 234 um (2.12:1, long east-west).
 
 .. list-table::
    :header-rows: 1
@@ -417,29 +425,29 @@ Coordinates are in um from the die's south-west corner. The die is 512 x 239 um 
      - Size
      - First cut
    * - lane k (k = 0 to 3)
-     - 2 + 128k to 126 + 128k
-     - 76 to 237
-     - 124 x 161
+     - 2 + 124k to 122 + 124k
+     - 76 to 232
+     - 120 x 156
      - 86 x 112
    * - channel
-     - 2 to 510
+     - 2 to 494
      - 64 to 76
      - 12 tall
      - 12 tall
    * - tracker
-     - 165 to 347
+     - 157 to 339
      - 2 to 64
      - 182 x 62
      - 143 x 48
    * - west top region
-     - 2 to 165
+     - 2 to 157
      - 2 to 64
-     - 163 x 62
+     - 155 x 62
      - 106.5 x 48
    * - east top region
-     - 347 to 510
+     - 339 to 494
      - 2 to 64
-     - 163 x 62
+     - 155 x 62
      - 106.5 x 48
 
 - Lanes 0 to 3 form a row along the north edge, west to east, 4 um apart. Ingress enters each lane's south
@@ -453,11 +461,11 @@ Coordinates are in um from the die's south-west corner. The die is 512 x 239 um 
   staging use the full width of the north part above them.
 - In the tracker the two SRAMs stand upright at its west and east ends, flush with the core edge and its
   south edge, pins facing inward (MY at the west, R0 at the east). No macro is turned by 90 degrees.
-- Lane 1 sends ``dec_`` straight down into the tracker's north edge. Lane 2's ``dec_`` pins lie a few um east
-  of the tracker's east end, so its bus turns west in the channel. Lanes 0 and 3 send theirs through the west
-  and east regions to the ends of the tracker's north edge, where its ``err_``, ``ctl_`` and ``sts_`` pins
-  also sit. Lane 3's path is the longest, about 150 um, which is the length that the tracker's ``dec_`` input
-  budget allows.
+- Lane 1 sends ``dec_`` straight down into the tracker's north edge. Lane 2's ``dec_`` pins lie over the
+  tracker's east end (x = 338 to 343), so its bus turns west in the channel. Lanes 0 and 3 send theirs through
+  the west and east regions to the ends of the tracker's north edge, where its ``err_``, ``ctl_`` and ``sts_``
+  pins also sit. Lane 3's path is the longest, about 140 um, within the 150 um that the tracker's ``dec_``
+  input budget allows.
 
 Sizes
 ~~~~~
@@ -474,46 +482,51 @@ Utilization is standard-cell area over the core area less the SRAMs and their ke
      - 22,000 cells
      - 19,000 cells
    * - cells mapped with ABC
-     - about 44,000
+     - about 40,000 (estimate, scaled from 6 taps)
      - 26,128
    * - cells in the flow
-     - 58,359 at synthesis (the flow's synthesis runs without ABC), 57,014 placed without taps (run lane-4)
-     - 30,553 placed with taps and fill (run tracker-1)
+     - 53,200 at synthesis (the flow's synthesis runs without ABC), 52,335 placed without tap cells, 2,648 of
+       them buffers (run lane-5)
+     - 30,553 placed with tap cells and fill (run tracker-1)
    * - flops
-     - 8,981
+     - 8,915
      - 7,377
    * - cell area placed
-     - 8,642 um2
+     - 8,016 um2
      - 5,034 um2
    * - utilization target
      - 52%
      - 54%
    * - outline
-     - 124 x 161 um
+     - 120 x 156 um
      - 182 x 62 um
    * - utilization measured
-     - 52.0% placed (run lane-4)
+     - 52.1% placed (run lane-5)
      - 53.2% placed (run tracker-1)
+
+The lane's figures are for ``RESAMPLER_TAPS`` = 4, the length nearest the estimate (section Levels and
+partitions). The lane was mapped with ABC only with 6 taps, at about 44,000 cells. Four taps take the flow's
+synthesis from 58,192 cells to 53,200 (run lane-5), 8.6% fewer, so we estimate about 40,000 cells with ABC.
 
 Both partitions are over their estimates. Before the lane was repipelined, its resampler alone was 20,697 cells
 mapped with ABC (the run record Lane area and first placed timing lists the units). In the tracker the sync
 correlators' delay lines hold 4,608 flops. The function was not cut, so the outlines follow the measured area.
 
-- The lane's outline is the one in the lane's flow configuration, 124 x 161 um. Synthesis gives 7,970 um2 of
-  cells and 8,981 flops, and the scan flops add 0.073 um2 each, so the cells take 8,625 um2. At 52% they need
-  16,587 um2 of rows, and the two SRAMs with their 1 um halos take 3,012 um2 more. The first cut's aspect of
-  86:112 then gives a core of 122.7 x 159.8 um, which stands 0.54 um inside the die on every side. The final
-  revision's 8% fills the outline to about 56%.
-- Global routing of the placed lane uses 21.2% of its resources, with no overflow (run lane-4).
+- The lane's outline is the one in the lane's flow configuration, 120 x 156 um. Synthesis with 4 taps gives
+  7,273 um2 of cells and 8,915 flops, and the scan flops add 0.073 um2 each, so the cells take 7,924 um2. At
+  52% they need 15,238 um2 of rows, and the two SRAMs with their 1 um halos take 3,012 um2 more. The first
+  cut's aspect of 86:112 then gives a core of 118.4 x 154.2 um, which stands 0.54 um inside the die on every
+  side. The final revision's 8% fills the outline to about 56%.
+- Global routing of the placed lane uses 20.8% of its resources, with no overflow (run lane-5).
 - The tracker's outline is 182 x 62 um, from its measured cell area at 54% with the first cut's aspect of
   143:48. The south band is therefore 62 um tall and not 48. The band still holds the upright 42 um SRAMs with
   about 19 um above them.
-- The die's width is four lanes, three 4 um gaps and 2 um at each side, 4 x 124 + 12 + 4 = 512 um.
-- The die's height is 2 + 62 + 12 + 161 + 2 = 239 um, which gives 2.14:1. That is still about 2:1, long
+- The die's width is four lanes, three 4 um gaps and 2 um at each side, 4 x 120 + 12 + 4 = 496 um.
+- The die's height is 2 + 62 + 12 + 156 + 2 = 234 um, which gives 2.12:1. That is still about 2:1, long
   east-west, and the channel keeps its 12 um. For a lane of W x H um the die is (4W + 16) x (H + 78) um, so a
   new lane outline carries straight through to the die.
-- The top's 10,417 cells (about 1,510 um2 with scan flops) spread over about 28,200 um2 of regions, channel and
-  gaps, about 5%. These regions are mostly routing.
+- The top's 10,417 cells (about 1,510 um2 with scan flops) spread over about 27,000 um2 of regions, channel and
+  gaps, about 6%. These regions are mostly routing.
 
 The first cut is kept below because it shows the method. It sized both partitions from the estimates at
 0.14 um2 a cell and gave each SRAM 4.3 um of keep-out on its two open sides. The flow now uses a 1 um halo.
@@ -560,15 +573,15 @@ partitions come from that cut.
 Channel and pins
 ~~~~~~~~~~~~~~~~
 
-Over the tracker's span (x from 165 to 347) the channel between the tracker and lanes 1 and 2 is held to
+Over the tracker's span (x from 157 to 339) the channel between the tracker and lanes 1 and 2 is held to
 12 um, and only the channel carries the top's east-west wires there, because over a partition only M7
-(vertical) is the top's. The worst cut lies between lanes 1 and 2 (x = 256). Its wires are those of the first
+(vertical) is the top's. The worst cut lies between lanes 1 and 2 (x = 248). Its wires are those of the first
 cut, since the buses did not change.
 
 .. list-table::
    :header-rows: 1
 
-   * - East-west wires at x = 256
+   * - East-west wires at x = 248
      - Count
    * - uplink bus, stage 1 to stage 2
      - 257
@@ -634,10 +647,17 @@ At about 28 ps a gate level at SS in LVT, 750 ps holds about 26 levels. The two 
 position with its slip term and occupancy compare, and the phase accumulator with its carry into the read
 advance) must each fit that alone, which is why the read-position loop does not end at the SRAM address pin.
 
-The repipelined lane's trial netlist placed at a setup WNS of -7.8 ps at SS, with a TNS of -12.2 ps over 3
-endpoints, and a hold WNS of -8.3 ps at FF before the clock tree (run lane-4, before timing repair). Both loops
-meet timing there and stay single-cycle, with the phase fraction at +5.4 ps, the read advance at +8.8 ps and
-every read position positive.
+With 6 taps the repipelined lane's trial netlist placed at a setup WNS of -7.8 ps at SS, with a TNS of -12.2 ps
+over 3 endpoints, and a hold WNS of -8.3 ps at FF before the clock tree (run lane-4, before timing repair). Both
+loops met timing there and stayed single-cycle, with the phase fraction at +5.4 ps, the read advance at
++8.8 ps and every read position positive.
+
+With 4 taps in the 120 x 156 um outline the trial netlist places at a setup WNS of -31.1 ps at SS, with a TNS
+of -444.3 ps over 39 endpoints, and a hold WNS of -6.2 ps at FF before the clock tree (run lane-5, before
+timing repair). The worst paths are the NR decimator's mixer into its filter and the Farrow filter's v stage,
+and the shorter resampler did not shorten either of them. The read advance is 9.5 ps short, and no other
+endpoint of the two loops fails. Both loops stay single-cycle. A tighter synthesis target and timing repair
+after the clock tree are to close the rest.
 
 SRAM paths (estimate)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -689,7 +709,7 @@ period). We take 0.5 ps per um for a buffered top-level wire at SS. A 100 um pie
      - 530 ps
      - from stage 2 at the east edge
 
-Stage 1 to stage 2 crosses about 500 um in 990 ps (1,017 ps less uncertainty), against about 250 ps of wire and
+Stage 1 to stage 2 crosses about 484 um in 990 ps (1,017 ps less uncertainty), against about 242 ps of wire and
 75 ps of clock-to-output and setup.
 
 At each partition boundary the cycle (877 ps after uncertainty) is split into the partition's share inside
@@ -750,16 +770,16 @@ Clock tree
 - Each partition builds its own tree from its ``core_clk`` pin on M5, with BUFx12 buffers, and hangs the SRAM
   clock pins on the register tree after the tree is built. We budget 200 ps of insertion at SS inside a
   partition. Its measured figure is in the partition's views, and the top's branch to it is matched to it.
-- The top's core tree runs from the ``core_clk`` pin on the south edge (M7, at x = 266) up to the channel,
-  then as an H to x = 138 and 394 and on to x = 74, 202, 330 and 458, which lie below the four lanes' clock
-  pins. Every lane branch has the same 192 um from the centre (135 um in the first cut), so the four lanes'
+- The top's core tree runs from the ``core_clk`` pin on the south edge (M7, at x = 258) up to the channel,
+  then as an H to x = 134 and 382 and on to x = 72, 196, 320 and 444, which lie below the four lanes' clock
+  pins. Every lane branch has the same 186 um from the centre (135 um in the first cut), so the four lanes'
   clock pins get the same arrival.
   The tracker's clock pin, near the trunk, gets a padded branch to the same arrival.
 - Top registers that talk to partitions (broadcast, shadow and status registers) are balanced to the
   partitions' internal arrival. The ``cfg_clk`` tree is balanced to the ``core_clk`` tree at the register
   file and the shadow registers.
 - The ``ul_clk`` trunk runs from its west pin to the middle of the channel and branches equally west and east,
-  about 250 um each way, so both uplink stages stay within 30 ps of the mean arrival against a window of 51 ps
+  about 242 um each way, so both uplink stages stay within 30 ps of the mean arrival against a window of 51 ps
   (5% of the period). A tree that followed the bus east would clock stage 2 some 120 to 200 ps after stage 1.
 - Port registers on ``core_clk`` must sit within 45 ps of the mean arrival, and clock pin slew stays under
   60 ps at the typical corner.
@@ -781,13 +801,13 @@ Power estimate
 ~~~~~~~~~~~~~~
 
 The SRAMs count 3 mW per 256x128 and 1.5 mW per 256x64, 27 mW for the ten. For the logic we take the trial
-netlist's flops (8,981 a lane, 7,377 in the tracker and about 1,970 in the top, 45,300 in all), with about
-1.5 fF of clock pin and tree wire each. At 0.7 V and 1,105.92 MHz that is 0.81 uW a flop, 36.8 mW before
-gating. The remaining 167,000 cells (mapped with ABC) at 10% activity and 1.5 fF add about 13.6 mW. The block
-then draws about 77 mW, 0.63 W/mm2 over its 0.122 mm2, or 110 mA spread over 40 bumps a rail (about 3 mA a
-bump). A lane draws about 16 mW, 6 mW of it in its SRAMs, on 19,960 um2. The first cut's figures (60 mW over
-0.063 mm2 and 21 bumps a rail) no longer hold. These figures are estimates until the workload run's activity
-gives measured power.
+netlist's flops (8,915 a lane in run lane-5, 7,377 in the tracker and about 1,970 in the top, 45,000 in all),
+with about 1.5 fF of clock pin and tree wire each. At 0.7 V and 1,105.92 MHz that is 0.81 uW a flop, 36.6 mW
+before gating. The remaining 152,000 cells (mapped with ABC, the lanes estimated) at 10% activity and 1.5 fF
+add about 12.3 mW. The block then draws about 76 mW, 0.65 W/mm2 over its 0.116 mm2, or 110 mA spread over 36
+bumps a rail (about 3 mA a bump). A lane draws about 16 mW, 6 mW of it in its SRAMs, on 18,720 um2. The first
+cut's figures (60 mW over 0.063 mm2 and 21 bumps a rail) no longer hold. These figures are estimates until the
+workload run's activity gives measured power.
 
 Vt plan
 -------
@@ -795,7 +815,7 @@ Vt plan
 LVT is the main library, and the flops, clock buffers and clock gates are LVT. SLVT is used only where repair
 needs it, on the two single-cycle loops, the unpack after the SRAM and the resampler's multipliers, and stays
 at 25% of cells or less at every level. The share is measured on each level's final netlist. The lane's placed
-trial netlist (run lane-4) has no SLVT.
+trial netlist (runs lane-4 and lane-5) has no SLVT.
 
 Scan
 ----
@@ -805,7 +825,7 @@ inside one clock domain. Each partition has four chains on ``core_clk``. At the 
 of every partition and the top's own core flops, chain 4 holds the ``cfg_clk`` flops and chain 5 the ``ul_clk``
 flops. ``scan_en`` drives every clock gate's test enable. The flow stitches the chains after placement by
 location, and ASAP7's scan flop has only an inverted output, so chains invert. With the trial netlist, the
-lane's four chains hold 2,245 or 2,246 flops each (run lane-4). Chains 0 to 3 then hold about 10,800 partition
+lane's four chains hold 2,228 or 2,229 flops each (run lane-5). Chains 0 to 3 then hold about 10,760 partition
 flops each and their share of the top's core flops, and a load takes about 55 us at 200 MHz.
 
 Verification plan
@@ -891,7 +911,8 @@ Final revision
 
 The final revision defers each slip to the start of the next cyclic prefix of the carrier being read. Each
 lane gains a symbol timer per carrier, a deferral term in the read-position update and two registers, about 8%
-more logic (about 3,500 cells on the trial netlist's lane, about 56% utilization in the same outline).
+more logic (about 3,200 cells on the trial netlist's lane mapped with ABC, about 56% utilization in the same
+outline).
 
 - The timers are loaded from the per-group symbol-start strobe and its long-CP mark on ``loop_``, which come
   from the tracker's symbol counter through the same stages as slips, and are moved with each applied slip.

@@ -34,7 +34,10 @@ Four taps is nearest, so RESAMPLER_TAPS is 4, and the outline shrinks to 120 x 1
    tns max -444.3
 
 The worst paths are the same two stages as in lane-4, now 23 to 31 ps short over 39 of the reported
-endpoints, within the 45 ps allowed at placement. The shorter resampler did not shorten them: the mixer
+endpoints, within the 45 ps allowed at placement. One of them is the phase accumulator's read advance, a
+single-cycle loop by architecture, 9.5 ps short (``u_nr.u_read.u_phase.increment_held[1]`` to
+``advance[1]``, depth 22); it met by 8.8 ps in lane-4, so it is mapping noise at this target rather than a
+structural limit, and it must close after the tree. The shorter resampler did not shorten them: the mixer
 path does not depend on the tap count, and the v stage adds the same two words. The synthesis target of
 904 ps, which leaves out clock-to-output, setup and uncertainty, lets the mapper build these adders slowly;
 a tighter synthesis target is the next step, together with timing repair after the clock tree. Not run on

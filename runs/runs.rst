@@ -4,7 +4,7 @@ Runs
 Every figure is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the
 typical-only SRAM views, so SRAM paths are estimates), 27 ps setup and 8 ps hold uncertainty, and ideal clocks
 before the tree. "Placed" is after detailed placement and before timing repair, since the flow repairs no
-timing at placement. Cells are the placed instance count, taps and fill included.
+timing at placement. Cells are the placed instance count without taps and other physical cells.
 
 .. list-table::
    :header-rows: 1
