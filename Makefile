@@ -101,13 +101,26 @@ test-check-floorplan:
 	  { echo "check_floorplan did not fail the bad case"; exit 1; }
 
 # CI
-# The flow through global placement of the lane on 6 threads, then the checks that CI holds it to.
-.PHONY: ci-flow
+# The flow through global placement of the lane on 6 threads, then the checks that CI holds it to, side by
+# side, since each only reads the placed database.
+.PHONY: ci-flow ci-flow-checks ci-check-constraints ci-check-floorplan ci-test-check-floorplan ci-early-lane
 ci-flow:
 	$(MAKE) global-place LEVEL=rxa_lane NUM_CORES=6
-	$(MAKE) check-constraints LEVEL=rxa_lane NUM_CORES=4 CONSTRAINT_STAGE=3_3_place_gp
-	$(MAKE) check-floorplan LEVEL=rxa_lane NUM_CORES=4 FLOORPLAN_STAGE=3_3_place_gp
-	$(MAKE) test-check-floorplan LEVEL=rxa_lane NUM_CORES=4
+	$(MAKE) -j 4 ci-flow-checks
+
+ci-flow-checks: ci-check-constraints ci-check-floorplan ci-test-check-floorplan ci-early-lane
+
+ci-check-constraints:
+	$(MAKE) check-constraints LEVEL=rxa_lane NUM_CORES=2 CONSTRAINT_STAGE=3_3_place_gp
+
+ci-check-floorplan:
+	$(MAKE) check-floorplan LEVEL=rxa_lane NUM_CORES=2 FLOORPLAN_STAGE=3_3_place_gp
+
+ci-test-check-floorplan:
+	$(MAKE) test-check-floorplan LEVEL=rxa_lane NUM_CORES=2
+
+ci-early-lane:
+	$(MAKE) early LEVEL=rxa_lane EARLY_CORES=4
 
 # LAYOUT PICTURE
 IMAGE_STAGE ?= 3_place
@@ -141,8 +154,8 @@ early:
 # The top's bench is the longest, so it runs beside the two partitions' benches.
 ci-benches:
 	@mkdir -p build/ci
-	@( $(MAKE) bench LEVEL=rxa SIGNOFF_CORES=5 > build/ci/bench_rxa.log 2>&1; echo $$? > build/ci/bench_rxa.rc ) & \
-	$(MAKE) bench LEVEL=rxa_tracker SIGNOFF_CORES=4 && $(MAKE) bench LEVEL=rxa_lane SIGNOFF_CORES=4; \
+	@( $(MAKE) bench LEVEL=rxa SIGNOFF_CORES=4 > build/ci/bench_rxa.log 2>&1; echo $$? > build/ci/bench_rxa.rc ) & \
+	$(MAKE) bench LEVEL=rxa_tracker SIGNOFF_CORES=3 && $(MAKE) bench LEVEL=rxa_lane SIGNOFF_CORES=3; \
 	rc=$$?; wait; cat build/ci/bench_rxa.log; [ $$rc = 0 ] && [ "$$(cat build/ci/bench_rxa.rc)" = 0 ]
 
 ci-netlists:
@@ -154,7 +167,7 @@ ci-netlists:
 # The test command: three independent streams side by side, each failing CI on its own.
 ci:
 	@mkdir -p build/ci
-	@( ( $(MAKE) ci-flow && $(MAKE) early LEVEL=rxa_lane EARLY_CORES=4 ) > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.rc ) & \
+	@( $(MAKE) ci-flow > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.rc ) & \
 	( $(MAKE) ci-netlists > build/ci/netlists.log 2>&1; echo $$? > build/ci/netlists.rc ) & \
 	( $(MAKE) ci-benches > build/ci/benches.log 2>&1; echo $$? > build/ci/benches.rc ) & \
 	wait; \

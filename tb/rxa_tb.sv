@@ -1276,6 +1276,16 @@ module rxa_tb;
         address_done = 1;
         axi_arvalid <= 0;
         read_accept_cycle = cfg_cycle;
+
+        // The address is free once taken; we move it away from the accepting edge.
+        fork
+          begin
+            @(negedge core_clk);
+            if (!axi_arvalid) begin
+              axi_araddr = 12'($urandom);
+            end
+          end
+        join_none
       end
       axi_rready <= ($urandom % 3) != 0;
     end
@@ -1696,6 +1706,96 @@ module rxa_tb;
   endtask
 
   // TEST: REGISTERS
+  // The second W waits while the first write's data is held and while its response is stalled.
+  task automatic write_data_ahead();
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] data;
+    longint started;
+    write_channel.get(1);
+    first_value = $urandom;
+    second_value = ~first_value;
+    void'(registers.write(NR_INV_CARRIER_ADDRESS, first_value, 4'hF));
+    axi_awvalid <= 0;
+    axi_bready <= 0;
+    axi_wdata <= first_value;
+    axi_wstrb <= 4'hF;
+    axi_wvalid <= 1;
+    started = cfg_cycle;
+    do begin
+      @(posedge cfg_clk);
+    end while (!(axi_wvalid && axi_wready) && cfg_cycle - started < 20);
+    if (!(axi_wvalid && axi_wready)) begin
+      fail("write data without its address not taken within 20 cfg cycles");
+    end
+    @(negedge core_clk);
+    axi_wdata = second_value;
+
+    // second data offered, no address yet
+    repeat (6) begin
+      @(posedge cfg_clk);
+      if (axi_wready) begin
+        fail("second write data taken while the first write's data is held");
+      end
+    end
+
+    // address of the first write, response stalled
+    axi_awaddr <= NR_INV_CARRIER_ADDRESS;
+    axi_awvalid <= 1;
+    started = cfg_cycle;
+    do begin
+      @(posedge cfg_clk);
+      if (axi_wready) begin
+        fail("second write data taken before the first write's address");
+      end
+    end while (!axi_awready && cfg_cycle - started < 20);
+    axi_awvalid <= 0;
+    started = cfg_cycle;
+    do begin
+      @(posedge cfg_clk);
+    end while (!axi_bvalid && cfg_cycle - started < 20);
+    if (!axi_bvalid || axi_bresp !== RESPONSE_OKAY) begin
+      fail("first write of the data-ahead pair has no OKAY response");
+    end
+    repeat (5) begin
+      @(posedge cfg_clk);
+      if (axi_wready || axi_awready || !axi_bvalid) begin
+        fail("a write channel is ready, or the response dropped, while the response is stalled");
+      end
+    end
+    axi_bready <= 1;
+    @(posedge cfg_clk);
+    axi_bready <= 0;
+    started = cfg_cycle;
+    do begin
+      @(posedge cfg_clk);
+    end while (!(axi_wvalid && axi_wready) && cfg_cycle - started < 20);
+    axi_wvalid <= 0;
+    write_channel.put(1);
+    check_read(NR_INV_CARRIER_ADDRESS, data);
+
+    // address of the second write
+    write_channel.get(1);
+    void'(registers.write(NR_INV_CARRIER_ADDRESS, second_value, 4'hF));
+    axi_awaddr <= NR_INV_CARRIER_ADDRESS;
+    axi_awvalid <= 1;
+    axi_bready <= 1;
+    started = cfg_cycle;
+    do begin
+      @(posedge cfg_clk);
+      if (axi_awvalid && axi_awready) begin
+        axi_awvalid <= 0;
+      end
+    end while (!(axi_bvalid && axi_bready) && cfg_cycle - started < 20);
+    if (!axi_bvalid || axi_bresp !== RESPONSE_OKAY) begin
+      fail("second write of the data-ahead pair has no OKAY response");
+    end
+    axi_awvalid <= 0;
+    axi_bready <= 0;
+    write_channel.put(1);
+    check_read(NR_INV_CARRIER_ADDRESS, data);
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [1:0] response;
@@ -1741,6 +1841,9 @@ module rxa_tb;
         check_read(NR_INV_CARRIER_ADDRESS, data);
       end
     end
+
+    // data ahead of its address, twice, with the response held
+    write_data_ahead();
 
     // unmapped writes change nothing
     foreach (unmapped[i]) begin
@@ -2221,7 +2324,7 @@ module rxa_tb;
     // closed loops: slips, timing, frequency and rate against the tracker and loop models
     intend(LTE_TIMING_GAIN_ADDRESS, 32'h0000_FFFF);
     intend(NR_TIMING_GAIN_ADDRESS, 32'h0010_FFFF);
-    intend(FREQ_GAIN_ADDRESS, 32'h8000_4000);
+    intend(FREQ_GAIN_ADDRESS, 32'h8000_6000);
     intend(NR_INV_CARRIER_ADDRESS, 32'h0000_0400);
     write_register(NR_RATE_OVERRIDE_ADDRESS, 32'h0);
     write_register(LOOP_CONTROL_ADDRESS, 32'h3);
