@@ -17,7 +17,7 @@ edges, ingress pins on the south edge and egress pins on the north edge. The tra
 
 This is the trial netlist. RTL, models and benches exist for every level; the partitions are placed, the top
 is synthesized. Nothing is routed and nothing is signed off: no level has a `signoff run` without `--only`
-or `--early`. Each layout figure names its run in `runs/runs.rst`, which gives the commit it was made from; bench and size figures without a run come from the commit that last changed this file.
+or `--early`. Each layout figure names its run in `runs/runs.rst`, which gives the commit it was made from; bench figures come from the CI run of commit f9d98c6.
 
 | Item | Target | Measured |
 |---|---|---|
@@ -38,13 +38,14 @@ Closed:
 
 - Specification, interface specification, integration notes and the review table (`doc/`).
 - Bit-exact models (`model/`) and self-checking benches for each level (`tb/`). `signoff run --only
-  lock,design,bench,coverage,mutants` passes on rxa_lane and rxa_tracker, and lock, design, bench and mutants
-  on rxa.
+  lock,design,bench,coverage,mutants` passes on rxa_lane and rxa_tracker, and lock, design and bench on rxa.
 - Constraints by mode (`flow/sdc/`), floorplan, grid, scan and placement scripts for both partitions, synthesis
   of the top, the floorplan and constraint checks (`make check-floorplan`, `make check-constraints`).
 
 Open:
 
+- The top's own mutants: 25 of 30 caught (85% needed), 18 of 20 in control logic, listed in
+  `signoff/pending` with the survivors.
 - The lane's worst paths at placement (-31.1 ps, within the 45 ps allowed there), and every figure after placement.
 - Lane and tracker sizes stand at about 2.4 and 1.6 times their estimates, with RESAMPLER_TAPS = 4, the
   value within 4 to 8 that comes nearest 22,000 cells; the die grows from the first cut's 360 x 176 um to
