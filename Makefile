@@ -1,8 +1,10 @@
 LEVEL ?= rxa_lane
 VARIANT ?= base
-# Threads per level, fixed so that each level's runs repeat exactly; the two partitions run side by side.
+# Threads per level and revision, fixed so that each level's runs repeat exactly; the two partitions, or the
+# two revisions of the lane, run side by side.
 NUM_CORES_rxa_tracker = 6
-NUM_CORES ?= $(or $(NUM_CORES_$(LEVEL)),8)
+NUM_CORES_rxa_lane_final = 6
+NUM_CORES ?= $(or $(NUM_CORES_$(LEVEL)_$(VARIANT)),$(NUM_CORES_$(LEVEL)),8)
 FLOW_HOME ?= /opt/orfs/flow
 ROOT := $(abspath .)
 

@@ -100,6 +100,54 @@ foreach net [$block getNets] {
   puts [format "clock leaf %s at %.1f ps: %d sinks moved to %s" [$net getName] $worst [llength $loads] $name]
 }
 
+# WIDE NETS
+# Sign-off reads slew over the limit at the far loads of signal nets with more than a hundred loads, where repair
+# in this session reads them under it: lane-12 0.340 ns at FF behind a BUFx24 with 118 loads, tracker-7 0.328 ns
+# at SS behind a BUFx8 with 106. Repair sizes the driver up and keeps the net whole. Such a net, with more than
+# ECO_SPLIT_LOADS loads, is split in two halves along the longer side of its loads' box, each half behind a BUFx12f
+# at its centre, and timing repair follows.
+set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] -> x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $::env(ECO_SPLIT_LOADS)} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set middle [expr {[llength $loads] / 2}]
+  foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
+    set name eco_split[incr split_count]
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set half_net [odb::dbNet_create $block ${name}_d]
+    set sum_x 0
+    set sum_y 0
+    foreach load $half {
+      lassign $load iterm x y
+      $iterm connect $half_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $half_net
+    $buffer setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "wide net [$net getName]: [llength $loads] loads split in two behind eco_split[expr {$split_count - 1}] and eco_split$split_count"
+}
+
 # REPAIR
 # Only new, moved and resized cells may move, so the rest is locked through legalization.
 # Sign-off reads some nets' slew and load above this session (top-5: 96.9 fF on a driver read here under its

@@ -100,6 +100,7 @@ module rxa_lane (
   logic [31:0] nr_resampled_data;
   logic        lte_egress_retard;      // direction of the slip on dmd_lte_slip
   logic        nr_egress_retard;
+  logic        nr_egress_slip;         // copy of the slip flag for the NR decimator alone
   logic        lte_decimated_valid;
   logic [15:0] lte_decimated_data;
   logic        nr_decimated_valid;
@@ -277,7 +278,7 @@ module rxa_lane (
     .sample_data       (dfe_data_q),
     .egress_valid      (dmd_nr_valid),
     .egress_carrier    (dmd_nr_carrier),
-    .egress_slip       (dmd_nr_slip),
+    .egress_slip       (nr_egress_slip),
     .egress_retard     (nr_egress_retard),
     .egress_data       (dmd_nr_data),
     .reference_carrier (nr_ref_carrier_q),
@@ -321,10 +322,15 @@ module rxa_lane (
   end
 
   // The decimators turn their oscillators back for a retard. The direction is read only with
-  // the slip flag beside it, so it needs no reset.
+  // the slip flag beside it, so it needs no reset. The NR decimator reads its slip flag from a
+  // register of its own: the flag selects the oscillator's next phase, a 16-bit sum in the same
+  // cycle, and the port's register, with the port and its buffers to drive, was too slow for it.
+  // The decimator reads the flag only with dmd_nr_valid, so the copy needs neither the enable nor
+  // the valid term.
   always_ff @(posedge core_clk) begin
     lte_egress_retard <= lte_job_slip_retard;
     nr_egress_retard <= nr_resampled_retard;
+    nr_egress_slip <= nr_resampled_slip;
   end
 
   // DECIMATED OUTPUTS
