@@ -148,6 +148,18 @@ foreach net [$block getNets] {
   puts "wide net [$net getName]: [llength $loads] loads split in two behind eco_split[expr {$split_count - 1}] and eco_split$split_count"
 }
 
+# PARASITICS OF NEW AND CHANGED NETS
+# The nets that the edits above made carry no parasitics, and repair would time them, and every net that it
+# changes, on wire load models (EST-0027). top-6's ECO read its worst hold at +10.0 ps after repair and at -15.0
+# ps once routed. Every net gets a placement estimate first, and the extraction is then read again for the nets
+# that it holds, so that repair times the routed nets on their wires and estimates the ones that it changes.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
 # REPAIR
 # Only new, moved and resized cells may move, so the rest is locked through legalization.
 # Sign-off reads some nets' slew and load above this session (top-5: 96.9 fF on a driver read here under its
@@ -162,14 +174,34 @@ repair_timing -hold -setup -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # to write_start_q[1], stayed at -8.0 ps while 315 buffers went elsewhere, and sign-off read -9.6 ps on seven such
 # paths with 57 ps of setup slack. This session times the ports against one reference register for both corners,
 # so it sees 25 to 30 ps less setup slack on them than sign-off. Each data pin still under ECO_HOLD_FLOOR gets
-# one buffer ahead of it a round, while its setup slack stays above ECO_HOLD_SETUP.
+# one buffer ahead of it a round, while its setup slack stays above ECO_HOLD_SETUP. The data pins of blocks
+# (partitions and SRAMs) count too: top-6's ECO looked at registers only, and left 41 inputs of lane 2 at -15.0 ps
+# at FF, which repair had read as met on the nets that it had changed and estimated again.
+proc hold_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+    if {![string equal -nocase [get_property $pin lib_pin_name] clk]} {
+      lappend pins $pin
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
 set hold_count 0
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
-    if {[string equal -nocase [get_property $pin lib_pin_name] clk]} {
-      continue
-    }
+  foreach pin [hold_pins] {
     set hold_slack [get_property $pin slack_min]
     if {$hold_slack eq "INF" || $hold_slack >= $::env(ECO_HOLD_FLOOR)} {
       continue
@@ -184,7 +216,10 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set pin [get_pins $name]
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    }
     set buffer eco_hold[incr hold_count]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

@@ -23,6 +23,7 @@ set design $::env(DESIGN_NAME)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
+
 # CONSTRAINTS
 # Without set_driving_cell, as for the partitions, because write_timing_model counts the input driver into
 # every arc.
@@ -36,8 +37,15 @@ close $channel
 
 # PARASITICS
 # The SDC picks its reference pins by the arrivals when it is read, so the parasitics come first.
+# Extraction in a session with a named corner annotates no wire to that corner, so the extraction is written out
+# and read back (see write_views.tcl), and a routed clock net must then carry wire capacitance.
 source $::env(LAYER_PARASITICS_FILE)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $views/$design.$corner.spef
+write_spef $spef
+read_spef $spef
+source $::env(FLOW_ROOT)/flow/common/check_wire_parasitics.tcl
+file delete $spef
 set ::clock_tree_built 1
 read_sdc $sdc
 

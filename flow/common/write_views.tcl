@@ -22,6 +22,7 @@ set design $::env(DESIGN_NAME)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
+
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -46,9 +47,18 @@ close $channel
 
 # PARASITICS
 # The SDC picks its reference pins by the arrivals when it is read, so the parasitics come first.
+# Extraction in a session with a named corner annotates no wire to that corner: lane-12's views were written with
+# no wire capacitance on any net, which made a lane input's hold arc at FF 116.3 ps where the same layout with its
+# parasitics read back gives 148.5 ps, and the top read hold into the lanes some 35 ps better than flat timing. The
+# extraction is therefore written out and read back, and a routed clock net must then carry wire capacitance.
 source $::env(LAYER_PARASITICS_FILE)
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $views/$design.$corner.spef
+  write_spef $spef
+  read_spef $spef
+  source $::env(FLOW_ROOT)/flow/common/check_wire_parasitics.tcl
+  file delete $spef
 } elseif {$stage_number >= 3} {
   estimate_parasitics -placement
 }

@@ -115,40 +115,47 @@ puts "Partition repeaters: $repeaters nets"
 
 # STATIC TEST NETS
 # test_mode is held by case analysis in every mode, so repair leaves its net alone, and unbuffered it reached 1 ns
-# of slew at SS across the die. Its loads are cut into bins of 80 um along x, east and west of the port, and each
-# bin gets a buffer in the channel between the tracker and the lanes. The buffers form one chain each way, built
-# from the farthest bin inwards, so that every buffer drives its own bin and the next buffer out.
+# of slew at SS across the die. Its loads are cut into bins of 40 um along x, east and west of the port, and each
+# bin out to the farthest load gets a buffer in the channel between the tracker and the lanes, an empty bin too,
+# so that no buffer drives more than two bins' length of wire. The buffers form one chain each way, built from the
+# farthest bin inwards, so that every buffer drives its own bin and the next buffer out. insert_buffer appends a
+# number to the name that it is given, so each buffer is found by the net that it drives. top-6 had 80 um bins and
+# took each buffer by its given name, which found none: all four buffers hung on the port, and sign-off read 0.825
+# ns of slew at FF at the farthest one.
 set test_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
 set channel_y 70.0
-set bin_width [expr {80 * $dbu}]
+set bin_width [expr {40 * $dbu}]
 foreach port_name {test_mode} {
   set port [$block findBTerm $port_name]
   set port_x [lindex [$port getFirstPinLocation] 0]
   set bins {}
+  set farthest {east -1 west -1}
   foreach pin [get_pins -of_objects [get_nets $port_name] -filter "direction == input"] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     if {!$found} {
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     }
     set side [expr {$x >= $port_x ? "east" : "west"}]
-    dict lappend bins "$side [expr {abs($x - $port_x) / $bin_width}]" [list $pin $x]
+    set bin [expr {abs($x - $port_x) / $bin_width}]
+    dict lappend bins "$side $bin" $pin
+    dict set farthest $side [expr {max([dict get $farthest $side], $bin)}]
   }
   set buffers 0
   foreach side {east west} {
-    set keys [lsort -integer -decreasing -index 1 [lsearch -all -inline -index 0 [dict keys $bins] $side]]
     set outer {}
-    foreach key $keys {
-      set members [dict get $bins $key]
-      set pins [concat [lmap member $members {lindex $member 0}] $outer]
-      set sum_x 0
-      foreach member $members {
-        set sum_x [expr {$sum_x + [lindex $member 1]}]
+    for {set bin [dict get $farthest $side]} {$bin >= 0} {incr bin -1} {
+      set pins $outer
+      if {[dict exists $bins "$side $bin"]} {
+        set pins [concat [dict get $bins "$side $bin"] $outer]
       }
-      set x [expr {double($sum_x) / [llength $members] / $dbu}]
+      set offset [expr {($bin + 0.5) * $bin_width * ($side eq "east" ? 1 : -1)}]
+      set die [$block getDieArea]
+      set x [expr {min(max($port_x + $offset, [$die xMin] + 2 * $dbu), [$die xMax] - 2 * $dbu) / double($dbu)}]
       set name test_buffer_${port_name}_$buffers
       insert_buffer -buffer_cell $test_cell -net [get_nets $port_name] -load_pins $pins -location [list $x $channel_y] \
         -buffer_name $name -net_name test_net_${port_name}_$buffers
-      set outer [get_pins $name/A]
+      set driven [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      set outer [get_pins [[[$driven getFirstOutput] getInst] getName]/A]
       incr buffers
     }
   }
