@@ -29,11 +29,14 @@ CLOCKS_STAGE ?= 4_cts
 CLOCKS_ODB ?= $(RESULTS)/$(CLOCKS_STAGE).odb
 CLOCKS_SDC ?= $(ROOT)/flow/sdc/$(LEVEL).func.sdc
 CLOCK_CORNERS = slow fast typical
+# A routed database's extraction stands beside it; without one the check times placement estimates.
+CLOCKS_SPEF ?= $(wildcard $(basename $(CLOCKS_ODB)).spef)
 
 check-clocks:
 	@for corner in $(CLOCK_CORNERS); do rm -f $(LOGS)/phys_clocks_$$corner.log; done
 	@for corner in $(CLOCK_CORNERS); do \
 	  $(ORFS) run PHYS_ODB=$(abspath $(CLOCKS_ODB)) CLOCKS_SDC=$(abspath $(CLOCKS_SDC)) CLOCKS_CORNER=$$corner \
+	    CLOCKS_SPEF=$(if $(CLOCKS_SPEF),$(abspath $(CLOCKS_SPEF))) \
 	    RUN_SCRIPT=$(ROOT)/flow/common/check_clocks.tcl RUN_LOG_NAME_STEM=phys_clocks_$$corner || true; \
 	done
 	@grep -h "^INSERTION\|^CLOCK CHECK" $(foreach corner,$(CLOCK_CORNERS),$(LOGS)/phys_clocks_$(corner).log)

@@ -32,3 +32,52 @@ the lane's input registers:
   paths at FF. Whether these differ from the top's sign-off was not checked.
 - Not covered: coupling between levels, and port budgets timed against the mean of all registers rather than
   each level's own.
+
+Flat timing of top-6 after its ECO, and the views without wires
+===============================================================
+
+``make flat-timing`` on top-6 after its ECO, with lane-12 and tracker-8 after theirs, on sign-off's
+parasitics:
+
+.. code-block:: text
+
+   func FF    hold -48.9 ps on 122 endpoints, -2,183 ps in all                               FAIL
+   func SS    setup -41.7 ps on 3 endpoints                                                   FAIL
+   shift SS   pass
+
+The top's sign-off, with the partitions' views and the 14 ps hold budget at each lane's clock pin, read -15.0
+ps on the same worst endpoint, ``u_broadcast2/nr_rate_out[17]`` into lane 2's ``loop_nr_rate[17]``:
+
+.. code-block:: text
+
+   flat timing at FF (late capture, early data, 5% derates)
+     lane 2 clock pin                           157.3 ps
+     u_lane2/nr_rate_q[17] CLK                  393.2 ps (the ungated branch's eight delay buffers included)
+     data from the pin to D                      75.5 ps (seven BUFx2 inside the lane)
+     hold requirement at the pin               165.5 ps, with 8 ps uncertainty 173.5 ps
+
+   lane-12's FF view, written by flow/common/write_views.tcl
+     hold_rising fall_constraint               116.3 ps
+
+We wrote the lane's FF view again by hand from the same database in two ways and compared the arcs of that pin:
+
+.. code-block:: text
+
+   sign-off's FF extraction read with read_spef, write_timing_model    hold 148.5 ps (fall), 140.7 (rise)
+   extract_parasitics in the session, as write_views.tcl did             hold 116.3 ps (fall), 109.1 (rise)
+
+With ``define_corners`` and ``read_liberty -corner``, ``extract_parasitics`` annotates no wire to the corner:
+``report_net`` on the clock leaf of that register read 0.0000 fF of wire, against 2.78 fF from the SPEF.
+Every partition view so far was written that way, with the clock trees and the data paths on pin loads alone.
+The top's tree was balanced to those insertions (the view's clock tree arcs 142 to 186 ps at FF, against 199 to
+222 ps with the wires), and its hold repair and sign-off read each lane input some 32 ps better than the
+layout holds. The 23 ps first traced to the missing derates on top-5 is mostly this.
+
+write_views.tcl now writes the extraction out and reads it back, and stops (FLW-0962) when the first routed
+clock net carries no wire; that stop fired on the first try, since OpenROAD's ``with_output_to_variable``
+does not take ``report_net``'s output. The hand-off views do the same. Lane-12's and tracker-8's views were
+written again this way (the FF arc of ``loop_nr_rate[17]`` is now 148.5 ps), and top-7 is built on them.
+
+What the views still leave out is the partition's own 5% derate on its clock and input paths, about 17 ps on
+this pin at FF (165.5 against 148.5); the top's constraints keep their 14 ps hold budget at the lanes' clock pins
+and 11 ps at the tracker's for that.

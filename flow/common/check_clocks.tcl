@@ -12,8 +12,15 @@ source [file join [file dirname [info script]] check_load.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(CLOCKS_SDC)
 set_propagated_clock [all_clocks]
+# A routed database is timed on its extraction, CLOCKS_SPEF, and one that is not routed on placement estimates.
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[info exists ::env(CLOCKS_SPEF)] && $::env(CLOCKS_SPEF) ne ""} {
+  read_spef $::env(CLOCKS_SPEF)
+  puts "Parasitics: $::env(CLOCKS_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "Parasitics: placement estimates"
+}
 
 # CLOCK PINS OF THE REGISTERS
 # A pin's arrival is taken midway between its early and late arrival of the rising edge.
