@@ -219,8 +219,10 @@ ci:
 # Every level from a clean checkout to GDS, then the sign-off command on each and our own checks. It takes
 # hours and runs outside CI. Each level's run goes to build/signoff/LEVEL, where the top's levels check finds
 # the partitions' runs. A failure stops it, and is the next work.
-.PHONY: signoff signoff-lane signoff-tracker signoff-top
-signoff: signoff-lane signoff-tracker signoff-top
+# The final revision's lane and top follow the base's, in the base's outline, pins, macros and grid; the tracker
+# is the same in both revisions, and its sign-off serves both.
+.PHONY: signoff signoff-lane signoff-tracker signoff-top signoff-lane-final signoff-top-final
+signoff: signoff-lane signoff-tracker signoff-top signoff-lane-final signoff-top-final
 
 signoff-lane:
 	$(MAKE) finish LEVEL=rxa_lane
@@ -229,7 +231,16 @@ signoff-lane:
 	signoff run signoff/rxa_lane.toml -j $(SIGNOFF_CORES)
 	$(MAKE) check-scan-flush LEVEL=rxa_lane SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.v
 	$(MAKE) check-clocks LEVEL=rxa_lane CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.odb
-	$(MAKE) check-vt check-utilization LEVEL=rxa_lane PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.odb
+	$(MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.odb
+
+signoff-lane-final:
+	$(MAKE) finish LEVEL=rxa_lane VARIANT=final
+	$(MAKE) eco LEVEL=rxa_lane VARIANT=final
+	$(MAKE) views LEVEL=rxa_lane VARIANT=final
+	signoff run signoff/rxa_lane_final.toml -j $(SIGNOFF_CORES)
+	$(MAKE) check-scan-flush LEVEL=rxa_lane VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.v
+	$(MAKE) check-clocks LEVEL=rxa_lane VARIANT=final CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
+	$(MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane VARIANT=final PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
 
 signoff-tracker:
 	$(MAKE) finish LEVEL=rxa_tracker
@@ -249,7 +260,17 @@ signoff-top:
 	$(MAKE) check-scan-flush LEVEL=rxa SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.v
 	$(MAKE) check-channels check-vt LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.odb
 	$(MAKE) check-ir-spread LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.odb
+	$(MAKE) check-freeze LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.odb
 	$(MAKE) flat-timing
+
+signoff-top-final:
+	$(MAKE) finish LEVEL=rxa VARIANT=final
+	$(MAKE) eco LEVEL=rxa VARIANT=final
+	signoff run signoff/rxa_final.toml -j $(SIGNOFF_CORES)
+	$(MAKE) check-scan-flush LEVEL=rxa VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.v
+	$(MAKE) check-channels check-vt check-freeze LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb
+	$(MAKE) check-ir-spread LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb
+	$(MAKE) flat-timing VARIANT=final
 
 # HOUSEKEEPING
 .PHONY: clean-level

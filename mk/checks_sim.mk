@@ -18,8 +18,8 @@ check-slip-latency:
 SCAN_WORK = $(SIM_CHECKS)/scan_flush_$(LEVEL)
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_INPUT = $(if $(SCAN_ODB),$(SCAN_WORK)/$(LEVEL).v,$(SCAN_NETLIST))
-SCAN_PARTITIONS_rxa = $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)/6_final.v \
-  $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/$(VARIANT)/6_final.v
+SCAN_PARTITIONS_rxa = $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.v \
+  $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.v
 SCAN_PARTITIONS ?= $(SCAN_PARTITIONS_$(LEVEL))
 
 check-scan-flush:

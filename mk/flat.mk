@@ -17,12 +17,16 @@ FLAT_SOURCE ?= signoff
 # FLAT_PARASITICS=0 times the netlists without wires, for a dry run before routing. It never stands for the check.
 FLAT_PARASITICS ?= 1
 
+# The tracker is the same in both revisions, and only the base builds it.
+FLAT_VARIANT_rxa_tracker = base
+flat_variant = $(or $(FLAT_VARIANT_$(1)),$(VARIANT))
+
 ifeq ($(FLAT_SOURCE),flow)
-flat_folder = $(ROOT)/build/$(1)/results/asap7/$(1)/$(VARIANT)
+flat_folder = $(ROOT)/build/$(1)/results/asap7/$(1)/$(call flat_variant,$(1))-eco
 flat_netlist = 6_final.v
 flat_spef = 6_final.spef
 else
-flat_folder = $(ROOT)/build/signoff/$(1)-$(VARIANT)
+flat_folder = $(ROOT)/build/signoff/$(1)-$(call flat_variant,$(1))
 flat_netlist = layout/final.v
 flat_spef = parasitics/CORNER.spef
 endif

@@ -19,10 +19,11 @@ ORFS += SKIP_INCREMENTAL_REPAIR=1
 
 # The partitions' layouts in the top's GDS are their ECO results, which only the merge reads. A run may name
 # other views and layouts on make's command line.
+# The tracker is the same in both revisions, so the final top carries the base tracker.
 PARTITION_GDS ?= $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.gds \
-  $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/$(VARIANT)-eco/6_final.gds
+  $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.gds
 LANE_VIEWS ?= $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)/views
-TRACKER_VIEWS ?= $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/$(VARIANT)/views
+TRACKER_VIEWS ?= $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base/views
 ORFS += ADDITIONAL_GDS="$(PARTITION_GDS)" LANE_VIEWS=$(LANE_VIEWS) TRACKER_VIEWS=$(TRACKER_VIEWS)
 ORFS_ECO += ADDITIONAL_GDS="$(PARTITION_GDS)" LANE_VIEWS=$(LANE_VIEWS) TRACKER_VIEWS=$(TRACKER_VIEWS)
 HOOKS_4_1_cts = flow/rxa/pre_cts.tcl flow/rxa/post_cts.tcl flow/common/wire_rc.tcl flow/rxa/wire_rc.tcl
