@@ -184,13 +184,16 @@ early:
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) -j $(EARLY_CORES) --out build/signoff/$(LEVEL).early
 
 .PHONY: ci-benches ci-netlists ci
-# The top's bench is the longest, so it runs beside the two partitions' benches.
+# The top's benches, base and final, are the longest, so they run beside the two partitions' benches.
 ci-benches:
 	@mkdir -p build/ci
-	@( $(MAKE) bench LEVEL=rxa SIGNOFF_CORES=4 > build/ci/bench_rxa.log 2>&1; echo $$? > build/ci/bench_rxa.rc ) & \
+	@( $(MAKE) bench LEVEL=rxa SIGNOFF_CORES=3 > build/ci/bench_rxa.log 2>&1; echo $$? > build/ci/bench_rxa.rc ) & \
+	( $(MAKE) final-bench LEVEL=rxa SIGNOFF_CORES=3 > build/ci/bench_rxa_final.log 2>&1; \
+	  echo $$? > build/ci/bench_rxa_final.rc ) & \
 	$(MAKE) bench LEVEL=rxa_tracker SIGNOFF_CORES=3 && $(MAKE) bench LEVEL=rxa_lane SIGNOFF_CORES=3 && \
 	  $(MAKE) final-bench LEVEL=rxa_lane SIGNOFF_CORES=3; \
-	rc=$$?; wait; cat build/ci/bench_rxa.log; [ $$rc = 0 ] && [ "$$(cat build/ci/bench_rxa.rc)" = 0 ]
+	rc=$$?; wait; cat build/ci/bench_rxa.log build/ci/bench_rxa_final.log; [ $$rc = 0 ] && \
+	  [ "$$(cat build/ci/bench_rxa.rc)" = 0 ] && [ "$$(cat build/ci/bench_rxa_final.rc)" = 0 ]
 
 ci-netlists:
 	$(MAKE) -j 4 check-reset-x check-uplink-stages check-slip-latency test-sim-checks test-flat-timing

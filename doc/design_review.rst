@@ -227,8 +227,12 @@ the timing error's sign fault and two weaker points of the loops (rows 22 to 24)
        the shifted band differs by 2 to 8 degrees between mu of 0.25 and 0.75 (a numerical estimate), so a
        half-sample step turns the CP angle by about 1,500 to 1,750. The run stays in as a miss, run by
        ``make bench-misses``: sign-off's coverage and mutant checks need every run of the top bench to pass,
-       so it stands apart from them. Bounding the rule to moves outside the correlated span, or deferring
-       steps, is open.
+       so it stands apart from them. Traced in the simulation: with the timing gain held at 0 (no moves) the
+       errors after the step are 216, 52 and 74, and the error's sign follows the fractional position, as the
+       4-tap estimate predicts (-1,606, +1,596 and -1,479 against -1,688, +2,050 and -1,922 measured). With a
+       6-tap resampler, in a scratch copy only, the run passes (largest error -335) and the other top runs
+       still pass. Six taps cost lane area and are not decided; bounding the rule to moves outside the
+       correlated span, or deferring steps, is open as well.
    * - 24
      - The CP metric sums over the normal CP, so the timing error of a long-CP symbol is uncertain by up to
        the difference of the two CP lengths (16 decimated samples at NR, about 10 seen).
@@ -241,7 +245,7 @@ Findings from the review of the final revision
 
 The final revision's design (specification, section Final revision, and interface specification, section Slip
 deferral) was reviewed in the same way before its RTL is written, and both documents were fixed as the rows
-below say. The final is not built yet, so none of the tests named here exists.
+below say. The tests named here were written from the fixed documents afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +269,14 @@ below say. The final is not built yet, so none of the tests named here exists.
        base, about 76 (NR) or 38 (LTE) samples into the signal's CP, with about 75 (NR) or 37 (LTE) samples of
        late timing and 210 (NR) or 105 (LTE) of early timing in hand. T is 15 bits with its sign, and the
        demodulator's FFT window must start beyond the slip point.
-     - ``rxa_tb +test=defer_step`` (signal stepped 10 samples late, deferral off and on) and
-       ``rxa_lane_tb +test=defer``, planned, not yet run
+     - ``rxa_lane_tb +test=defer`` passes. ``rxa_tb +test=defer_step`` (signal stepped 10 samples late,
+       deferral off and on) fails in both halves alike, as a listed miss (``make bench-misses``): traced in
+       the simulation, the tracker's NR timing error near lock is off the stream's true timing by about 4
+       decimated samples (standard deviation), because the CP metric is flat within 3% over 12 samples and the
+       aligned peak sits on the search window's last sample, so a window can report the previous symbol's
+       peak again. The tracker's RTL and model agree on every symbol, so the fault is in the peak search
+       (specification, section Tracker), which does not meet the one-sample accuracy that the plan asks of
+       the timing error. Deferral is not involved.
    * - 26
      - The NR timer counted read positions, but the strobes count outputs, so a tracker symbol spans
        4,384 (1 + d) positions at a rate deviation d. At d = -0.4% the timer still holds 3.5 when the next
@@ -280,7 +290,7 @@ below say. The final is not built yet, so none of the tests named here exists.
        request before its slip point, which the loop's one slip a symbol does not send while strobes arrive,
        and the next timing error shows the lost sample.
      - ``rxa_lane_tb +test=defer_rate`` (rate deviation of +0.4%, -0.4% and both clamp values) and the due
-       retard cases of ``rxa_lane_tb +test=defer``, planned, not yet run
+       retard cases of ``rxa_lane_tb +test=defer``, both passing
    * - 27
      - With the whole-sample part of the correction one update later, the NR loop's characteristic polynomial
        is z^3 - (2 - Gi) z^2 + (1 + Kp) z - Kp, with Gi = 4,384 Ki / 2^24 for the Ki field. It is stable only
@@ -290,8 +300,10 @@ below say. The final is not built yet, so none of the tests named here exists.
      - Row 25 removes the extra delay, so the loop delay is the base's one update. The plan states the bound
        that then holds in both revisions: z^2 - (2 - Kp - Gi) z + (1 - Kp), stable for Kp above 0 and
        0 < Gi < 4 - 2 Kp, that is a Ki field below (4 - 2 Kp) x 3,827.
-     - ``rxa_tb +test=defer_step`` at Kp 0.5 and a Ki field of 2,411, deferral off and on, planned, not yet
-       run
+     - ``rxa_tb +test=defer_step`` at Kp 0.5 and a Ki field of 2,411, deferral off and on. It fails in both
+       halves alike (row 25): the +7 timing error that the peak search reports near lock drives the rate,
+       through that integral gain, to 4,024 ppm, where the CP correlation loses the peak. The loop's stability
+       bound itself is not what fails.
    * - 28
      - The claim that deferral adds no gate level to the read-position loop holds only if the slip enables
        nest, which the plan did not say. With enables that do not nest, the step cycle must decode an advance
@@ -302,8 +314,8 @@ below say. The final is not built yet, so none of the tests named here exists.
        output), and both carry the first-output flag. The slip term is valid on
        ``en_zero | a[0] & en_move | a[1] & en_move``, one AO221 against the base's one complex gate. The timer
        takes registered output flags and the due flag the pending register, so no net of the loop gains a load.
-     - placed timing of the final lane at SS, with the read-position loop's worst path against the base's
-       (run lane-10 ECO 2), planned, not yet run
+     - placed timing of the final lane at SS (final-1, +187.5 ps on the loop against the base's +176.7 ps)
+       and the routed final lane (final-2), see the runs table
    * - 29
      - The interface specification gave no reading of the rule that a slip reach every lane's read pointer
        within 4 cycles of the decision, on the same sample, for a slip that then waits for a CP, so no check
@@ -313,15 +325,15 @@ below say. The final is not built yet, so none of the tests named here exists.
        input register in D + 4 and pending in D + 32 (NR) or D + 41 (LTE), and that it is applied at the
        carrier's next slip point, on the same output and sample in all four lanes.
      - ``make check-slip-latency`` on the final with deferral on, which also requires every flagged output to
-       be a slip point, planned, not yet run
+       be a slip point, not yet written
    * - 30
      - "With deferral off the final behaves exactly as the base" contradicts the register map. REVISION
        differs, and 0x0A8 and 0x0AC answer OKAY with counts where the base answers SLVERR and reads 0.
      - minor
      - The claim now covers lane outputs, egress, slip flags and STATUS, and the plan and the interface
        specification list the register differences.
-     - every lane bench run on the final with deferral off against the base's egress, and
-       ``rxa_tb +test=registers`` on the final, planned, not yet run
+     - the final lane's bench runs with deferral off against the model, whose deferral-off path is the
+       base's, and ``rxa_tb +test=registers`` on the final, all passing
    * - 31
      - The interface specification gave neither legal numerology values for the timers nor the outcome for
        other values. A long-CP period of 0, a symbol length other than 4,096 (NR) or CPs off a multiple of 4
@@ -332,4 +344,4 @@ below say. The final is not built yet, so none of the tests named here exists.
        load, a long CP no shorter than the normal, long-CP period 1 to 31), and the register map refers to
        them. The timer rules hold for any value, a long-CP period of 0 acts as 1, and with other values the
        slip points need not lie in a CP.
-     - ``rxa_lane_tb +test=defer_numerology``, planned, not yet run
+     - ``rxa_lane_tb +test=defer_numerology``, passing

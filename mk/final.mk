@@ -6,13 +6,14 @@ FINAL_PATCH = $(ROOT)/eco/final.patch
 FINAL_SOURCES = $(ROOT)/build/final/sources
 
 .PHONY: final-sources
+# Each call patches a folder of its own, since benches and flows of the final may call it side by side.
 final-sources:
-	@rm -rf $(FINAL_SOURCES).new
-	@mkdir -p $(FINAL_SOURCES).new $(FINAL_SOURCES)
-	@cp -r rtl model tb $(FINAL_SOURCES).new/
-	@patch -p1 -s -d $(FINAL_SOURCES).new < $(FINAL_PATCH)
-	@rsync -r --checksum --delete $(FINAL_SOURCES).new/ $(FINAL_SOURCES)/
-	@rm -rf $(FINAL_SOURCES).new
+	@mkdir -p $(FINAL_SOURCES)
+	@new=$$(mktemp -d $(FINAL_SOURCES).new.XXXXXX) && \
+	  cp -r rtl model tb $$new/ && \
+	  patch -p1 -s -d $$new < $(FINAL_PATCH) && \
+	  rsync -r --checksum --delete $$new/ $(FINAL_SOURCES)/ && \
+	  rm -rf $$new
 	@echo "final sources in $(FINAL_SOURCES)"
 
 # The final's benches, as the sign-off runs them, on the patched copy.

@@ -1737,7 +1737,9 @@ module rxa_tb;
         care[19:16] = care[19:16] & start_care_before & start_care_after & ~(start_before ^ start_after);
       end
       if (address == NR_DRIFT_ADDRESS && nr_ran) begin
-        check_drift(data, read_cycle);
+        if (lane_model[1][0] != null && model_check[1] && mode[1] == TRACK) begin
+          drift_reads.push_back('{lane_model[1][0], data, read_cycle});
+        end
         care = 32'hFFFF_FFF0;
       end
       if (address == LTE_SLIPS_ADDRESS || address == NR_SLIPS_ADDRESS) begin
@@ -1766,16 +1768,36 @@ module rxa_tb;
     endcase
   endfunction
 
-  // NR_DRIFT holds the D of a decision taken shortly before the read.
-  function automatic void check_drift(logic [31:0] data, longint read_cycle);
-    bit matched;
-    change_t decisions[$];
-    if (lane_model[1][0] == null || !model_check[1] || mode[1] != TRACK) begin
-      return;
+  // NR_DRIFT holds the D of a decision taken shortly before the read. The lane shows a decision 11 cycles
+  // before its period starts and the model takes it at the period, so a read is judged once the model has
+  // passed it by that much, against the decisions shown by the read.
+  localparam int DRIFT_SHOWN = 11;
+
+  typedef struct {
+    rxa_lane_model model;
+    logic [31:0] value;
+    longint read_cycle;
+  } drift_read_t;
+  drift_read_t drift_reads[$];
+
+  always @(posedge core_clk) begin
+    while (drift_reads.size() > 0 && cycle > drift_reads[0].read_cycle + DRIFT_SHOWN) begin
+      check_drift(drift_reads[0].model, drift_reads[0].value, drift_reads[0].read_cycle);
+      void'(drift_reads.pop_front());
     end
-    decisions = lane_model[1][0].drift_decisions;
-    matched = (decisions.size() == 0 && data[3:0] == 0);
-    for (int i = decisions.size() - 1; i >= 0; i--) begin
+  end
+
+  function automatic void check_drift(rxa_lane_model model, logic [31:0] data, longint read_cycle);
+    bit matched;
+    int shown;
+    change_t decisions[$];
+    decisions = model.drift_decisions;
+    shown = decisions.size();
+    while (shown > 0 && decisions[shown - 1].cycle + rxa_pkg::LOOP_SAMPLE_LEAD - DRIFT_SHOWN > read_cycle) begin
+      shown--;
+    end
+    matched = (shown == 0 && data[3:0] == 0);
+    for (int i = shown - 1; i >= 0; i--) begin
       if (4'(rxa_top_model_pkg::saturate(decisions[i].value, 4)) == data[3:0]) begin
         matched = 1;
       end
