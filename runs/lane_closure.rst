@@ -31,7 +31,7 @@ Slew behind a wide net
 Lane-12's slew miss was 0.340 ns at FF on 41 loads of one net with 118 loads behind a BUFx24; the ECO's
 repair, timing the net before it was routed again, read it under the limit. The ECO now splits any signal net
 of more than 100 loads in two halves behind BUFx12f buffers before repair (flow/common/eco.tcl, section Wide
-nets). On lane-13 placement formed no such net (the largest has 96 loads), so the rule did not act, and
+nets). On lane-13 placement formed no net of more than 100 loads, so the rule did not act, and
 sign-off's electrical check passes with no slew, load or fanout miss.
 
 Result
