@@ -8,6 +8,10 @@ ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
 ECO_CLOCK_SLEW ?= 75
 # Signal nets with more loads than ECO_SPLIT_LOADS are split in two.
 ECO_SPLIT_LOADS ?= 100
+# The partitions route every net again after their edits, and the top only the changed nets (eco.tcl, section
+# Routing).
+ECO_ROUTE_rxa = incremental
+ECO_ROUTE ?= $(or $(ECO_ROUTE_$(LEVEL)),full)
 # Data pins under ECO_HOLD_FLOOR after repair get a buffer each while setup keeps ECO_HOLD_SETUP, both in ps.
 ECO_HOLD_FLOOR ?= 5
 ECO_HOLD_SETUP ?= 15
@@ -25,7 +29,7 @@ eco:
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
-	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
+	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_ROUTE=$(ECO_ROUTE) \
 	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP)
 	@test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)

@@ -335,6 +335,17 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 1 after detailed routing (our M6 obstruction at a pin end against a signal outside the tracker's east
        edge), 5 after the ECO's detailed routing
      - 88,833 um2 with the partitions (77% in the flow's report)
+   * - lane-13
+     - rxa_lane of commit af568cb (the NR decimator's own slip register), flow of commit af568cb, ECO of
+       commit 4ec3ad2 (wide-net split, estimates for changed nets, hold floor on block pins)
+     - GDS, ECO and full sign-off: SIGNOFF PASS (29 checks)
+     - +7.15 (sign-off, SS); -1.02 in the flow's report before the ECO
+     - 0
+     - +2.85 (sign-off, FF); 60 hold buffers in the ECO
+     - 0
+     - 0, drc passes
+     - 8,956 um2 of cells, 54,718 cells at synthesis; 58.6% on our utilization check
+
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and

@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 source $::env(FASTROUTE_TCL)
+if {$::env(ECO_ROUTE) eq "incremental"} {
+  global_route -start_incremental
+}
 
 # SRAM CLOCK BUFFERS OFF THE EDGE
 # The tree step puts each SRAM's clock buffer beside its clock pin. Beside a west SRAM that is the core's west
@@ -244,29 +247,50 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# Routing only the changed nets stopped twice in detailed routing on a pin whose access the kept wires blocked
-# (DRT-1231), once on a neighbour of a new cell and once on a net whose neighbours were rerouted too. Every
-# signal net is therefore routed again, from a new global route.
-set changed 0
+# ECO_ROUTE full routes every net again from a new global route, and incremental only the nets of new, moved
+# and resized cells. Routing only the changed nets stopped twice in a lane's detailed routing on a pin whose
+# access the kept wires blocked (DRT-1231), once on a neighbour of a new cell and once on a net whose neighbours
+# were rerouted too, so the partitions route in full. At the top a full route left top-7's clock trunks longer:
+# clkbuf_1_0_1_core_clk_regs reached its leaves 121 ps late with 365 ps of slew, against 63 ps through a leaf
+# before the ECO, and hold fell to -53 ps. The top keeps its wires and routes the changed nets alone.
+set changed_cells {}
 set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
+    lappend changed_cells $inst
   } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    incr changed
+    lappend changed_cells $inst
   }
 }
-puts "ECO: $added cells added, $changed cells moved or resized"
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+puts "ECO: $added cells added, [expr {[llength $changed_cells] - $added}] cells moved or resized"
+if {$::env(ECO_ROUTE) eq "incremental"} {
+  set rerouted {}
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+        dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
   }
+  puts "ECO: [dict size $rerouted] nets routed again"
+  global_route -end_incremental -verbose
+} else {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # top-6's ECO, with 380 hold buffers and the new M6 closures at the partitions' pin ends, left 51 units of
+  # overflow (41 on M6) where the routed database had none. Global routing then stops; the detailed router
+  # is left to clear that much.
+  global_route -congestion_iterations 30 -allow_congestion -verbose
 }
-# top-6's ECO, with 380 hold buffers and the new M6 closures at the partitions' pin ends, left 51 units of
-# overflow (41 on M6) where the routed database had none. Global routing then stops; the detailed router is
-# left to clear that much.
-global_route -congestion_iterations 30 -allow_congestion -verbose
 
 # DETAILED ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
