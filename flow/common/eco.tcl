@@ -48,8 +48,10 @@ foreach inst [$block getInsts] {
 # LONG CLOCK LEAVES
 # The tree builder can leave a leaf net whose sinks stand far apart, such as a gated clock's ten registers over
 # 89 um in the lane, with 122 ps of slew at TT against the kit's 60 ps. A leaf with more than ECO_CLOCK_SLEW at
-# the slow corner gets a second buffer from the same net for its sinks more than 20 um from the driver, if there
-# are six or more. A net that feeds buffers or partitions is a branch of a balanced tree and is left alone.
+# the slow corner gets a buffer from the same net for its sinks more than 20 um west of the driver, and another
+# for those more than 20 um east, where a side has three or more. A single buffer for the far sinks of both sides
+# (top-7) stood at their centre, 90 um from the farthest, and gave 118.7 ps at TT. A net that feeds buffers or
+# partitions is a branch of a balanced tree and is left alone.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
 foreach net [$block getNets] {
@@ -61,7 +63,7 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getAvgXY] -> driver_x driver_y
-  set far {}
+  set far {west {} east {}}
   set worst 0.0
   set leaf 1
   foreach iterm [$net getITerms] {
@@ -75,32 +77,39 @@ foreach net [$block getNets] {
     set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
     lassign [$iterm getAvgXY] -> x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * $dbu} {
-      lappend far $iterm $x $y
+      dict lappend far [expr {$x < $driver_x ? "west" : "east"}] $iterm $x $y
     }
   }
-  if {!$leaf || $worst <= $::env(ECO_CLOCK_SLEW) || [llength $far] < 3 * 6} {
+  if {!$leaf || $worst <= $::env(ECO_CLOCK_SLEW)} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  set loads {}
-  foreach {iterm x y} $far {
-    lappend loads $iterm
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  foreach side {west east} {
+    set group [dict get $far $side]
+    if {[llength $group] < 3 * 3} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads {}
+    foreach {iterm x y} $group {
+      lappend loads $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name eco_clkbuf[incr count]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set far_net [odb::dbNet_create $block ${name}_clk]
+    $far_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock leaf %s at %.1f ps: %d sinks %s of the driver moved to %s" [$net getName] $worst \
+      [llength $loads] $side $name]
   }
-  set name eco_clkbuf[incr count]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set far_net [odb::dbNet_create $block ${name}_clk]
-  $far_net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm connect $far_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $far_net
-  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock leaf %s at %.1f ps: %d sinks moved to %s" [$net getName] $worst [llength $loads] $name]
 }
 
 # WIDE NETS
