@@ -148,7 +148,7 @@ Hand-off views
 - timing reports: setup at SS, hold at SS and FF, in both modes,
 - ``handoff.txt``, which names the commit and gives each file's checksum.
 
-The final revision's hand-off is built the same way once its layouts exist; they do not yet.
+The final revision's hand-off is built the same way once its lane's and top's ECOs are done.
 
 The final revision keeps the base's outline, pin locations and macro locations exactly, so a chip floorplan
 made for the base takes the final without change.
@@ -156,11 +156,13 @@ made for the base takes the final without change.
 Revisions
 ---------
 
-The base revision is the one built here. At this commit the tracker gives SIGNOFF PASS, the lane SIGNOFF OPEN
-(1.54 ps of setup at SS on one endpoint and slew on 41 pins at FF), and the top is not yet through its ECO and
-sign-off on the rebuilt partitions; README gives the open items.
+The base revision is the one built here. The lane and the tracker give SIGNOFF PASS. The top is SIGNOFF OPEN:
+its ports have no port buffers, three hold buffers are up to 1.9 ps over the slew limit, one clock leaf is
+over the clock pin slew limit, and the static drop is read by sign-off with each partition's current at one
+node (our own check with the current spread passes). README gives the open items with their runs.
 
 The final revision defers each slip to a slip point a quarter of the normal CP into the next symbol of the
 carrier being read (specification, section Final revision). With deferral on, the demodulator's FFT window
 must start more than about 80 NR or 40 LTE samples into the CP, so that a slip never lands in the window. Its
-RTL, models and benches exist as ``eco/final.patch``; its layouts do not yet, so nothing of it is signed off.
+RTL, models and benches are ``eco/final.patch``, and its lane and top are routed in the base's outline, pins
+and grid. Neither is signed off yet. The tracker is the same in both revisions.

@@ -346,9 +346,44 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0, drc passes
      - 8,956 um2 of cells, 54,718 cells at synthesis; 58.6% on our utilization check
 
+   * - top-7
+     - rxa of commit 6027e28's top RTL, flow of commit 4ec3ad2 (the test_mode chain that chains) on lane-12's
+       and tracker-8's views written again with their wires; ECO of commit 3ffeea2 on lane-13's views (changed
+       nets routed alone)
+     - GDS, ECO and full sign-off: SIGNOFF OPEN (electrical, clocks, ir)
+     - +3.17 (sign-off, SS); +31.3 in the flow's report before the ECO
+     - 0
+     - +8.1 (sign-off, FF); -23.1 in the flow's report before the ECO; 3,825 hold buffers after the tree, 135 in
+       the ECO
+     - 0 at global route; 0 in the ECO's incremental route
+     - 0 after detailed routing and after the ECO; drc see the record; a first ECO that routed every net
+       again left 3 markers at the tracker's edges and longer clock trunks (hold -53 ps), and was replaced
+     - 88,783 um2 with the partitions (77% in the flow's report); 321 ports without a port buffer
+   * - final-2
+     - final lane (eco/final.patch on the RTL of commit af568cb) in the base floorplan, pins from the record,
+       flow of commit af568cb
+     - GDS; ECO in progress (a first ECO run was stopped by the kernel when memory ran out)
+     - +5.48 (flow's report)
+     - 0
+     - -3.16 (flow's single-extraction report, a port path, for the ECO)
+     - 0
+     - 0
+     - see the ECO's row
+   * - top-final-1
+     - final top (eco/final.patch) in the base top's floorplan, flow of commit 86a8784 on lane-12's views
+     - GDS; its ECO waits for final-2's views
+     - +34.4 (flow's report)
+     - 0
+     - -38.6 (flow's single-extraction report, for the ECO)
+     - 0 at global route
+     - 0 after detailed routing
+     - partitions as blocks
+
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
 `lane-6 to lane-8, tracker-2 to tracker-4 <partition_route.rst>`_, `tracker-5 <tracker_route.rst>`_,
-`top-1 <top_place.rst>`_, `lane-10, tracker-6 and their ECOs <partition_signoff.rst>`_ and
-`top-2 to top-5 <top_route.rst>`_.
+`top-1 <top_place.rst>`_, `lane-10, tracker-6 and their ECOs <partition_signoff.rst>`_,
+`top-2 to top-5 <top_route.rst>`_, `the partitions' clock trees <partition_clock.rst>`_, `the top's grid <top_grid.rst>`_,
+`flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
+and `lane-13 <lane_closure.rst>`_.
