@@ -50,17 +50,17 @@ Base revision, figures from sign-off unless named otherwise:
 | Top size, own logic | about 10,000 cells | 10,921 cells at synthesis, partitions as blocks |
 | Utilization | lanes 52%, tracker 54% | lane 52.1% and tracker 53.2% at placement with the base netlist; on the final layouts lane 58.6% (lane-13, over our 58% bound) and tracker 57.2% (tracker-8 ECO 2) |
 | Outline | about 2:1 | die 496 x 234 um (2.12:1) |
-| Channels | 12 um at most | CHANNELS_TOP7 |
-| Vt mix | SLVT at most 25% of cells | lane 1.2% (lane-13), tracker 0.8%, top VT_TOP7 (`make check-vt`) |
+| Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (top-7, `make check-channels`) |
+| Vt mix | SLVT at most 25% of cells | lane 1.2% (lane-13), tracker 0.8%, top 7.3% (top-7) (`make check-vt`) |
 | Clock skew, port registers | within 45 ps of the mean | lane 17.3 ps at SS (lane-13), tracker 18.2 ps; top within 45 ps in sign-off's clocks check (top-7) |
 | Clock pin slew | 60 ps at TT | lane 38.5 ps (lane-13), tracker 31.3 ps; top 118.7 ps on 5 of 2,143 pins behind the buffer that top-7's ECO put at the centre of one leaf's far sinks on both sides of its driver (the rule now splits by side, not yet run) |
 | Partition insertion delay | from the floorplan (plan, section Clock tree) | lane 314.0 ps at SS and 195.6 ps at FF from the port (lane-13, on its extraction); tracker 238.4 ps and 147.4 ps from the clock pin (tracker-8, placement estimates) |
-| Scan | four chains per partition, chains 0 to 5 at the top | flushed on the final netlists (lane-13, tracker-8, SCAN_TOP7; `make check-scan-flush`) |
+| Scan | four chains per partition, chains 0 to 5 at the top | flushed on the final netlists (lane-13, tracker-8, top-7; `make check-scan-flush`) |
 | Four-state reset, uplink, slip latency | no unknown control pin, 2 stages, D + 4 in every lane | pass on the RTL of this commit (`make check-reset-x`, `check-uplink-stages`, `check-slip-latency`) |
 | Coverage | 90% of lines and branches | lane 100/100% and final lane 100/100% (sign-off); tracker, top and final top pass sign-off's coverage check in CI |
 | Mutants | 85% of 30, 70% of 20 in control | every drawn mutant caught on the lane, final lane, top and final top (sign-off); tracker in CI |
-| IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); top-7 1.85% (VDD) and 2.27% (VSS) in sign-off, which draws each partition's current from one node a pin (`tool:` row, tried again with signoff 1.6d, same figures); IRSPREAD_TOP7 in our spread-load check (`make check-ir-spread`, own power estimate) |
-| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | FLAT_TOP7 |
+| IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); top-7 1.85% (VDD) and 2.27% (VSS) in sign-off, which draws each partition's current from one node a pin (`tool:` row, tried again with signoff 1.6d, same figures); 0.83% and 0.83%, which passes, in our spread-load check (`make check-ir-spread`, own power estimate) |
+| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | top-7 (first ECO) with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): hold at FF +0.9 ps in both modes (top-6 -48.9 ps, before the views carried their wires), shift passes at SS and FF; setup at SS -66.8 ps on 382 endpoints, from the top's reset stage for the tracker, whose clock comes from the leaf buffer that the ECO put mid-channel (the split by side is in top-7's second ECO, not yet run) |
 
 Final revision: the final lane (final-2) routed at +5.48 ps of setup in the flow's report, and the final top
 (top-final-1) routed on the base lane's views; both are in their ECO and sign-off runs at this commit. The
