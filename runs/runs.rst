@@ -350,13 +350,14 @@ timing at placement. Cells are the placed instance count without taps and other 
      - rxa of commit 6027e28's top RTL, flow of commit 4ec3ad2 (the test_mode chain that chains) on lane-12's
        and tracker-8's views written again with their wires; ECO of commit 3ffeea2 on lane-13's views (changed
        nets routed alone)
-     - GDS, ECO and full sign-off: SIGNOFF OPEN (electrical, clocks, ir)
+     - GDS, ECO and full sign-off: SIGNOFF FAIL (record: the recorded setup figure had moved), OPEN
+       electrical, clocks and ir; 26 checks pass
      - +3.17 (sign-off, SS); +31.3 in the flow's report before the ECO
      - 0
      - +8.1 (sign-off, FF); -23.1 in the flow's report before the ECO; 3,825 hold buffers after the tree, 135 in
        the ECO
      - 0 at global route; 0 in the ECO's incremental route
-     - 0 after detailed routing and after the ECO; drc see the record; a first ECO that routed every net
+     - 0 after detailed routing and after the ECO, drc passes; an earlier ECO run that routed every net
        again left 3 markers at the tracker's edges and longer clock trunks (hold -53 ps), and was replaced
      - 88,783 um2 with the partitions (77% in the flow's report); 321 ports without a port buffer
    * - final-2

@@ -18,10 +18,11 @@ The partitions' own pictures are `runs/rxa_lane_6_final.png` (lane-13 after its 
 This is the closure pass of the base revision, with the final revision built alongside. The
 lane (lane-13: RTL and flow of commit af568cb, ECO of commit 4ec3ad2) gives SIGNOFF PASS with 29 checks, as the
 tracker (tracker-8 after its second ECO) did before
-with 28. The top (top-7, on lane-13's and tracker-8's views) is SIGNOFF OPEN on three checks: 321 ports with
-no port buffer and three hold buffers 1.9 ps over the slew limit, clock pin slew on one leaf that the ECO split
-badly, and the static drop, which stays a `tool:` row. Setup, hold, routing, drc and every other check of the
-top pass. The final revision's lane and top are routed and in their ECO and sign-off runs; their results are
+with 28. The top (top-7 after its first ECO, on lane-13's and tracker-8's views) gives SIGNOFF FAIL with 26
+checks passing: the record check fails because the top's recorded setup figure (28.3 ps, top-5) moved to
+3.2 ps, and three checks are open: 321 ports with no port buffer and three hold buffers up to 1.9 ps over the
+slew limit, clock pin slew on one leaf that the ECO split badly, and the static drop, which stays a `tool:`
+row. Setup, hold, routing, drc, lvs, bench, coverage and mutants of the top pass. The final revision's lane and top are routed and in their ECO and sign-off runs; their results are
 not in this commit. Figures name their run in `runs/runs.rst`; the records behind this pass are
 `runs/lane_closure.rst`, `runs/flat_timing.rst` (the partitions' views without wires) and
 `runs/partition_clock.rst`.
