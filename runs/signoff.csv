@@ -5,12 +5,12 @@ rxa-base,core_area_um2,115185
 rxa-base,die_area_um2,116064
 rxa-base,excepted_endpoints,1922
 rxa-base,exceptions,10
-rxa-base,hold_slack_ns,0.003133
+rxa-base,hold_slack_ns,-0.001426
 rxa-base,lane_msps,614.4
 rxa-base,max_delays_ns,8.72993
 rxa-base,period_ns,0.904225
 rxa-base,power_mw,175.745
-rxa-base,setup_slack_ns,0.028282
+rxa-base,setup_slack_ns,0.007908
 rxa-base,synth_cells,10921
 rxa-base,timed_endpoints,11167
 rxa-base,wire_length_um,345692
