@@ -360,6 +360,15 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 after detailed routing and after the ECO, drc passes; an earlier ECO run that routed every net
        again left 3 markers at the tracker's edges and longer clock trunks (hold -53 ps), and was replaced
      - 88,783 um2 with the partitions (77% in the flow's report); 321 ports without a port buffer
+   * - top-7 ECO 2
+     - top-7's routed database through the ECO of commit 82d1dff (clock leaves split by side of their driver)
+     - GDS, ECO and full sign-off (see README for its verdict)
+     - +7.9 (sign-off, SS)
+     - 0
+     - -1.43 (sign-off, FF) on one scan link behind the new east leaf buffer; 136 hold buffers in the ECO
+     - 0 in the ECO's incremental route
+     - 0 after the ECO's detailed routing
+     - clocks pass; 321 ports without a port buffer
    * - final-2
      - final lane (eco/final.patch on the RTL of commit af568cb) in the base floorplan, pins from the record,
        flow of commit af568cb

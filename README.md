@@ -18,11 +18,12 @@ The partitions' own pictures are `runs/rxa_lane_6_final.png` (lane-13 after its 
 This is the closure pass of the base revision, with the final revision built alongside. The
 lane (lane-13: RTL and flow of commit af568cb, ECO of commit 4ec3ad2) gives SIGNOFF PASS with 29 checks, as the
 tracker (tracker-8 after its second ECO) did before
-with 28. The top (top-7 after its first ECO, on lane-13's and tracker-8's views) gives SIGNOFF FAIL with 26
-checks passing: the record check fails because the top's recorded setup figure (28.3 ps, top-5) moved to
-3.2 ps, and three checks are open: 321 ports with no port buffer and three hold buffers up to 1.9 ps over the
-slew limit, clock pin slew on one leaf that the ECO split badly, and the static drop, which stays a `tool:`
-row. Setup, hold, routing, drc, lvs, bench, coverage and mutants of the top pass. The final revision's lane and top are routed and in their ECO and sign-off runs; their results are
+with 28. The top is top-7 after its second ECO (leaf split by side), on lane-13's and tracker-8's views. Its
+first ECO gave SIGNOFF FAIL with 26 checks passing: the record figure had moved, and ports without buffers,
+one badly split clock leaf and the tool's drop were open. The second ECO clears the clock leaf (clocks passes)
+and the slew pins, and leaves hold at FF 1.43 ps short on one scan link behind its new leaf buffer; its full
+sign-off run was still going at this commit (TOP7_ECO2_VERDICT). Open at the top: 321 ports with no port
+buffer, that hold link, and the static drop, which stays a `tool:` row. The final revision's lane and top are routed and in their ECO and sign-off runs; their results are
 not in this commit. Figures name their run in `runs/runs.rst`; the records behind this pass are
 `runs/lane_closure.rst`, `runs/flat_timing.rst` (the partitions' views without wires) and
 `runs/partition_clock.rst`.
@@ -45,7 +46,7 @@ Base revision, figures from sign-off unless named otherwise:
 | Lane throughput | 614.4 Msps per lane | 615.08 Msps in sign-off's goal (lane-13), 614.40 Msps in `rxa_tb +test=workload` |
 | Core clock, lane | 904.225 ps, SS setup, SS and FF hold | SIGNOFF PASS (29 checks): setup +7.15 ps at SS, hold +2.85 ps at FF, both modes (lane-13) |
 | Core clock, tracker | 904.225 ps | SIGNOFF PASS (28 checks): setup +9.4 ps at SS, hold +4.1 ps at FF (tracker-8 ECO 2) |
-| Core clock, top | 904.225 ps | setup +3.17 ps at SS, hold +8.1 ps at FF, both modes, with the partitions' views (top-7 after its ECO) |
+| Core clock, top | 904.225 ps | setup +7.9 ps at SS, hold -1.43 ps at FF on 1 of 4,986 endpoints (a scan link), with the partitions' views (top-7 after its second ECO); the first ECO had setup +3.17 ps and hold +8.1 ps |
 | Lane size | about 22,000 cells | 54,718 cells at synthesis, 9,106 flops, 8,956 um2 of cells on the final layout (lane-13) |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis (tracker-8) |
 | Top size, own logic | about 10,000 cells | 10,921 cells at synthesis, partitions as blocks |
@@ -54,14 +55,14 @@ Base revision, figures from sign-off unless named otherwise:
 | Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (top-7, `make check-channels`) |
 | Vt mix | SLVT at most 25% of cells | lane 1.2% (lane-13), tracker 0.8%, top 7.3% (top-7) (`make check-vt`) |
 | Clock skew, port registers | within 45 ps of the mean | lane 17.3 ps at SS (lane-13), tracker 18.2 ps; top within 45 ps in sign-off's clocks check (top-7) |
-| Clock pin slew | 60 ps at TT | lane 38.5 ps (lane-13), tracker 31.3 ps; top 118.7 ps on 5 of 2,143 pins behind the buffer that top-7's ECO put at the centre of one leaf's far sinks on both sides of its driver (the rule now splits by side, not yet run) |
+| Clock pin slew | 60 ps at TT | lane 38.5 ps (lane-13), tracker 31.3 ps; top passes sign-off's clocks check after its second ECO (the first read 118.7 ps behind a leaf buffer between both sides' far sinks) |
 | Partition insertion delay | from the floorplan (plan, section Clock tree) | lane 314.0 ps at SS and 195.6 ps at FF from the port (lane-13, on its extraction); tracker 238.4 ps and 147.4 ps from the clock pin (tracker-8, placement estimates) |
 | Scan | four chains per partition, chains 0 to 5 at the top | flushed on the final netlists (lane-13, tracker-8, top-7; `make check-scan-flush`) |
 | Four-state reset, uplink, slip latency | no unknown control pin, 2 stages, D + 4 in every lane | pass on the RTL of this commit (`make check-reset-x`, `check-uplink-stages`, `check-slip-latency`) |
 | Coverage | 90% of lines and branches | lane 100/100% and final lane 100/100% (sign-off); tracker, top and final top pass sign-off's coverage check in CI |
 | Mutants | 85% of 30, 70% of 20 in control | every drawn mutant caught on the lane, final lane, top and final top (sign-off); tracker in CI |
 | IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); top-7 1.85% (VDD) and 2.27% (VSS) in sign-off, which draws each partition's current from one node a pin (`tool:` row, tried again with signoff 1.6d, same figures); 0.83% and 0.83%, which passes, in our spread-load check (`make check-ir-spread`, own power estimate) |
-| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | top-7 (first ECO) with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): hold at FF +0.9 ps in both modes (top-6 -48.9 ps, before the views carried their wires), shift passes at SS and FF; setup at SS -66.8 ps on 382 endpoints, from the top's reset stage for the tracker, whose clock comes from the leaf buffer that the ECO put mid-channel (the split by side is in top-7's second ECO, not yet run) |
+| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | top-7 after its second ECO with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): hold at FF -1.4 ps on the same scan link as sign-off (top-6 -48.9 ps, before the views carried their wires), shift SS passes; setup at SS -62.1 ps on 283 endpoints, all from the top's reset stage for the tracker (u_tracker_reset/reset_n_out, SDFHx1, 191 ps of slew on its output) into the tracker's reset tree, which the tracker's view passes; not yet traced |
 
 Final revision: the final lane (final-2) routed at +5.48 ps of setup in the flow's report, and the final top
 (top-final-1) routed on the base lane's views; both are in their ECO and sign-off runs at this commit. The
@@ -89,19 +90,20 @@ Closed:
   5% derates, which the views still leave out.
 - The top's ECO: the hold floor covers the partitions' and SRAMs' data pins, new and changed nets are timed on
   placement estimates rather than wire load models, and only the changed nets are routed again (a full reroute
-  lengthened top-7's clock trunks). Top-7 after its ECO meets setup and hold, routes clean and passes drc.
+  lengthened top-7's clock trunks). Top-7 after its first ECO met setup and hold, routed clean and passed drc, and
+  the second, with the clock leaves split by side, passes the clocks check.
 - The `test_mode` buffer chain: its buffers now chain (top-6 hung all four on the port), in 40 um bins.
 - `make signoff` builds the final lane and the final top after the base; the tracker is the same in both
   revisions, and its sign-off serves both.
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
-- Top (top-7): 321 ports have no port buffer, since the top's flow sets `DONT_BUFFER_PORTS` (the DFE pins of
-  lanes 1 and 2 stand under the tracker and the egress pins 2 um above the lanes, where no row is); buffering
-  them means a new placement of the top. Three hold buffers drive 0.3219 ns of slew at SS against 0.32. One
-  clock leaf reads 118.7 ps at TT: the ECO's leaf split put one buffer between both sides' far sinks, and the
-  rule now splits by side (not yet run on the top). The drop stays a `tool:` row; our spread-load check
-  stands in.
+- Top (top-7 after its second ECO): 321 ports have no port buffer, since the top's flow sets
+  `DONT_BUFFER_PORTS` (the DFE pins of lanes 1 and 2 stand under the tracker and the egress pins 2 um above
+  the lanes, where no row is); buffering them means a new placement of the top. Hold at FF -1.43 ps on one
+  scan link whose capture register moved to the ECO's new leaf buffer, which the ECO timed on a placement
+  estimate. Flat timing's setup at SS misses by 62.1 ps on the reset path into the tracker. The drop stays a
+  `tool:` row; our spread-load check stands in.
 - Lane utilization 58.6% on lane-13 against our 58% bound, after three attempts (lane-10 61.0%, lane-12 58.8%,
   lane-13 58.6%). The next is to free the delay cells for hold repair (the platform's list bars them).
 - Final revision: the final lane's ECO and sign-off, the final top's ECO and sign-off, flat timing and our
