@@ -365,7 +365,7 @@ timing at placement. Cells are the placed instance count without taps and other 
      - GDS, ECO and full sign-off (see README for its verdict)
      - +7.9 (sign-off, SS)
      - 0
-     - -1.43 (sign-off, FF) on one scan link behind the new east leaf buffer; 136 hold buffers in the ECO
+     - -1.43 (sign-off, FF) on one scan link behind the new east leaf buffer; 139 hold buffers in the ECO
      - 0 in the ECO's incremental route
      - 0 after the ECO's detailed routing
      - clocks pass; 321 ports without a port buffer
