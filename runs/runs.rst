@@ -362,7 +362,8 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 88,783 um2 with the partitions (77% in the flow's report); 321 ports without a port buffer
    * - top-7 ECO 2
      - top-7's routed database through the ECO of commit 82d1dff (clock leaves split by side of their driver)
-     - GDS, ECO and full sign-off (see README for its verdict)
+     - GDS, ECO and full sign-off: SIGNOFF FAIL (slack, and clocks on a stale pending row), OPEN electrical
+       and ir; 26 checks pass
      - +7.9 (sign-off, SS)
      - 0
      - -1.43 (sign-off, FF) on one scan link behind the new east leaf buffer; 139 hold buffers in the ECO
@@ -371,14 +372,15 @@ timing at placement. Cells are the placed instance count without taps and other 
      - clocks pass; 321 ports without a port buffer
    * - final-2
      - final lane (eco/final.patch on the RTL of commit af568cb) in the base floorplan, pins from the record,
-       flow of commit af568cb
-     - GDS; ECO in progress (a first ECO run was stopped by the kernel when memory ran out)
-     - +5.48 (flow's report)
+       flow of commit af568cb, ECO of commit 82d1dff
+     - GDS, ECO and full sign-off: 29 checks pass, record had no row for the final lane (FINAL_LANE_VERDICT)
+     - +4.43 (sign-off, SS); +5.48 in the flow's report before the ECO
      - 0
-     - -3.16 (flow's single-extraction report, a port path, for the ECO)
+     - +1.42 (sign-off, FF)
      - 0
-     - 0
-     - see the ECO's row
+     - 0, drc passes; [frozen] outline, pins and pin order pass against the base
+     - 9,374 um2 of cells, 57,672 cells at synthesis; 61.3% on our utilization check against 62% (0.56 and our
+       margin)
    * - top-final-1
      - final top (eco/final.patch) in the base top's floorplan, flow of commit 86a8784 on lane-12's views
      - GDS; its ECO waits for final-2's views

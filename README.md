@@ -22,7 +22,9 @@ with 28. The top is top-7 after its second ECO (leaf split by side), on lane-13'
 first ECO gave SIGNOFF FAIL with 26 checks passing: the record figure had moved, and ports without buffers,
 one badly split clock leaf and the tool's drop were open. The second ECO clears the clock leaf (clocks passes)
 and the slew pins, and leaves hold at FF 1.43 ps short on one scan link behind its new leaf buffer; its full
-sign-off run was still going at this commit (TOP7_ECO2_VERDICT). Open at the top: 321 ports with no port
+sign-off gives SIGNOFF FAIL with 26 checks passing: slack fails on that hold link (its pending row was
+written after the run began) and clocks on the pending row of the first ECO, which no longer applied and is
+removed; ir and electrical are open. Open at the top: 321 ports with no port
 buffer, that hold link, and the static drop, which stays a `tool:` row. The final revision's lane and top are routed and in their ECO and sign-off runs; their results are
 not in this commit. Figures name their run in `runs/runs.rst`; the records behind this pass are
 `runs/lane_closure.rst`, `runs/flat_timing.rst` (the partitions' views without wires) and
@@ -64,10 +66,17 @@ Base revision, figures from sign-off unless named otherwise:
 | IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); top-7 1.85% (VDD) and 2.27% (VSS) in sign-off, which draws each partition's current from one node a pin (`tool:` row, tried again with signoff 1.6d, same figures); 0.83% and 0.83%, which passes, in our spread-load check (`make check-ir-spread`, own power estimate) |
 | Flat timing | every level's netlist and parasitics, func and shift at SS and FF | top-7 after its second ECO with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): hold at FF -1.4 ps on the same scan link as sign-off (top-6 -48.9 ps, before the views carried their wires), shift SS passes; setup at SS -62.1 ps on 283 endpoints, all from the top's reset stage for the tracker (u_tracker_reset/reset_n_out, SDFHx1, 191 ps of slew on its output) into the tracker's reset tree, which the tracker's view passes; not yet traced |
 
-Final revision: the final lane (final-2) routed at +5.48 ps of setup in the flow's report, and the final top
-(top-final-1) routed on the base lane's views; both are in their ECO and sign-off runs at this commit. The
-outline, pins and pin order of the final lane are held to the base's by sign-off's [frozen] table, and macros
-and grid by `make check-freeze`.
+Final revision (commit 82d1dff's ECO on the flow of commit af568cb):
+
+| Item | Target | Measured |
+|---|---|---|
+| Lane sign-off | SIGNOFF PASS | final-2: 29 checks pass, setup +4.43 ps at SS, hold +1.42 ps at FF; [frozen] outline, pins and pin order pass against the base; FINAL_LANE_VERDICT |
+| Lane utilization | 56% (plan) | 61.3% on the final layout, within our 62% bound |
+| Lane clocks | as the base | insertion 310.7 ps at SS and 192.8 ps at FF from the port, port skew 23.2 ps, clock pin slew 57.8 ps at SS (our check) |
+| Lane macros and grid | the base's | `make check-freeze` passes on final-2 |
+| Top | SIGNOFF PASS | top-final-1 routed on the base lane's views, its ECO on final-2's views in progress at this commit |
+
+The tracker is the same in both revisions, so tracker-8's sign-off serves both.
 
 ## What is closed and what is open
 
@@ -106,9 +115,9 @@ Open (each sign-off item in `signoff/pending` with its figure):
   `tool:` row; our spread-load check stands in.
 - Lane utilization 58.6% on lane-13 against our 58% bound, after three attempts (lane-10 61.0%, lane-12 58.8%,
   lane-13 58.6%). The next is to free the delay cells for hold repair (the platform's list bars them).
-- Final revision: the final lane's ECO and sign-off, the final top's ECO and sign-off, flat timing and our
-  checks on the final, the hand-off of both revisions, and release 1.0. Row 29's slip-latency check on the
-  final is not written.
+- Final revision: the final top's ECO and sign-off, flat timing and the top's checks on the final, the
+  hand-off of both tops and of the final lane, and release 1.0. Row 29's slip-latency check on the final is
+  not written.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
   to 1,331 against 655 because the 4-tap resampler's phase at the shifted band follows the fractional position;
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
