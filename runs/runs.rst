@@ -373,7 +373,8 @@ timing at placement. Cells are the placed instance count without taps and other 
    * - final-2
      - final lane (eco/final.patch on the RTL of commit af568cb) in the base floorplan, pins from the record,
        flow of commit af568cb, ECO of commit 82d1dff
-     - GDS, ECO and full sign-off: 29 checks pass, record had no row for the final lane (FINAL_LANE_VERDICT)
+     - GDS, ECO and full sign-off: 29 checks pass, record had no row for the final lane; the
+       --record run then gave SIGNOFF PASS (29 checks)
      - +4.43 (sign-off, SS); +5.48 in the flow's report before the ECO
      - 0
      - +1.42 (sign-off, FF)

@@ -29,6 +29,21 @@ rxa_lane-base,setup_slack_ns,0.000774
 rxa_lane-base,synth_cells,54500
 rxa_lane-base,timed_endpoints,37324
 rxa_lane-base,wire_length_um,292893
+rxa_lane-final,bench_cycles,18351
+rxa_lane-final,bench_egress_samples_per_cycle,0.556173
+rxa_lane-final,cell_area_um2,9373.9
+rxa_lane-final,core_area_um2,18396.3
+rxa_lane-final,die_area_um2,18720
+rxa_lane-final,excepted_endpoints,0
+rxa_lane-final,exceptions,2
+rxa_lane-final,hold_slack_ns,0.001415
+rxa_lane-final,lane_msps,615.083
+rxa_lane-final,period_ns,0.904225
+rxa_lane-final,power_mw,36.6663
+rxa_lane-final,setup_slack_ns,0.004434
+rxa_lane-final,synth_cells,57672
+rxa_lane-final,timed_endpoints,39396
+rxa_lane-final,wire_length_um,318657
 rxa_tracker-base,cell_area_um2,5382.97
 rxa_tracker-base,core_area_um2,10989.7
 rxa_tracker-base,die_area_um2,11284

@@ -15,20 +15,23 @@ The partitions' own pictures are `runs/rxa_lane_6_final.png` (lane-13 after its 
 
 ## Status
 
-This is the closure pass of the base revision, with the final revision built alongside. The
-lane (lane-13: RTL and flow of commit af568cb, ECO of commit 4ec3ad2) gives SIGNOFF PASS with 29 checks, as the
-tracker (tracker-8 after its second ECO) did before
-with 28. The top is top-7 after its second ECO (leaf split by side), on lane-13's and tracker-8's views. Its
-first ECO gave SIGNOFF FAIL with 26 checks passing: the record figure had moved, and ports without buffers,
-one badly split clock leaf and the tool's drop were open. The second ECO clears the clock leaf (clocks passes)
-and the slew pins, and leaves hold at FF 1.43 ps short on one scan link behind its new leaf buffer; its full
-sign-off gives SIGNOFF FAIL with 26 checks passing: slack fails on that hold link (its pending row was
-written after the run began) and clocks on the pending row of the first ECO, which no longer applied and is
-removed; ir and electrical are open. Open at the top: 321 ports with no port
-buffer, that hold link, and the static drop, which stays a `tool:` row. The final revision's lane and top are routed and in their ECO and sign-off runs; their results are
-not in this commit. Figures name their run in `runs/runs.rst`; the records behind this pass are
-`runs/lane_closure.rst`, `runs/flat_timing.rst` (the partitions' views without wires) and
-`runs/partition_clock.rst`.
+This is the closure pass of the base revision, with the final revision built alongside. The lane (lane-13:
+RTL and flow of commit af568cb, ECO of commit 4ec3ad2) gives SIGNOFF PASS with 29 checks, as the tracker
+(tracker-8 after its second ECO) did before with 28. The final revision's lane (final-2: the patched RTL on the
+flow of commit af568cb, ECO of commit 82d1dff) gives SIGNOFF PASS with 29 checks in the base's outline, pins
+and pin order.
+
+The top is top-7 after its second ECO (commit 82d1dff, clock leaves split by side), on lane-13's and
+tracker-8's views, and is not signed off. Its first ECO gave SIGNOFF FAIL with 26 checks passing: the record
+figure had moved, and ports without buffers, one badly split clock leaf and the tool's drop were open. The
+second ECO clears the clock leaf and the slew pins and leaves hold at FF 1.43 ps short on one scan link behind
+its new leaf buffer. Its sign-off gives SIGNOFF FAIL with 26 checks passing: slack fails on that hold link (its
+pending row was written after the run began) and clocks on the first ECO's pending row, which no longer
+applied and is removed; ir and electrical are open. Open at the top: 321 ports with no port buffer, that hold
+link, flat timing's setup into the tracker's reset, and the static drop, which stays a `tool:` row. The final
+top is routed, and its ECO was still running at this commit. Figures name their run in `runs/runs.rst`; the
+records behind this pass are `runs/lane_closure.rst`, `runs/flat_timing.rst` (the partitions' views without
+wires), `runs/partition_clock.rst` and `runs/handoff.rst`.
 
 RTL freeze: the base RTL is that of commit 6027e28 with two later changes, the decimator's oscillator turn for
 review row 23 (commit 6e49e10) and the NR decimator's own slip register (commit af568cb, timing only). The
@@ -70,7 +73,7 @@ Final revision (commit 82d1dff's ECO on the flow of commit af568cb):
 
 | Item | Target | Measured |
 |---|---|---|
-| Lane sign-off | SIGNOFF PASS | final-2: 29 checks pass, setup +4.43 ps at SS, hold +1.42 ps at FF; [frozen] outline, pins and pin order pass against the base; FINAL_LANE_VERDICT |
+| Lane sign-off | SIGNOFF PASS | final-2: 29 checks pass, setup +4.43 ps at SS, hold +1.42 ps at FF; [frozen] outline, pins and pin order pass against the base; SIGNOFF PASS (29 checks) in its --record run, which wrote its record row |
 | Lane utilization | 56% (plan) | 61.3% on the final layout, within our 62% bound |
 | Lane clocks | as the base | insertion 310.7 ps at SS and 192.8 ps at FF from the port, port skew 23.2 ps, clock pin slew 57.8 ps at SS (our check) |
 | Lane macros and grid | the base's | `make check-freeze` passes on final-2 |
