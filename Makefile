@@ -4,7 +4,7 @@ VARIANT ?= base
 # two revisions of the lane, run side by side.
 NUM_CORES_rxa_tracker = 6
 NUM_CORES_rxa_lane_final = 6
-NUM_CORES_rxa_final = 4
+NUM_CORES_rxa_final = 6
 NUM_CORES ?= $(or $(NUM_CORES_$(LEVEL)_$(VARIANT)),$(NUM_CORES_$(LEVEL)),8)
 FLOW_HOME ?= /opt/orfs/flow
 ROOT := $(abspath .)

@@ -15,6 +15,11 @@ ECO_ROUTE ?= $(or $(ECO_ROUTE_$(LEVEL)),full)
 # Data pins under ECO_HOLD_FLOOR after repair get a buffer each while setup keeps ECO_HOLD_SETUP, both in ps.
 ECO_HOLD_FLOOR ?= 5
 ECO_HOLD_SETUP ?= 15
+# The top takes a second pass on its routed result (eco.tcl, ECO_PASS 2): its first pass estimates the new clock
+# leaves and hold buffers, and top-7's second ECO read +10.0 ps of hold after repair and -1.43 ps once routed,
+# on a scan link captured behind a new leaf buffer. The partitions route in full and take one pass.
+ECO_PASSES_rxa = 2
+ECO_PASSES ?= $(or $(ECO_PASSES_$(LEVEL)),1)
 # After routing, Vt swaps bring failing paths above ECO_TRIM_MARGIN, in ps.
 ECO_TRIM_MARGIN ?= 2
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -32,6 +37,13 @@ eco:
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_ROUTE=$(ECO_ROUTE) \
 	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP)
 	@test -s $(ECO_RESULTS)/6_1_fill.odb
+	@grep -q "^ECO PASS 1 DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco.log
+	if [ $(ECO_PASSES) -ge 2 ]; then \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 ECO_PASS=2 ECO_ROUTE=incremental \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
+	    ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) && \
+	  grep -q "^ECO PASS 2 DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco2.log; \
+	fi
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds

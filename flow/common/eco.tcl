@@ -1,13 +1,19 @@
 # DESIGN AND PARASITICS
 # The routed database is timed on the flow's final extraction, read for each corner, as at sign-off. Extraction
 # in this session would drop the router's patches from the wires that stay.
+#
+# ECO_PASS 2 takes the first pass's routed result and its extraction, and only gives a buffer to each data pin
+# still under the hold floor (section Hold endpoints that repair leaves); with none, it writes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set input [expr {$pass == 1 ? "6_0_eco" : "6_1_fill"}]
+load_design $input.odb $input.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
 }
+puts "ECO pass $pass on $input"
 set ::clock_tree_built 1
 read_sdc $::env(RXA_SDC)
 report_worst_slack -max
@@ -24,6 +30,9 @@ source $::env(FASTROUTE_TCL)
 if {$::env(ECO_ROUTE) eq "incremental"} {
   global_route -start_incremental
 }
+
+# The edits up to the section Hold endpoints that repair leaves belong to the first pass alone.
+if {$pass == 1} {
 
 # SRAM CLOCK BUFFERS OFF THE EDGE
 # The tree step puts each SRAM's clock buffer beside its clock pin. Beside a west SRAM that is the core's west
@@ -160,6 +169,8 @@ foreach net [$block getNets] {
   puts "wide net [$net getName]: [llength $loads] loads split in two behind eco_split[expr {$split_count - 1}] and eco_split$split_count"
 }
 
+}
+
 # PARASITICS OF NEW AND CHANGED NETS
 # The nets that the edits above made carry no parasitics, and repair would time them, and every net that it
 # changes, on wire load models (EST-0027). top-6's ECO read its worst hold at +10.0 ps after repair and at -15.0
@@ -178,8 +189,10 @@ report_worst_slack -min
 # 92.2 fF limit; tracker-7: 0.328 ns of slew at SS behind a BUFx8 with 106 loads, under the 10% margin here), so
 # slew and capacitance are repaired with 20% in hand. A fanout bound here instead (tracker-8) put 1,446 buffers
 # on 115 nets, some of them delay cells, and made the slew worse.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -hold -setup -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$pass == 1} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_timing -hold -setup -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 # HOLD ENDPOINTS THAT REPAIR LEAVES
 # repair_timing can leave endpoints under the margin (RSZ-0064). In lane-10's ECO the worst, an input port's path
@@ -240,6 +253,12 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 report_worst_slack -min
+# The second pass's edits are hold buffers alone: with none, the first pass's result stands as it was written.
+if {$pass == 2 && $hold_count == 0} {
+  puts "ECO pass 2: no data pin under $::env(ECO_HOLD_FLOOR) ps on the routed extraction, nothing written"
+  puts "ECO PASS 2 DONE"
+  exit
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -319,3 +338,4 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+puts "ECO PASS $pass DONE"

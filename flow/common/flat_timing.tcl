@@ -225,7 +225,6 @@ if {$with_parasitics} {
 # CONSTRAINTS
 # The top's mode file, with clocks propagated as after the tree.
 set ::clock_tree_built 1
-set ::flat_timing 1
 if {![attempt "constraints $sdc" {read_sdc $sdc}]} {
   verdict "constraints not read"
 }

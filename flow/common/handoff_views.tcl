@@ -53,7 +53,9 @@ read_sdc $sdc
 # The model must not hold the clock's source latency, which the chip supplies.
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# Each input's check carries its share of the design's derates, as in the partitions' views.
+source $::env(FLOW_ROOT)/flow/common/view_derates.tcl
+write_derated_model ${design}_$corner $design $views/${design}_$corner.lib
 puts "View $views/${design}_$corner.lib from [file tail $odb]"
 
 # ABSTRACT

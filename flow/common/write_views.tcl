@@ -72,7 +72,9 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+source $::env(FLOW_ROOT)/flow/common/view_derates.tcl
+write_derated_model ${design}_$corner $design $views/${design}_$corner.lib
 puts "View $views/${design}_$corner.lib from [file tail $odb], clock tree [expr {$::clock_tree_built ? "built" : "ideal"}]"
 
 # ABSTRACT, NETLIST AND PARASITICS

@@ -122,12 +122,14 @@ puts "Partition repeaters: $repeaters nets"
 # number to the name that it is given, so each buffer is found by the net that it drives. top-6 had 80 um bins and
 # took each buffer by its given name, which found none: all four buffers hung on the port, and sign-off read 0.825
 # ns of slew at FF at the farthest one.
+# Up to top-7 the port's x was read from the found flag that getFirstPinLocation returns first, so every load
+# counted as east of the die's west edge and the chain started there.
 set test_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
 set channel_y 70.0
 set bin_width [expr {40 * $dbu}]
 foreach port_name {test_mode} {
   set port [$block findBTerm $port_name]
-  set port_x [lindex [$port getFirstPinLocation] 0]
+  set port_x [lindex [$port getFirstPinLocation] 1]
   set bins {}
   set farthest {east -1 west -1}
   foreach pin [get_pins -of_objects [get_nets $port_name] -filter "direction == input"] {
@@ -161,3 +163,84 @@ foreach port_name {test_mode} {
   }
   puts "Static test net $port_name: $buffers buffers"
 }
+
+# PORT BUFFERS
+# Every switching port has a buffer between its pin and the logic or partition pin that it meets, so that the
+# port's load and drive are one cell's, whatever the wiring behind it. Up to top-7 the flow set
+# DONT_BUFFER_PORTS, and 321 ports met a partition pin or a register directly. The flow's own port buffering
+# would put each buffer at its pin, and the DFE pins of lanes 1 and 2 stand under the tracker, which has no
+# rows, so each port gets its buffer here: an input's buffer drives the port's loads, an output's buffer takes
+# the port's driver, and the port's net keeps the port's name. A buffer stands beside its pin, inside the rows
+# along the die's edge (the egress ports' in the row between the lanes and the die's north edge), except where
+# the pin is under the tracker: there it stands 3 um below the lane pin that the port feeds, in the channel.
+# A port whose net meets only buffers already (the fanout and test trees above) and an unread port keep theirs,
+# and clock ports are the trees' roots. The buffers are kept from repair's buffer removal.
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set die [$block getDieArea]
+set tracker_box [[$block findInst u_tracker] getBBox]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [dict exists $clock_ports [$bterm getName]]} {
+    continue
+  }
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic $iterm
+    }
+  }
+  if {![llength $logic]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] -> pin_x pin_y
+  set x $pin_x
+  set y $pin_y
+  if {$pin_y < [$die yMin] + $dbu} {
+    if {$pin_x > [$tracker_box xMin] - $dbu && $pin_x < [$tracker_box xMax] + $dbu} {
+      set target ""
+      foreach iterm $logic {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set target $iterm
+        }
+      }
+      if {$target eq ""} {
+        utl::error FLW 971 "Port [$bterm getName] stands under the tracker and meets no partition pin."
+      }
+      lassign [$target getAvgXY] -> x target_y
+      set y [expr {[[[$target getInst] getBBox] yMin] - 3 * $dbu}]
+    } else {
+      set y [expr {[$die yMin] + round(1.2 * $dbu)}]
+    }
+  } elseif {$pin_y > [$die yMax] - $dbu} {
+    set y [expr {[$die yMax] - round(1.0 * $dbu)}]
+  } elseif {$pin_x < [$die xMin] + $dbu} {
+    set x [expr {[$die xMin] + round(1.5 * $dbu)}]
+  } else {
+    set x [expr {[$die xMax] - round(1.5 * $dbu)}]
+  }
+  set name port_buffer_$port_count
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set inner [odb::dbNet_create $block port_net_$port_count]
+  foreach iterm [$net getITerms] {
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr port_count
+}
+puts "Port buffers: $port_count ports"

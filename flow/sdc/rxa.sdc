@@ -14,17 +14,13 @@ create_clock -name ul_clk -period [expr {$shift ? 5000.0 : 1017.253}] [get_ports
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# PARTITION HOLD BUDGET
-# A partition's timing view holds its input checks without its own 5% derates, which write_timing_model leaves
-# out, while flat timing derates the partition's clock and data paths as well (top-5: hold at FF 23.5 ps worse
-# in flat timing than with the views). The missing part is 5% of the partition's clock insertion and input path
-# at FF: for a lane 0.05 x (201 + 14 + 70 ps), for the tracker 0.05 x (147 + 8 + 70 ps). It is added to the
-# hold uncertainty at each partition's clock pin, which only the checks at its inputs read. Flat timing has
-# the derates themselves and skips it.
-if {![info exists ::flat_timing]} {
-  set_clock_uncertainty -hold [expr {8 + 14}] [get_pins {u_lane0/core_clk u_lane1/core_clk u_lane2/core_clk u_lane3/core_clk}]
-  set_clock_uncertainty -hold [expr {8 + 11}] [get_pins u_tracker/core_clk]
-}
+# PARTITIONS' DERATES
+# Each partition's view carries its own derates' share in its input checks (flow/common/write_views.tcl), so
+# the clock's uncertainty holds at the partitions' clock pins as at any register. Up to top-7, a hold budget
+# stood here instead, as a hold uncertainty set on those pins alone; a pin's own uncertainty replaces the
+# clock's for that pin, and the setup checks at the partitions' inputs then had none (top-7's sign-off showed
+# no uncertainty on its worst setup path, into the tracker's core_rst_n).
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
