@@ -191,7 +191,9 @@ report_worst_slack -min
 # on 115 nets, some of them delay cells, and made the slew worse.
 if {$pass == 1} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
-  repair_timing -hold -setup -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # A level whose flow keeps its buffers (the top's port buffers) keeps them here too.
+  set keep_buffers [expr {[info exists ::env(SKIP_BUFFER_REMOVAL)] && $::env(SKIP_BUFFER_REMOVAL) == 1 ? "-skip_buffer_removal" : ""}]
+  repair_timing -hold -setup -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose {*}$keep_buffers
 }
 
 # HOLD ENDPOINTS THAT REPAIR LEAVES

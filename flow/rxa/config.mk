@@ -61,9 +61,10 @@ export SCAN_EXCLUDE = *reset_sync*
 export SCAN_CHAINS = core_clk {0 1 2 3} cfg_clk {4} ul_clk {5}
 
 # PLACEMENT
-# The DFE pins of lanes 1 and 2 stand below the tracker and the egress pins 2 um above the lanes, where no port
-# buffer fits. Every port is driven straight from the pin, as the constraints assume.
+# The DFE pins of lanes 1 and 2 stand below the tracker, which has no rows, so the flow's own port buffers would
+# not fit there. pre_resize.tcl places a buffer for each port instead, and repair keeps them.
 export DONT_BUFFER_PORTS = 1
+export SKIP_BUFFER_REMOVAL = 1
 export PLACE_DENSITY = 0.40
 # The regions place the top's cells, and timing-driven placement would take its buffers out and put back its own.
 export GPL_TIMING_DRIVEN = 0

@@ -174,7 +174,8 @@ foreach port_name {test_mode} {
 # along the die's edge (the egress ports' in the row between the lanes and the die's north edge), except where
 # the pin is under the tracker: there it stands 3 um below the lane pin that the port feeds, in the channel.
 # A port whose net meets only buffers already (the fanout and test trees above) and an unread port keep theirs,
-# and clock ports are the trees' roots. The buffers are kept from repair's buffer removal.
+# and clock ports are the trees' roots. Repair keeps every buffer (SKIP_BUFFER_REMOVAL): with the port buffers
+# set dont_touch instead, hold repair could not buffer their input nets (RSZ-3009 on scan_in[0]).
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set die [$block getDieArea]
 set tracker_box [[$block findInst u_tracker] getBBox]
@@ -211,7 +212,7 @@ foreach bterm [$block getBTerms] {
         }
       }
       if {$target eq ""} {
-        utl::error FLW 971 "Port [$bterm getName] stands under the tracker and meets no partition pin."
+        utl::error FLW 975 "Port [$bterm getName] stands under the tracker and meets no partition pin."
       }
       lassign [$target getAvgXY] -> x target_y
       set y [expr {[[[$target getInst] getBBox] yMin] - 3 * $dbu}]
@@ -240,7 +241,6 @@ foreach bterm [$block getBTerms] {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   incr port_count
 }
 puts "Port buffers: $port_count ports"
