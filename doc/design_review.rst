@@ -324,8 +324,14 @@ below say. The tests named here were written from the fixed documents afterwards
      - The interface specification (section Slip deferral) now states that the decision is in every lane's
        input register in D + 4 and pending in D + 32 (NR) or D + 41 (LTE), and that it is applied at the
        carrier's next slip point, on the same output and sample in all four lanes.
-     - ``make check-slip-latency`` on the final with deferral on, which also requires every flagged output to
-       be a slip point, not yet written
+     - ``make check-slip-latency-final``: the final with deferral on, five decisions a group in both
+       directions, passes (every lane's input register in D + 4, pending in D + 41 for LTE and D + 32 for NR,
+       each slip applied at the next slip point on the same output in all four lanes, and every flagged output
+       a slip point of a symbol timer that the check rebuilds from the lane pins). Its bad case, a timer that
+       marks its slip point one output early, fails. The due retard (section Slip deferral) is not exercised:
+       the run holds the NR rate and phase steps at 0, and fails if the pins show otherwise, so an output that
+       applies a due retard, which is no slip point, would be read as a miss. A replacement in the same
+       direction and deferral switched during a run are not exercised either.
    * - 30
      - "With deferral off the final behaves exactly as the base" contradicts the register map. REVISION
        differs, and 0x0A8 and 0x0AC answer OKAY with counts where the base answers SLVERR and reads 0.

@@ -3,7 +3,7 @@
 # cannot run fails. The RTL checks simulate the whole top with Icarus, the scan flush a netlist with Verilator.
 SIM_CHECKS ?= $(ROOT)/build/checks
 
-.PHONY: check-reset-x check-uplink-stages check-slip-latency check-scan-flush sim-checks
+.PHONY: check-reset-x check-uplink-stages check-slip-latency check-slip-latency-final check-scan-flush sim-checks
 check-reset-x:
 	python3 checks/reset_x.py --work $(SIM_CHECKS)/reset_x
 
@@ -12,6 +12,10 @@ check-uplink-stages:
 
 check-slip-latency:
 	python3 checks/slip_latency.py --work $(SIM_CHECKS)/slip_latency
+
+# The final revision with slip deferral on, on its own patched copy of the sources
+check-slip-latency-final:
+	python3 checks/slip_latency.py --final --work $(SIM_CHECKS)/slip_latency_final
 
 # The scan flush reads the level's final netlist, or one that it writes from SCAN_ODB. The top's netlist needs its
 # partitions' netlists beside it.
@@ -31,11 +35,12 @@ check-scan-flush:
 	fi
 	python3 checks/scan_flush.py --work $(SCAN_WORK) $(SCAN_INPUT) $(SCAN_PARTITIONS)
 
-sim-checks: check-reset-x check-uplink-stages check-slip-latency check-scan-flush
+sim-checks: check-reset-x check-uplink-stages check-slip-latency check-slip-latency-final check-scan-flush
 
 # BAD CASES
 # Each bad case must run to the end and fail for its own reason, or the check is broken.
-.PHONY: test-check-reset-x test-check-uplink-stages test-check-slip-latency test-check-scan-flush test-sim-checks
+.PHONY: test-check-reset-x test-check-uplink-stages test-check-slip-latency test-check-slip-latency-final
+.PHONY: test-check-scan-flush test-sim-checks
 
 # $(call expect-fail,NAME,COMMAND,PATTERN OF THE EXPECTED FAIL LINE)
 define expect-fail
@@ -59,8 +64,14 @@ test-check-slip-latency:
 	$(call expect-fail,slip_latency_bad,python3 checks/slip_latency.py --work $(SIM_CHECKS)/slip_latency_bad \
 	  --patch tests/cases/slip_latency_bad/lane3_late.patch,^FAIL .*lane input register slip_q in D \+ \[4)
 
+test-check-slip-latency-final:
+	$(call expect-fail,slip_latency_final_bad,python3 checks/slip_latency.py --final \
+	  --work $(SIM_CHECKS)/slip_latency_final_bad --patch tests/cases/slip_latency_final_bad/point_one_early.patch \
+	  ,^FAIL (lte|nr) lane 0 carrier 0: output (35|71) in cycle [0-9]+ .* is no slip point)
+
 test-check-scan-flush:
 	$(call expect-fail,scan_flush_bad,python3 checks/scan_flush.py --work $(SIM_CHECKS)/scan_flush_bad \
 	  tests/cases/scan_flush_bad/netlist.v,^FAIL chain 1: the pattern never reached scan_out)
 
-test-sim-checks: test-check-reset-x test-check-uplink-stages test-check-slip-latency test-check-scan-flush
+test-sim-checks: test-check-reset-x test-check-uplink-stages test-check-slip-latency test-check-slip-latency-final \
+  test-check-scan-flush

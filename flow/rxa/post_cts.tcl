@@ -138,6 +138,26 @@ foreach name [dict keys $leaves] {
 }
 set partition_registers [tcl::mathfunc::max {*}[lmap name [dict keys $leaves] {internal_arrival $name}]]
 
+# TRACKER RESET STAGE
+# The tracker's registers clock some 35 ps before the top's, and its core_rst_n fans out through some 600 ps to
+# its symbol counters. On the register tree the top's last reset stage for the tracker missed setup there:
+# top-7's flat timing -62.1 ps, launched at 566.8 ps behind a leaf that the ECO split, and top-8 -0.7 ps at
+# global route on views that carry the derates. The stage stands 6 um from the tracker's clock buffer, and it
+# clocks from the tracker's own branch instead, with the tracker's pin. That gives about 270 ps of setup slack,
+# and hold repair below fills the gap that the tracker's input hold check then leaves (some 70 ps at FF). The
+# stage's scan link to the next chain element gets hold buffers for the same reason.
+set reset_stage [get_cells -quiet {u_tracker_reset/reset_n_out*}]
+if {[llength $reset_stage] != 1} {
+  utl::error FLW 953 "The tracker's reset stage u_tracker_reset/reset_n_out is not one register."
+}
+set reset_clock [[sta::sta_to_db_inst $reset_stage] findITerm CLK]
+set tracker_net [[[dict get $leaves u_tracker] findITerm Y] getNet]
+$reset_clock disconnect
+$reset_clock connect $tracker_net
+estimate_parasitics -placement
+puts [format "tracker reset stage on %s: clock %.1f ps, tracker pin %.1f ps" [$tracker_net getName] \
+  [late_arrival [get_full_name $reset_stage]/CLK] [late_arrival u_tracker/core_clk]]
+
 # REGISTER TREE DELAY
 # The chain stands between the pin and the tree builder's root buffer, so every top register shares it.
 proc ::root_loads {net skip} {
