@@ -196,8 +196,8 @@ ci-benches:
 	  [ "$$(cat build/ci/bench_rxa.rc)" = 0 ] && [ "$$(cat build/ci/bench_rxa_final.rc)" = 0 ]
 
 ci-netlists:
-	$(MAKE) -j 4 check-reset-x check-uplink-stages check-slip-latency check-slip-latency-final test-sim-checks \
-	  test-flat-timing
+	$(MAKE) -j 4 check-reset-x check-uplink-stages check-slip-latency check-reset-x-final check-uplink-stages-final \
+	  check-slip-latency-final test-sim-checks test-flat-timing
 	$(MAKE) synth LEVEL=rxa_tracker NUM_CORES=2
 	$(MAKE) early LEVEL=rxa_tracker
 	$(MAKE) synth LEVEL=rxa NUM_CORES=2
@@ -272,7 +272,7 @@ signoff-top-final:
 	$(MAKE) finish LEVEL=rxa VARIANT=final
 	$(MAKE) eco LEVEL=rxa VARIANT=final
 	signoff run signoff/rxa_final.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-slip-latency-final
+	$(MAKE) check-reset-x-final check-uplink-stages-final check-slip-latency-final
 	$(MAKE) check-scan-flush LEVEL=rxa VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.v
 	$(MAKE) check-channels check-vt check-freeze LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb
 	$(MAKE) check-ir-spread LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb

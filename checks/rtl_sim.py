@@ -59,11 +59,11 @@ def module_names(path):
 
 
 # DESIGN SOURCES
-def design_files(design="rxa"):
+def design_files(design="rxa", root=ROOT):
     description = json.loads((ROOT / "designs" / f"{design}.json").read_text())
     files = []
     for pattern in description["files"]:
-        matches = sorted(glob.glob(str(ROOT / pattern)))
+        matches = sorted(glob.glob(str(root / pattern)))
         if not matches:
             raise CheckError(f"{pattern} of designs/{design}.json matches no file")
         files += [Path(match) for match in matches if Path(match) not in files]
@@ -76,11 +76,14 @@ def sources(work, replacements=(), patches=()):
     if patches:
         copy = work / "source"
         shutil.rmtree(copy, ignore_errors=True)
-        shutil.copytree(ROOT / "rtl", copy / "rtl")
+        # The final revision's patch changes the models and benches too, and adds RTL files, so the folders are
+        # copied whole and the design's patterns are matched in the copy.
+        for folder in ("rtl", "model", "tb"):
+            shutil.copytree(ROOT / folder, copy / folder)
         for patch in patches:
             run_tool(["patch", "-p1", "--batch", "--forward", "-d", str(copy), "-i", str(Path(patch).resolve())],
                      work / "patch.log", 60)
-        files = [copy / path.relative_to(ROOT) for path in files]
+        files = design_files(root=copy)
 
     replaced = set()
     for replacement in replacements:

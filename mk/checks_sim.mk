@@ -3,7 +3,8 @@
 # cannot run fails. The RTL checks simulate the whole top with Icarus, the scan flush a netlist with Verilator.
 SIM_CHECKS ?= $(ROOT)/build/checks
 
-.PHONY: check-reset-x check-uplink-stages check-slip-latency check-slip-latency-final check-scan-flush sim-checks
+.PHONY: check-reset-x check-uplink-stages check-slip-latency check-scan-flush sim-checks
+.PHONY: check-reset-x-final check-uplink-stages-final check-slip-latency-final
 check-reset-x:
 	python3 checks/reset_x.py --work $(SIM_CHECKS)/reset_x
 
@@ -13,7 +14,13 @@ check-uplink-stages:
 check-slip-latency:
 	python3 checks/slip_latency.py --work $(SIM_CHECKS)/slip_latency
 
-# The final revision with slip deferral on, on its own patched copy of the sources
+# The final revision, each on its own patched copy of the sources, the slip latency with deferral on
+check-reset-x-final:
+	python3 checks/reset_x.py --work $(SIM_CHECKS)/reset_x_final --patch eco/final.patch
+
+check-uplink-stages-final:
+	python3 checks/uplink_stages.py --work $(SIM_CHECKS)/uplink_stages_final --patch eco/final.patch
+
 check-slip-latency-final:
 	python3 checks/slip_latency.py --final --work $(SIM_CHECKS)/slip_latency_final
 
@@ -35,7 +42,8 @@ check-scan-flush:
 	fi
 	python3 checks/scan_flush.py --work $(SCAN_WORK) $(SCAN_INPUT) $(SCAN_PARTITIONS)
 
-sim-checks: check-reset-x check-uplink-stages check-slip-latency check-slip-latency-final check-scan-flush
+sim-checks: check-reset-x check-uplink-stages check-slip-latency check-scan-flush check-reset-x-final \
+  check-uplink-stages-final check-slip-latency-final
 
 # BAD CASES
 # Each bad case must run to the end and fail for its own reason, or the check is broken.
