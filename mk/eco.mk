@@ -35,7 +35,8 @@ eco:
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_ROUTE=$(ECO_ROUTE) \
-	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP)
+	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
+	  ECO_DRC_REPORT=$(WORK)/reports/asap7/$(LEVEL)/$(VARIANT)/5_route_drc.rpt
 	@test -s $(ECO_RESULTS)/6_1_fill.odb
 	@grep -q "^ECO PASS 1 DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco.log
 	if [ $(ECO_PASSES) -ge 2 ]; then \

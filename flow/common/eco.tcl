@@ -255,8 +255,31 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 report_worst_slack -min
+
+# NETS WITH ROUTING MARKERS
+# The routed database's own DRC report names the nets at its markers, and those are routed again with the
+# changed ones: top-8's detailed routing left one M6 spacing marker beside the tracker's east edge, on net2008,
+# through 60 iterations. The first pass reads the flow's report (ECO_DRC_REPORT), the second the first pass's.
+set drc_report [expr {$pass == 1 ? ([info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : "")
+                                  : "$::env(REPORTS_DIR)/6_0_eco_drc.rpt"}]
+set drc_nets {}
+if {$drc_report ne ""} {
+  if {![file exists $drc_report]} {
+    utl::error FLW 976 "No DRC report $drc_report for the ECO."
+  }
+  set channel [open $drc_report]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set drc_nets $name $net
+    }
+  }
+  close $channel
+  puts "ECO: [dict size $drc_nets] nets at the markers of [file tail $drc_report]"
+}
+
 # The second pass's edits are hold buffers alone: with none, the first pass's result stands as it was written.
-if {$pass == 2 && $hold_count == 0} {
+if {$pass == 2 && $hold_count == 0 && [dict size $drc_nets] == 0} {
   puts "ECO pass 2: no data pin under $::env(ECO_HOLD_FLOOR) ps on the routed extraction, nothing written"
   puts "ECO PASS 2 DONE"
   exit
@@ -306,6 +329,18 @@ if {$::env(ECO_ROUTE) eq "incremental"} {
           odb::dbWire_destroy [$net getWire]
         }
       }
+    }
+  }
+  # A net's connection is made again so that the incremental global route takes it up with the others.
+  dict for {name net} $drc_nets {
+    if {![dict exists $rerouted $name]} {
+      dict set rerouted $name 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
     }
   }
   puts "ECO: [dict size $rerouted] nets routed again"
