@@ -15,9 +15,10 @@ ECO_ROUTE ?= $(or $(ECO_ROUTE_$(LEVEL)),full)
 # Data pins under ECO_HOLD_FLOOR after repair get a buffer each while setup keeps ECO_HOLD_SETUP, both in ps.
 ECO_HOLD_FLOOR ?= 5
 ECO_HOLD_SETUP ?= 15
-# The top takes a second pass on its routed result (eco.tcl, ECO_PASS 2): its first pass estimates the new clock
-# leaves and hold buffers, and top-7's second ECO read +10.0 ps of hold after repair and -1.43 ps once routed,
-# on a scan link captured behind a new leaf buffer. The partitions route in full and take one pass.
+# The top takes a second pass on its routed result (eco.tcl, ECO_PASS 2), which repairs setup and hold on that
+# result's extraction: its first pass estimates the nets that it changes, and top-7's second ECO read +10.0 ps
+# of hold after repair and -1.43 ps once routed, on a scan link captured behind a new leaf buffer. The
+# partitions route in full and take one pass.
 ECO_PASSES_rxa = 2
 ECO_PASSES ?= $(or $(ECO_PASSES_$(LEVEL)),1)
 # After routing, Vt swaps bring failing paths above ECO_TRIM_MARGIN, in ps.

@@ -2,8 +2,9 @@
 # The routed database is timed on the flow's final extraction, read for each corner, as at sign-off. Extraction
 # in this session would drop the router's patches from the wires that stay.
 #
-# ECO_PASS 2 takes the first pass's routed result and its extraction, and only gives a buffer to each data pin
-# still under the hold floor (section Hold endpoints that repair leaves); with none, it writes nothing.
+# ECO_PASS 2 takes the first pass's routed result and its extraction, repairs setup and gives a buffer to each
+# data pin still under the hold floor (section Hold endpoints that repair leaves); with no change, it writes
+# nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set input [expr {$pass == 1 ? "6_0_eco" : "6_1_fill"}]
@@ -189,11 +190,16 @@ report_worst_slack -min
 # 92.2 fF limit; tracker-7: 0.328 ns of slew at SS behind a BUFx8 with 106 loads, under the 10% margin here), so
 # slew and capacitance are repaired with 20% in hand. A fanout bound here instead (tracker-8) put 1,446 buffers
 # on 115 nets, some of them delay cells, and made the slew worse.
+# A level whose flow keeps its buffers (the top's port buffers) keeps them here too.
+set keep_buffers [expr {[info exists ::env(SKIP_BUFFER_REMOVAL)] && $::env(SKIP_BUFFER_REMOVAL) == 1 ? "-skip_buffer_removal" : ""}]
 if {$pass == 1} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
-  # A level whose flow keeps its buffers (the top's port buffers) keeps them here too.
-  set keep_buffers [expr {[info exists ::env(SKIP_BUFFER_REMOVAL)] && $::env(SKIP_BUFFER_REMOVAL) == 1 ? "-skip_buffer_removal" : ""}]
   repair_timing -hold -setup -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose {*}$keep_buffers
+} else {
+  # The first pass upsized the driver of a shadow configuration net that feeds all five partitions, and that
+  # net, routed again, took 499 ps to lane 3 where it had taken 316 ps (top-final-2: setup -18.7 ps). The
+  # second pass repairs setup on the routed extraction, with a margin for the estimates of the nets it makes.
+  repair_timing -setup -setup_margin 10 -verbose {*}$keep_buffers
 }
 
 # HOLD ENDPOINTS THAT REPAIR LEAVES
@@ -278,9 +284,16 @@ if {$drc_report ne ""} {
   puts "ECO: [dict size $drc_nets] nets at the markers of [file tail $drc_report]"
 }
 
-# The second pass's edits are hold buffers alone: with none, the first pass's result stands as it was written.
-if {$pass == 2 && $hold_count == 0 && [dict size $drc_nets] == 0} {
-  puts "ECO pass 2: no data pin under $::env(ECO_HOLD_FLOOR) ps on the routed extraction, nothing written"
+# With no cell changed and no marker, the second pass leaves the first pass's result as it was written.
+set edits 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr edits
+  }
+}
+if {$pass == 2 && $edits == 0 && [dict size $drc_nets] == 0} {
+  puts "ECO pass 2: no data pin under $::env(ECO_HOLD_FLOOR) ps and no setup miss on the routed extraction, nothing written"
   puts "ECO PASS 2 DONE"
   exit
 }
