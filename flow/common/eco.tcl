@@ -179,7 +179,7 @@ foreach net [$block getNets] {
 # that it holds, so that repair times the routed nets on their wires and estimates the ones that it changes.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
 }
 report_worst_slack -max
 report_worst_slack -min
