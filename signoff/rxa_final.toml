@@ -109,3 +109,9 @@ reason = "a hardened partition, whose mutants rxa_lane_tb catches at its own lev
 [[mutants.keep]]
 module = "rxa_tracker"
 reason = "a hardened partition, whose mutants rxa_tracker_tb catches at its own level"
+
+# The final revision keeps the base top's outline and pins, in the same order on each edge.
+[frozen]
+start = "build/rxa/results/asap7/rxa/base-eco/6_final.odb"
+keep = ["outline", "pins", "pin_order"]
+reason = "the final revision goes into the base's outline and pins"
