@@ -284,6 +284,30 @@ if {$drc_report ne ""} {
   puts "ECO: [dict size $drc_nets] nets at the markers of [file tail $drc_report]"
 }
 
+# A marker against an obstruction, such as the partitions' M6 obstruction at their edges, gets a keep-out on its
+# layer 0.2 um around it while its nets are routed again, so that the router takes another track, and the
+# keep-out goes once routing is done. Top-8's marker on net2008 stood 53 nm from the tracker's M6 obstruction
+# (339.008 um) after the flow's 64 iterations and again after the first pass's.
+set keepouts {}
+if {$drc_report ne ""} {
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set number {([-0-9.]+)}
+  foreach {-> sources x0 y0 x1 y1 layer_name} [regexp -all -inline \
+      "srcs: (\[^\n\]*)\n\\s*bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $text] {
+    if {![string match *obstruction* $sources]} {
+      continue
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set margin 0.2
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+      [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+    puts "ECO: keep-out on $layer_name around the marker at ($x0, $y0) of $sources"
+  }
+}
+
 # With no cell changed and no marker, the second pass leaves the first pass's result as it was written.
 set edits 0
 foreach inst [$block getInsts] {
@@ -372,6 +396,9 @@ if {$::env(ECO_ROUTE) eq "incremental"} {
 
 # DETAILED ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
