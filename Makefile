@@ -264,7 +264,7 @@ signoff-top:
 	$(MAKE) check-reset-x check-uplink-stages check-slip-latency
 	$(MAKE) check-scan-flush LEVEL=rxa SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.v
 	$(MAKE) check-channels check-vt LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.odb
-	$(MAKE) check-ir-spread LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.odb
+	$(MAKE) check-ir-spread LEVEL=rxa
 	$(MAKE) check-freeze LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.odb
 	$(MAKE) flat-timing
 
@@ -275,7 +275,7 @@ signoff-top-final:
 	$(MAKE) check-reset-x-final check-uplink-stages-final check-slip-latency-final
 	$(MAKE) check-scan-flush LEVEL=rxa VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.v
 	$(MAKE) check-channels check-vt check-freeze LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb
-	$(MAKE) check-ir-spread LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb
+	$(MAKE) check-ir-spread LEVEL=rxa VARIANT=final
 	$(MAKE) flat-timing VARIANT=final
 
 # HOUSEKEEPING

@@ -126,8 +126,9 @@ test-check-freeze:
 # STATIC IR DROP WITH SPREAD LOADS
 # The top's final database, with each partition's current drawn along its supply pins rather than at their
 # middle: make check-ir-spread LEVEL=rxa. The partitions' own final databases give their power.
-IR_SPREAD_ODB ?= $(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.odb
-IR_LANE_ODB ?= $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.odb
+# The revision's own top and lane; the tracker is the same in both.
+IR_SPREAD_ODB ?= $(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.odb
+IR_LANE_ODB ?= $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.odb
 IR_TRACKER_ODB ?= $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.odb
 IR_SPREAD_RUN = $(ORFS) run PHYS_ODB=$(abspath $(IR_SPREAD_ODB)) IR_LANE_ODB=$(abspath $(IR_LANE_ODB)) \
   IR_TRACKER_ODB=$(abspath $(IR_TRACKER_ODB)) RUN_SCRIPT=$(ROOT)/flow/common/check_ir_spread.tcl
