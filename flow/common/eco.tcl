@@ -262,6 +262,39 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_worst_slack -min
 
+# INGRESS OVER THE TRACKER
+# The top's DFE pins of lanes 1 and 2 stand under the tracker, which has no rows. Hold buffers that repair puts
+# between such a pin and its port buffer in the channel were legalized beside the tracker, and top-8's first
+# pass then read dfe1_data[1] at -104.2 ps, 244.4 ps in one HB4xp67 that drove the way back. As in the tree
+# stage (flow/rxa/post_cts.tcl), each such buffer moves into the channel straight above the pin.
+set tracker [$block findInst u_tracker]
+if {$tracker ne "NULL"} {
+  set tracker_box [$tracker getBBox]
+  set ingress_y [expr {[$tracker_box yMax] + 6 * $dbu}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || $y > [$tracker_box yMin]
+        || $x < [$tracker_box xMin] || $x > [$tracker_box xMax]} {
+      continue
+    }
+    while {[llength [$net getITerms]] == 1} {
+      set cell [[lindex [$net getITerms] 0] getInst]
+      set output [$cell getFirstOutput]
+      if {[[$cell getMaster] isBlock] || $output eq "NULL"} {
+        break
+      }
+      if {[lindex [$cell getLocation] 1] < [$tracker_box yMax]} {
+        $cell setLocation $x $ingress_y
+        incr moved
+      }
+      set net [$output getNet]
+    }
+  }
+  puts "ECO: ingress over the tracker, $moved buffers moved into the channel"
+}
+
 # NETS WITH ROUTING MARKERS
 # The routed database's own DRC report names the nets at its markers, and those are routed again with the
 # changed ones: top-8's detailed routing left one M6 spacing marker beside the tracker's east edge, on net2008,
