@@ -428,7 +428,10 @@ if {$::env(ECO_ROUTE) eq "incremental"} {
 }
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# The top's routing after a small change settles within some 20 iterations or not at all: top-8's flow and
+# first ECO pass each spent some 15 minutes in the 58th iteration on one marker. Its ECO stops at the 30th.
+set iterations [expr {$::env(ECO_ROUTE) eq "incremental" ? [list -droute_end_iter 30] : {}}]
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$iterations
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
