@@ -19,7 +19,9 @@ ECO_HOLD_SETUP ?= 15
 # result's extraction: its first pass estimates the nets that it changes, and top-7's second ECO read +10.0 ps
 # of hold after repair and -1.43 ps once routed, on a scan link captured behind a new leaf buffer. The
 # partitions route in full and take one pass.
-ECO_PASSES_rxa = 2
+# A third pass routes again the nets that the second left at markers, with their cells off the partitions'
+# edges (top-8: repeaters 1.1 um from the tracker); with nothing left it writes nothing.
+ECO_PASSES_rxa = 3
 ECO_PASSES ?= $(or $(ECO_PASSES_$(LEVEL)),1)
 # After routing, Vt swaps bring failing paths above ECO_TRIM_MARGIN, in ps.
 ECO_TRIM_MARGIN ?= 2
@@ -40,12 +42,12 @@ eco:
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/$(LEVEL)/$(VARIANT)/5_route_drc.rpt
 	@test -s $(ECO_RESULTS)/6_1_fill.odb
 	@grep -q "^ECO PASS 1 DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco.log
-	if [ $(ECO_PASSES) -ge 2 ]; then \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 ECO_PASS=2 ECO_ROUTE=incremental \
-	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
+	for pass in $$(seq 2 $(ECO_PASSES)); do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco$$pass ECO_PASS=$$pass \
+	    ECO_ROUTE=incremental ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
 	    ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) && \
-	  grep -q "^ECO PASS 2 DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco2.log; \
-	fi
+	  grep -q "^ECO PASS $$pass DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco$$pass.log || exit 1; \
+	done
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds

@@ -2,9 +2,9 @@
 # The routed database is timed on the flow's final extraction, read for each corner, as at sign-off. Extraction
 # in this session would drop the router's patches from the wires that stay.
 #
-# ECO_PASS 2 takes the first pass's routed result and its extraction, repairs setup and gives a buffer to each
-# data pin still under the hold floor (section Hold endpoints that repair leaves); with no change, it writes
-# nothing.
+# ECO_PASS 2 and later take the previous pass's routed result and its extraction, repair setup, give a buffer
+# to each data pin still under the hold floor (section Hold endpoints that repair leaves) and route the nets at
+# the previous pass's markers again; with no change, a pass writes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set input [expr {$pass == 1 ? "6_0_eco" : "6_1_fill"}]
@@ -317,6 +317,44 @@ if {$drc_report ne ""} {
   puts "ECO: [dict size $drc_nets] nets at the markers of [file tail $drc_report]"
 }
 
+# A cell on such a net that stands within 3 um of a partition's edge moves 4 um out from it. Top-8's first ECO
+# pass left repeaters 1.1 um east of the tracker (wire6070), and their nets came back with shorts against the
+# tracker's M4 and M5 in both passes.
+set edge_moves 0
+dict for {name net} $drc_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach partition [$block getInsts] {
+      if {![[$partition getMaster] isBlock]} {
+        continue
+      }
+      set area [$partition getBBox]
+      set cell [$inst getBBox]
+      lassign [$inst getLocation] x y
+      set reach [expr {3 * $dbu}]
+      set overlap_y [expr {[$cell yMax] > [$area yMin] && [$cell yMin] < [$area yMax]}]
+      set overlap_x [expr {[$cell xMax] > [$area xMin] && [$cell xMin] < [$area xMax]}]
+      if {$overlap_y && [$cell xMin] >= [$area xMax] && [$cell xMin] - [$area xMax] < $reach} {
+        set x [expr {[$area xMax] + 4 * $dbu}]
+      } elseif {$overlap_y && [$cell xMax] <= [$area xMin] && [$area xMin] - [$cell xMax] < $reach} {
+        set x [expr {[$area xMin] - 4 * $dbu - [$cell getDX]}]
+      } elseif {$overlap_x && [$cell yMin] >= [$area yMax] && [$cell yMin] - [$area yMax] < $reach} {
+        set y [expr {[$area yMax] + 4 * $dbu}]
+      } elseif {$overlap_x && [$cell yMax] <= [$area yMin] && [$area yMin] - [$cell yMax] < $reach} {
+        set y [expr {[$area yMin] - 4 * $dbu - [$cell getDY]}]
+      } else {
+        continue
+      }
+      $inst setLocation $x $y
+      incr edge_moves
+      puts "ECO: [$inst getName] of [$net getName] moved off [$partition getName]'s edge"
+    }
+  }
+}
+
 # A marker against an obstruction, such as the partitions' M6 obstruction at their edges, gets a keep-out on its
 # layer 0.2 um around it while its nets are routed again, so that the router takes another track, and the
 # keep-out goes once routing is done. Top-8's marker on net2008 stood 53 nm from the tracker's M6 obstruction
@@ -349,9 +387,9 @@ foreach inst [$block getInsts] {
     incr edits
   }
 }
-if {$pass == 2 && $edits == 0 && [dict size $drc_nets] == 0} {
-  puts "ECO pass 2: no data pin under $::env(ECO_HOLD_FLOOR) ps and no setup miss on the routed extraction, nothing written"
-  puts "ECO PASS 2 DONE"
+if {$pass >= 2 && $edits == 0 && [dict size $drc_nets] == 0} {
+  puts "ECO pass $pass: no data pin under $::env(ECO_HOLD_FLOOR) ps and no setup miss on the routed extraction, nothing written"
+  puts "ECO PASS $pass DONE"
   exit
 }
 set locked {}
