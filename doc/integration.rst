@@ -120,6 +120,9 @@ Pins and budgets
      - all
 
 - The budgets assume each input driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded with 5 fF.
+- Every port that switches has a ``BUFx4_ASAP7_75t_L`` of its own inside the block, so a port's load and drive
+  are that cell's. The buffers of the DFE ports of lanes 1 and 2 stand in the channel above the tracker, so
+  those inputs carry some 70 um of M7 wire over the tracker as well.
 - The DFE pins of lanes 1 and 2 lie over the tracker and are on M7. All other pins are on the kit's default
   pin layers.
 - The block routes signals up to M7 and uses M8 and M9 for its power mesh. The chip routes nothing over it.
@@ -148,7 +151,7 @@ Hand-off views
 - timing reports: setup at SS, hold at SS and FF, in both modes,
 - ``handoff.txt``, which names the commit and gives each file's checksum.
 
-The final revision's hand-off is built the same way once its lane's and top's ECOs are done.
+The partitions' hand-off of both revisions is built (the tracker's serves both); the tops' is not yet built.
 
 The final revision keeps the base's outline, pin locations and macro locations exactly, so a chip floorplan
 made for the base takes the final without change.
@@ -156,13 +159,15 @@ made for the base takes the final without change.
 Revisions
 ---------
 
-The base revision is the one built here. The lane and the tracker give SIGNOFF PASS. The top is SIGNOFF OPEN:
-its ports have no port buffers, three hold buffers are up to 1.9 ps over the slew limit, one clock leaf is
-over the clock pin slew limit, and the static drop is read by sign-off with each partition's current at one
-node (our own check with the current spread passes). README gives the open items with their runs.
+The base revision is the one built first. Its lane and tracker give SIGNOFF PASS. Its top (top-8) meets setup and
+hold with the partitions' views and buffers every port; its sign-off was running at this revision of the
+notes. Flat timing still misses setup at SS on one shadow configuration net into lane 3 (README gives the open
+items with their runs). At both tops the static drop is read by sign-off with each partition's current at one
+node a pin; our own check with the current spread passes.
 
 The final revision defers each slip to a slip point a quarter of the normal CP into the next symbol of the
 carrier being read (specification, section Final revision). With deferral on, the demodulator's FFT window
 must start more than about 80 NR or 40 LTE samples into the CP, so that a slip never lands in the window. Its
 RTL, models and benches are ``eco/final.patch``, and its lane and top are routed in the base's outline, pins
-and grid. Neither is signed off yet. The tracker is the same in both revisions.
+and grid. Its lane gives SIGNOFF PASS, and its top SIGNOFF OPEN with only the drop open; flat timing misses
+setup at SS on the shadow configuration into lanes 2 and 3. The tracker is the same in both revisions.

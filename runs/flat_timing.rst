@@ -81,3 +81,39 @@ written again this way (the FF arc of ``loop_nr_rate[17]`` is now 148.5 ps), and
 What the views still leave out is the partition's own 5% derate on its clock and input paths, about 17 ps on
 this pin at FF (165.5 against 148.5); the top's constraints keep their 14 ps hold budget at the lanes' clock pins
 and 11 ps at the tracker's for that.
+
+Flat timing of the rebuilt tops, and the views' derates
+=======================================================
+
+Top-7's flat timing failed setup at SS by 62.1 ps on the top's reset stage into the tracker's ``core_rst_n``,
+which top-7's own sign-off passed at +7.9 ps. Two causes made up the 70 ps: ``write_timing_model`` leaves the
+derates out of a view's input checks (43 ps on that check, which fans out through 626 ps inside the tracker),
+and the hold budget that the top set as a pin uncertainty on each partition's clock pin took the clock's setup
+uncertainty off those pins (27 ps). The views now carry each input's measured derate share and the budget is
+gone (``runs/top_closure.rst``). The 17 ps of hold at FF that the previous section left to the budget is now in
+the views as well: the lane's FF shares reach 24.0 ps and the tracker's 18.1 ps.
+
+``make flat-timing`` on the rebuilt tops, on sign-off's parasitics of each level:
+
+.. code-block:: text
+
+   top-8 with lane-13 and tracker-8
+     func SS    setup -34.2 ps on 1 endpoint (shadow configuration into lane 3), hold +19.8 ps    FAIL
+     func FF    hold -0.4 ps on 2 endpoints (tracker err_timing[3], [4] into u_lte_loop)       FAIL
+     shift SS   pass                                                                          PASS
+     shift FF   hold -0.4 ps on the same 2 endpoints                                          FAIL
+   top-final-2 with final-2 and tracker-8
+     func SS    setup -116.3 ps on 7 endpoints (shadow configuration into lanes 2 and 3)      FAIL
+     func FF    hold +2.4 ps                                                                  PASS
+     shift SS   pass                                                                          PASS
+     shift FF   pass                                                                          PASS
+
+Hold at FF now agrees with the top's sign-off within a few ps (top-8's sign-off reads +8.0 ps on the top's own
+scan links, flat timing -0.4 ps on two paths from the tracker's outputs that the views read some 9 ps better,
+not yet traced), and the reset path into the tracker passes.
+Every remaining setup miss runs from the top's shadow configuration into lanes 2 and 3. One inverter at the
+west end drives each such net to all five partitions' ``ctl_`` pins over 372 um, with some 1.5 ns of slew at
+lane 3's pin, and the lane's input buffers, timed at that slew, add about 170 ps that the view's single-value
+input check does not hold. Sign-off with the views reads no slew at a partition pin, since the views give those
+pins no limit. The fix is a driver for each partition, or repeaters along the channel, placed by the data flow,
+and it needs a new placement of the top.

@@ -1,10 +1,13 @@
 Hand-off of the base partitions
 ===============================
 
-``make handoff LEVEL=rxa_lane`` and ``make handoff LEVEL=rxa_tracker`` built the base partitions' hand-off
-from lane-13 and tracker-8 after their ECOs (commit 82d1dff's scripts): GDS, abstract, Liberty at SS, TT and FF,
-netlist, SPEF, the mode SDCs and the timing reports, under ``build/handoff/base``. The reports time each
-level alone on the flow's extraction with its own constraints. Worst slack in ps:
+``make handoff LEVEL=rxa_lane``, ``make handoff LEVEL=rxa_tracker`` and ``make handoff LEVEL=rxa_lane
+VARIANT=final`` built the partitions' hand-off from lane-13, tracker-8 and final-2 after their ECOs, under
+``build/handoff/base`` and ``build/handoff/final``: GDS, abstract, Liberty at SS, TT and FF with each input
+check carrying the partition's own derates (``flow/common/view_derates.tcl``), netlist, SPEF, the mode SDCs
+and the timing reports. The base partitions' hand-off was built at commit b7dd7cc, whose one changed file was
+the top's tree hook, and the final lane's at commit b2b699d. The reports time each level alone on the flow's
+extraction with its own constraints. Worst slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +30,12 @@ level alone on the flow's extraction with its own constraints. Worst slack in ps
      - +4.7
      - +4,104.9
      - +4.7
+   * - rxa_lane, final (final-2)
+     - +2.9
+     - +11.5
+     - +1.4
+     - +4,098.7
+     - +1.4
 
-Sign-off reads the lane's FF hold as +2.85 ps on its own extraction. The top's hand-off and the final
-revision's were not built in this pass.
+Sign-off reads the lane's FF hold as +2.85 ps on its own extraction and the final lane's as +1.42 ps. The tops'
+hand-off was not built in this pass.

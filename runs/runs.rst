@@ -392,6 +392,42 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 after detailed routing
      - partitions as blocks
 
+   * - top-final-2 (first ECO)
+     - final top, flow of commit b2b699d on final-2's and tracker-8's views written with their derates; ECO pass 1
+       of commit b7dd7cc and pass 2 of commit f2842df, run by hand after the first pass had stopped at its end
+     - GDS, ECO and full sign-off: SIGNOFF FAIL on ir alone (its tool: row was added after the run began); 29
+       checks pass, electrical's port buffers among them; replaced by the ECO below
+     - +14.1 (sign-off, SS); -18.7 after the first ECO pass on its own extraction
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0 at global route
+     - 0, drc passes
+     - 2,522 um2 of the top's own cells, 19,089 cells; flat timing at SS -128.1 ps on 13 endpoints (shadow
+       configuration into lanes 2 and 3)
+   * - top-final-2
+     - the same routed final top through the ECO of commit 1f9f6d9 (three passes, the second and third run by hand;
+       the third wrote nothing)
+     - GDS, ECO and full sign-off: SIGNOFF OPEN, 29 checks pass; open: ir (tool: row)
+     - +13.3 (sign-off, SS); +19.7 after the first ECO pass on its own extraction
+     - 0
+     - +8.5 (sign-off, FF); -11.4 after the first ECO pass, 5 hold buffers in the second
+     - 0 at global route
+     - 0, drc passes; [frozen] outline, pins and pin order pass against the base top
+     - 2,522 um2 of the top's own cells, 19,092 cells, 1,055 port buffers; flat timing at SS -116.3 ps on 7
+       endpoints (shadow configuration into lanes 2 and 3), FF hold +2.4 ps
+   * - top-8
+     - base top, flow of commit b2b699d on lane-13's and tracker-8's views written with their derates; ECO of
+       commit 1f9f6d9, the third pass run by hand after make eco's first two
+     - GDS, ECO and full sign-off: running at this commit; slack, electrical, clocks, routing and the rest so far pass, ir open (tool: row)
+     - +30.6 (sign-off, SS); +5.2 at global route, +30.6 after the ECO on its own extraction
+     - 0
+     - +8.0 (sign-off, FF); +8.1 after the ECO on its own extraction; 3,216 hold buffers after the tree, 491 cells added
+       in the ECO's first pass
+     - 0 at global route
+     - 1 M6 spacing marker after the flow's 64 iterations (net2008 against the tracker's M6 obstruction), 7
+       after the ECO's first pass and 5 after its second (repeaters 1.1 um from the tracker's edge), 0 after the
+       third; drc running at this commit
+     - 7.1% SLVT of 18,839 cells (`make check-vt`); flat timing at SS -34.2 ps on 1 endpoint, FF hold -0.4 ps on 2
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
@@ -399,4 +435,4 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `top-1 <top_place.rst>`_, `lane-10, tracker-6 and their ECOs <partition_signoff.rst>`_,
 `top-2 to top-5 <top_route.rst>`_, `the partitions' clock trees <partition_clock.rst>`_, `the top's grid <top_grid.rst>`_,
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
-and `lane-13 <lane_closure.rst>`_.
+`lane-13 <lane_closure.rst>`_ and `top-8 and top-final-2 <top_closure.rst>`_.

@@ -9,29 +9,28 @@ AXI4-Lite register file and passes the uplink bus through. The specification is 
 
 <img src="runs/rxa_6_final.png" width="450" alt="rxa routed">
 
-*The top of top-7 after its ECO, with the four lanes along the north edge and the tracker in the south band.
-The partitions' own pictures are `runs/rxa_lane_6_final.png` (lane-13 after its ECO) and
-`runs/rxa_tracker_6_final.png` (tracker-8 after its second ECO).*
+*The top of top-8 after its ECO, with the four lanes along the north edge and the tracker in the south band.
+The final top is `runs/rxa_final_6_final.png` (top-final-2), and the partitions' own pictures are
+`runs/rxa_lane_6_final.png` (lane-13 after its ECO) and `runs/rxa_tracker_6_final.png` (tracker-8 after its
+second ECO).*
 
 ## Status
 
-This is the closure pass of the base revision, with the final revision built alongside. The lane (lane-13:
-RTL and flow of commit af568cb, ECO of commit 4ec3ad2) gives SIGNOFF PASS with 29 checks, as the tracker
-(tracker-8 after its second ECO) did before with 28. The final revision's lane (final-2: the patched RTL on the
-flow of commit af568cb, ECO of commit 82d1dff) gives SIGNOFF PASS with 29 checks in the base's outline, pins
-and pin order.
+This is the closure pass of both revisions. The lane (lane-13: RTL and flow of commit af568cb, ECO of commit
+4ec3ad2) gives SIGNOFF PASS with 29 checks, as the tracker (tracker-8 after its second ECO) did with 28. The
+final revision's lane (final-2) gives SIGNOFF PASS with 29 checks in the base's outline, pins and pin order.
 
-The top is top-7 after its second ECO (commit 82d1dff, clock leaves split by side), on lane-13's and
-tracker-8's views, and is not signed off. Its first ECO gave SIGNOFF FAIL with 26 checks passing: the record
-figure had moved, and ports without buffers, one badly split clock leaf and the tool's drop were open. The
-second ECO clears the clock leaf and the slew pins and leaves hold at FF 1.43 ps short on one scan link behind
-its new leaf buffer. Its sign-off gives SIGNOFF FAIL with 26 checks passing: slack fails on that hold link (its
-pending row was written after the run began) and clocks on the first ECO's pending row, which no longer
-applied and is removed; ir and electrical are open. Open at the top: 321 ports with no port buffer, that hold
-link, flat timing's setup into the tracker's reset, and the static drop, which stays a `tool:` row. The final
-top is routed, and its ECO was still running at this commit. Figures name their run in `runs/runs.rst`; the
-records behind this pass are `runs/lane_closure.rst`, `runs/flat_timing.rst` (the partitions' views without
-wires), `runs/partition_clock.rst` and `runs/handoff.rst`.
+Both tops were rebuilt from synthesis (top-8 and top-final-2, flow of commit b2b699d, ECO of commit 1f9f6d9)
+after four fixes, each traced in `runs/top_closure.rst`: a buffer on every switching port (321 ports had none),
+the partitions' views with their derates in the input checks and the clock's uncertainty at the partitions' pins
+(top-7's sign-off passed the reset path into the tracker at +7.9 ps that flat timing failed at -62.1 ps), the
+top's reset stage for the tracker on the tracker's clock branch, and an ECO that repairs setup and hold again on
+its own routed result. The final top gives SIGNOFF OPEN: 29 checks pass, setup +13.3 ps at SS and hold +8.5 ps
+at FF, and only the drop is open. The base top's sign-off was running at this commit (its ECO ended with setup
++30.6 ps and hold +8.1 ps on the flow's extraction, and no routing marker). Flat timing fails at SS on the
+shadow configuration nets into lanes 2 and 3, which sign-off with the views cannot see (below). The static drop
+at each top stays a `tool:` row, since sign-off's solver draws each partition's current from one node a pin; our
+spread-load check stands in and passes. Figures name their run in `runs/runs.rst`.
 
 RTL freeze: the base RTL is that of commit 6027e28 with two later changes, the decimator's oscillator turn for
 review row 23 (commit 6e49e10) and the NR decimator's own slip register (commit af568cb, timing only). The
@@ -51,25 +50,25 @@ Base revision, figures from sign-off unless named otherwise:
 | Lane throughput | 614.4 Msps per lane | 615.08 Msps in sign-off's goal (lane-13), 614.40 Msps in `rxa_tb +test=workload` |
 | Core clock, lane | 904.225 ps, SS setup, SS and FF hold | SIGNOFF PASS (29 checks): setup +7.15 ps at SS, hold +2.85 ps at FF, both modes (lane-13) |
 | Core clock, tracker | 904.225 ps | SIGNOFF PASS (28 checks): setup +9.4 ps at SS, hold +4.1 ps at FF (tracker-8 ECO 2) |
-| Core clock, top | 904.225 ps | setup +7.9 ps at SS, hold -1.43 ps at FF on 1 of 4,986 endpoints (a scan link), with the partitions' views (top-7 after its second ECO); the first ECO had setup +3.17 ps and hold +8.1 ps |
+| Core clock, top | 904.225 ps | top-8: sign-off running at this commit, every check so far passing (slack, electrical with every port buffered, clocks, routing), setup +30.6 ps at SS and hold +8.0 ps at FF, ir open on its `tool:` row, drc not yet done (top-7 after its second ECO: setup +7.9 ps, hold -1.43 ps on one scan link, 321 ports without a buffer) |
 | Lane size | about 22,000 cells | 54,718 cells at synthesis, 9,106 flops, 8,956 um2 of cells on the final layout (lane-13) |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis (tracker-8) |
 | Top size, own logic | about 10,000 cells | 10,921 cells at synthesis, partitions as blocks |
 | Utilization | lanes 52%, tracker 54% | lane 52.1% and tracker 53.2% at placement with the base netlist; on the final layouts lane 58.6% (lane-13, over our 58% bound) and tracker 57.2% (tracker-8 ECO 2) |
 | Outline | about 2:1 | die 496 x 234 um (2.12:1) |
-| Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (top-7, `make check-channels`) |
-| Vt mix | SLVT at most 25% of cells | lane 1.2% (lane-13), tracker 0.8%, top 7.3% (top-7) (`make check-vt`) |
-| Clock skew, port registers | within 45 ps of the mean | lane 17.3 ps at SS (lane-13), tracker 18.2 ps; top within 45 ps in sign-off's clocks check (top-7) |
-| Clock pin slew | 60 ps at TT | lane 38.5 ps (lane-13), tracker 31.3 ps; top passes sign-off's clocks check after its second ECO (the first read 118.7 ps behind a leaf buffer between both sides' far sinks) |
+| Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (top-8, `make check-channels`) |
+| Vt mix | SLVT at most 25% of cells | lane 1.2% (lane-13), tracker 0.8%, top 7.1% (top-8) (`make check-vt`) |
+| Clock skew, port registers | within 45 ps of the mean | lane 17.3 ps at SS (lane-13), tracker 18.2 ps; top-final-2 within 13 ps in sign-off's clocks check, top-8 passes the same check |
+| Clock pin slew | 60 ps at TT | lane 38.5 ps (lane-13), tracker 31.3 ps; top-final-2 37.5 ps in sign-off's clocks check, top-8 passes the same check |
 | Partition insertion delay | from the floorplan (plan, section Clock tree) | lane 314.0 ps at SS and 195.6 ps at FF from the port (lane-13, on its extraction); tracker 238.4 ps and 147.4 ps from the clock pin (tracker-8, placement estimates) |
-| Scan | four chains per partition, chains 0 to 5 at the top | flushed on the final netlists (lane-13, tracker-8, top-7; `make check-scan-flush`) |
+| Scan | four chains per partition, chains 0 to 5 at the top | flushed on the final netlists (lane-13, tracker-8, top-8, final-2, top-final-2; `make check-scan-flush`) |
 | Four-state reset, uplink, slip latency | no unknown control pin, 2 stages, D + 4 in every lane | pass on the RTL of this commit (`make check-reset-x`, `check-uplink-stages`, `check-slip-latency`) |
 | Coverage | 90% of lines and branches | lane 100/100% and final lane 100/100% (sign-off); tracker, top and final top pass sign-off's coverage check in CI |
 | Mutants | 85% of 30, 70% of 20 in control | every drawn mutant caught on the lane, final lane, top and final top (sign-off); tracker in CI |
-| IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); top-7 1.85% (VDD) and 2.27% (VSS) in sign-off, which draws each partition's current from one node a pin (`tool:` row, tried again with signoff 1.6d, same figures); 0.83% and 0.83%, which passes, in our spread-load check (`make check-ir-spread`, own power estimate) |
-| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | top-7 after its second ECO with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): hold at FF -1.4 ps on the same scan link as sign-off (top-6 -48.9 ps, before the views carried their wires), shift SS passes; setup at SS -62.1 ps on 283 endpoints, all from the top's reset stage for the tracker (u_tracker_reset/reset_n_out, SDFHx1, 191 ps of slew on its output) into the tracker's reset tree, which the tracker's view passes; not yet traced |
+| IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); at the top sign-off reads 1.85% (VDD) and 2.27% (VSS) at u_tracker on top-7 and top-final-2, drawing each partition's current from one node a pin (`tool:` row, tried again with signoff 1.6d, same figures); our spread-load check (`make check-ir-spread`, own power estimate) reads 0.83% and 0.83% on top-8 and 0.88% and 1.03% on top-final-2, which pass |
+| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | top-8 with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): func SS setup -34.2 ps on 1 endpoint (shadow configuration into lane 3), FF hold -0.4 ps on 2 endpoints in both modes (the tracker's err_timing[3] and [4] into u_lte_loop.timing), shift SS passes. Top-7's miss into the tracker's reset (-62.1 ps) is gone; its cause is in `runs/top_closure.rst` |
 
-Final revision (commit 82d1dff's ECO on the flow of commit af568cb):
+Final revision (lane: commit 82d1dff's ECO on the flow of commit af568cb; top: top-final-2, flow of commit b2b699d, ECO of commit 1f9f6d9):
 
 | Item | Target | Measured |
 |---|---|---|
@@ -77,7 +76,10 @@ Final revision (commit 82d1dff's ECO on the flow of commit af568cb):
 | Lane utilization | 56% (plan) | 61.3% on the final layout, within our 62% bound |
 | Lane clocks | as the base | insertion 310.7 ps at SS and 192.8 ps at FF from the port, port skew 23.2 ps, clock pin slew 57.8 ps at SS (our check) |
 | Lane macros and grid | the base's | `make check-freeze` passes on final-2 |
-| Top | SIGNOFF PASS | top-final-1 routed on the base lane's views, its ECO on final-2's views in progress at this commit |
+| Top sign-off | SIGNOFF PASS | top-final-2: SIGNOFF OPEN, 29 checks pass (electrical with every port buffered, [frozen] outline, pins and pin order against the base top, drc, lvs), setup +13.3 ps at SS, hold +8.5 ps at FF; open: the drop (`tool:` row, 1.85% and 2.27%) |
+| Top checks | as the base | scan flush, channels (12.0 um, gaps 3.98 to 4.03 um), Vt 7.1% SLVT, freeze, spread-load drop 0.88% (VDD) and 1.03% (VSS) all pass on top-final-2 |
+| Flat timing, final | func and shift at SS and FF | top-final-2 with final-2 and tracker-8: func SS setup -116.3 ps on 7 endpoints (shadow configuration into lanes 2 and 3), hold +23.3 ps; func FF hold +2.4 ps; shift SS and FF pass |
+| RTL checks, final | as the base | four-state reset, uplink stages and slip latency with deferral on pass (`make check-reset-x-final`, `check-uplink-stages-final`, `check-slip-latency-final`) |
 
 The tracker is the same in both revisions, so tracker-8's sign-off serves both.
 
@@ -88,39 +90,37 @@ Closed:
 - Specification, interface specification, integration notes and the review table (`doc/`), with the final
   revision specified and reviewed (review rows 25 to 31, each fixed in the specification).
 - Bit-exact models (`model/`) and self-checking benches for each level (`tb/`), for both revisions. The top
-  bench judges an `NR_DRIFT` read once the model has passed it by the lane's 11-cycle lead; judged at once, the
-  workload run failed at 6 of 12 seeds on the final and 1 on the base although RTL and model agreed.
+  bench judges an `NR_DRIFT` read once the model has passed it by the lane's 11-cycle lead.
 - Constraints by mode, floorplan, grid, scan, clock tree, repair, routing and ECO scripts for every level, and
   the hand-off views (`make handoff`, `make handoff-all`).
 - Partition clock trees designed from the floorplan (plan, section Clock tree; `runs/partition_clock.rst`).
-- The lane: SIGNOFF PASS on lane-13, with the NR decimator's own slip register for the last setup miss and an
-  ECO rule that splits nets of more than 100 loads (`runs/lane_closure.rst`).
-- The partitions' timing views: they were written with no wire parasitics at all, since extraction in a session
-  with a named corner annotates nothing to it. That, more than the missing derates, made the top read hold into
-  the lanes about 32 ps better than the layout; the views now read the extraction back and stop if a clock net
-  has no wire (`runs/flat_timing.rst`). The top keeps a hold budget at the partitions' clock pins for their own
-  5% derates, which the views still leave out.
-- The top's ECO: the hold floor covers the partitions' and SRAMs' data pins, new and changed nets are timed on
-  placement estimates rather than wire load models, and only the changed nets are routed again (a full reroute
-  lengthened top-7's clock trunks). Top-7 after its first ECO met setup and hold, routed clean and passed drc, and
-  the second, with the clock leaves split by side, passes the clocks check.
-- The `test_mode` buffer chain: its buffers now chain (top-6 hung all four on the port), in 40 um bins.
+- The lane: SIGNOFF PASS on lane-13 (`runs/lane_closure.rst`); the final lane: SIGNOFF PASS on final-2.
+- The partitions' timing views carry their wires (`runs/flat_timing.rst`) and, since this pass, their own
+  derates in each input check; the top no longer keeps a hold budget at the partitions' clock pins, and the
+  clock's uncertainty now holds there for setup too (`runs/top_closure.rst`).
+- The top: a buffer on every switching port, its reset stage for the tracker on the tracker's clock branch,
+  and an ECO that routes the nets at the routed database's markers again, moves ingress buffers off the
+  tracker, and takes a second pass on its own routed result for setup and hold (`runs/top_closure.rst`).
+- The final revision's checks: slip latency with deferral on (`make check-slip-latency-final`, review row
+  29), four-state reset and uplink stages on the final's RTL, and the final top's [frozen] outline, pins and
+  pin order against the base top.
 - `make signoff` builds the final lane and the final top after the base; the tracker is the same in both
   revisions, and its sign-off serves both.
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
-- Top (top-7 after its second ECO): 321 ports have no port buffer, since the top's flow sets
-  `DONT_BUFFER_PORTS` (the DFE pins of lanes 1 and 2 stand under the tracker and the egress pins 2 um above
-  the lanes, where no row is); buffering them means a new placement of the top. Hold at FF -1.43 ps on one
-  scan link whose capture register moved to the ECO's new leaf buffer, which the ECO timed on a placement
-  estimate. Flat timing's setup at SS misses by 62.1 ps on the reset path into the tracker. The drop stays a
-  `tool:` row; our spread-load check stands in.
+- The static drop at both tops stays a `tool:` row: sign-off's solver draws each partition's current from one
+  node a pin (1.85% and 2.27% against 1.5%), and our spread-load check stands in and passes.
+- Flat timing at SS fails on the shadow configuration nets into lanes 2 and 3 (top-final-2: -116.3 ps on 7 endpoints). One inverter at
+  the west end drives each such net to all five partitions over 372 um, with some 1.5 ns of slew at lane 3's
+  pin. The views' input checks are single values, blind to the input slew, so sign-off with the views passes
+  these paths; flat timing times the lane's own input buffers at that slew. The fix is the one the placement
+  stage was asked for: a driver for each partition, or repeaters along the channel, placed by the data flow.
+  It needs a new top placement and was not made in this pass.
 - Lane utilization 58.6% on lane-13 against our 58% bound, after three attempts (lane-10 61.0%, lane-12 58.8%,
   lane-13 58.6%). The next is to free the delay cells for hold repair (the platform's list bars them).
-- Final revision: the final top's ECO and sign-off, flat timing and the top's checks on the final, the
-  hand-off of both tops and of the final lane, and release 1.0. Row 29's slip-latency check on the final is
-  not written.
+- `make signoff` from a clean checkout has not been run for both revisions, so release 1.0 is not made. The
+  tops' hand-off is not built.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
   to 1,331 against 655 because the 4-tap resampler's phase at the shifted band follows the fractional position;
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
@@ -129,7 +129,9 @@ Open (each sign-off item in `signoff/pending` with its figure):
 - Review row 24 (the long-CP timing error) stays listed. Weaknesses: signoff's own equivalence proof of
   surviving mutants stops with a Yosys assertion, so survivors are judged by reading them; the flat timing check
   leaves out coupling between levels; our spread-load drop uses our own power estimate; the tracker's
-  insertion figures are still placement estimates.
+  insertion figures are still placement estimates; the final's slip latency check does not exercise the due
+  retard (review row 29); OpenROAD stopped once with ORD-2018 in the final top's second ECO pass, in its
+  multi-threaded arrival search, and the same pass on the same inputs then ran through.
 - The west SRAMs stand unmirrored; mirroring was not tried again this pass.
 
 ## Tools
@@ -141,8 +143,8 @@ with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Ve
 
 `make ci` (what `.ci/run` calls). It runs, side by side: the lane flow through global placement with the
 constraint, floorplan, Vt, utilization, freeze and scan flush checks and the physical checks' bad cases, and
-`signoff run --early` on the lane; the four-state reset, uplink and slip latency checks and the flat timing
-check's bad cases, synthesis of the tracker and the top and `signoff run --early` on both; and `signoff run
+`signoff run --early` on the lane; the four-state reset, uplink and slip latency checks on both revisions, the
+simulation checks' and the flat timing check's bad cases, synthesis of the tracker and the top and `signoff run --early` on both; and `signoff run
 --only lock,design,bench,coverage,mutants` on all three levels and on the final revision's lane and top.
 
 `make signoff` builds every level of both revisions from a clean checkout to GDS, runs each level's ECO stage,
