@@ -99,7 +99,7 @@ the views as well: the lane's FF shares reach 24.0 ps and the tracker's 18.1 ps.
 
    top-8 with lane-13 and tracker-8
      func SS    setup -34.2 ps on 1 endpoint (shadow configuration into lane 3), hold +19.8 ps    FAIL
-     func FF    hold -0.4 ps on 2 endpoints (tracker err_timing[3], [4] into u_lte_loop)       FAIL
+     func FF    hold -0.4 ps on 2 endpoints (tracker err_lte_timing[3], [4] into u_lte_loop)       FAIL
      shift SS   pass                                                                          PASS
      shift FF   hold -0.4 ps on the same 2 endpoints                                          FAIL
    top-final-2 with final-2 and tracker-8
@@ -109,8 +109,8 @@ the views as well: the lane's FF shares reach 24.0 ps and the tracker's 18.1 ps.
      shift FF   pass                                                                          PASS
 
 Hold at FF now agrees with the top's sign-off within a few ps (top-8's sign-off reads +8.0 ps on the top's own
-scan links, flat timing -0.4 ps on two paths from the tracker's outputs that the views read some 9 ps better,
-not yet traced), and the reset path into the tracker passes.
+scan links, flat timing -0.4 ps on two paths from the tracker's ``err_lte_timing`` outputs that sign-off reads at
++11.0 ps with the views, a difference not yet traced), and the reset path into the tracker passes.
 Every remaining setup miss runs from the top's shadow configuration into lanes 2 and 3. One inverter at the
 west end drives each such net to all five partitions' ``ctl_`` pins over 372 um, with some 1.5 ns of slew at
 lane 3's pin, and the lane's input buffers, timed at that slew, add about 170 ps that the view's single-value

@@ -66,7 +66,7 @@ Base revision, figures from sign-off unless named otherwise:
 | Coverage | 90% of lines and branches | lane 100/100% and final lane 100/100% (sign-off); tracker, top and final top pass sign-off's coverage check in CI |
 | Mutants | 85% of 30, 70% of 20 in control | every drawn mutant caught on the lane, final lane, top and final top (sign-off); tracker in CI |
 | IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); at the top sign-off reads 1.85% (VDD) and 2.27% (VSS) at u_tracker on top-7 and top-final-2, drawing each partition's current from one node a pin (`tool:` row, tried again with signoff 1.6d, same figures); our spread-load check (`make check-ir-spread`, own power estimate) reads 0.83% and 0.83% on top-8 and 0.88% and 1.03% on top-final-2, which pass |
-| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | top-8 with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): func SS setup -34.2 ps on 1 endpoint (shadow configuration into lane 3), FF hold -0.4 ps on 2 endpoints in both modes (the tracker's err_timing[3] and [4] into u_lte_loop.timing), shift SS passes. Top-7's miss into the tracker's reset (-62.1 ps) is gone; its cause is in `runs/top_closure.rst` |
+| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | top-8 with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): func SS setup -34.2 ps on 1 endpoint (shadow configuration into lane 3), FF hold -0.4 ps on 2 endpoints in both modes (the tracker's err_lte_timing[3] and [4] into u_lte_loop.timing), shift SS passes. Top-7's miss into the tracker's reset (-62.1 ps) is gone; its cause is in `runs/top_closure.rst` |
 
 Final revision (lane: commit 82d1dff's ECO on the flow of commit af568cb; top: top-final-2, flow of commit b2b699d, ECO of commit 1f9f6d9):
 
@@ -111,12 +111,15 @@ Open (each sign-off item in `signoff/pending` with its figure):
 
 - The static drop at both tops stays a `tool:` row: sign-off's solver draws each partition's current from one
   node a pin (1.85% and 2.27% against 1.5%), and our spread-load check stands in and passes.
-- Flat timing at SS fails on the shadow configuration nets into lanes 2 and 3 (top-final-2: -116.3 ps on 7 endpoints). One inverter at
-  the west end drives each such net to all five partitions over 372 um, with some 1.5 ns of slew at lane 3's
-  pin. The views' input checks are single values, blind to the input slew, so sign-off with the views passes
-  these paths; flat timing times the lane's own input buffers at that slew. The fix is the one the placement
-  stage was asked for: a driver for each partition, or repeaters along the channel, placed by the data flow.
-  It needs a new top placement and was not made in this pass.
+- Flat timing at SS fails on the shadow configuration nets into lanes 2 and 3 (top-8: -34.2 ps on 1 endpoint;
+  top-final-2: -116.3 ps on 7). One inverter at the west end drives each such net to all five partitions over
+  372 um, with some 1.5 ns of slew at lane 3's pin. The views' input checks are single values, blind to the
+  input slew, so sign-off with the views passes these paths; flat timing times the lane's own input buffers at
+  that slew. The fix is the one the placement stage was asked for: a driver for each partition, or repeaters
+  along the channel, placed by the data flow. It needs a new top placement and was not made in this pass.
+- Flat timing's FF hold on top-8 misses by 0.4 ps on two paths from the tracker's `err_lte_timing` outputs into
+  `u_lte_loop.timing`, which sign-off with the tracker's view reads at +11.0 ps; the 11.4 ps between them is
+  not traced.
 - Lane utilization 58.6% on lane-13 against our 58% bound, after three attempts (lane-10 61.0%, lane-12 58.8%,
   lane-13 58.6%). The next is to free the delay cells for hold repair (the platform's list bars them).
 - `make signoff` from a clean checkout has not been run for both revisions, so release 1.0 is not made. The
