@@ -10,6 +10,11 @@ HANDOFF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT
   FLOW_ROOT=$(ROOT) WORK_HOME=$(HANDOFF_WORK) FLOW_VARIANT=$(VARIANT) FLOW_INPUTS=$(HANDOFF_WORK)/inputs \
   NUM_CORES=$(HANDOFF_CORES)
 
+# The top reads the partitions' views that its own run read, the base tracker's in both revisions (mk/top.mk).
+ifeq ($(LEVEL),rxa)
+HANDOFF_ORFS += LANE_VIEWS=$(LANE_VIEWS) TRACKER_VIEWS=$(TRACKER_VIEWS)
+endif
+
 # $(call handoff_setting,NAME): one of the flow's settings for the level
 handoff_setting = $(shell $(HANDOFF_ORFS) print-$(1) | sed -n 's/^[A-Z_]*: //p')
 
