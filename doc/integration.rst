@@ -151,7 +151,7 @@ Hand-off views
 - timing reports: setup at SS, hold at SS and FF, in both modes,
 - ``handoff.txt``, which names the commit and gives each file's checksum.
 
-The partitions' hand-off of both revisions is built (the tracker's serves both); the tops' is not yet built.
+The hand-off of every level and revision is built (the tracker's serves both revisions).
 
 The final revision keeps the base's outline, pin locations and macro locations exactly, so a chip floorplan
 made for the base takes the final without change.

@@ -36,6 +36,21 @@ extraction with its own constraints. Worst slack in ps:
      - +1.4
      - +4,098.7
      - +1.4
+   * - rxa, base (top-8)
+     - +30.6
+     - +20.3
+     - +8.0
+     - +3,338.9
+     - +8.0
+   * - rxa, final (top-final-2)
+     - +13.3
+     - +23.8
+     - +8.5
+     - +3,327.7
+     - +8.5
 
-Sign-off reads the lane's FF hold as +2.85 ps on its own extraction and the final lane's as +1.42 ps. The tops'
-hand-off was not built in this pass.
+Sign-off reads the lane's FF hold as +2.85 ps on its own extraction and the final lane's as +1.42 ps. ``make
+handoff LEVEL=rxa`` built the base top's hand-off from top-8 after its ECO at commit 6a9e9ba, and ``make handoff
+LEVEL=rxa VARIANT=final`` the final top's from top-final-2 at commit 7ae4e89 (before it, the final top's
+hand-off looked for a final tracker's views), both from clean checkouts of the flow. The tops' reports time the
+partitions on their views, which carry the partitions' derates in their input checks.

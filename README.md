@@ -123,7 +123,8 @@ Open (each sign-off item in `signoff/pending` with its figure):
 - Lane utilization 58.6% on lane-13 against our 58% bound, after three attempts (lane-10 61.0%, lane-12 58.8%,
   lane-13 58.6%). The next is to free the delay cells for hold repair (the platform's list bars them).
 - `make signoff` from a clean checkout has not been run for both revisions, so release 1.0 is not made. The
-  tops' hand-off is not built.
+  hand-off of every level and revision is built (`runs/handoff.rst`), from layouts that no single make run
+  produced.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
   to 1,331 against 655 because the 4-tap resampler's phase at the shifted band follows the fractional position;
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
