@@ -159,9 +159,8 @@ made for the base takes the final without change.
 Revisions
 ---------
 
-The base revision is the one built first. Its lane and tracker give SIGNOFF PASS. Its top (top-8) meets setup and
-hold with the partitions' views and buffers every port; its sign-off was running at this revision of the
-notes. Flat timing still misses setup at SS on one shadow configuration net into lane 3 (README gives the open
+The base revision is the one built first. Its lane and tracker give SIGNOFF PASS. Its top (top-8) gives SIGNOFF OPEN:
+it meets setup and hold with the partitions' views, buffers every port, and only the static drop is open. Flat timing still misses setup at SS on one shadow configuration net into lane 3 (README gives the open
 items with their runs). At both tops the static drop is read by sign-off with each partition's current at one
 node a pin; our own check with the current spread passes.
 

@@ -418,7 +418,7 @@ timing at placement. Cells are the placed instance count without taps and other 
    * - top-8
      - base top, flow of commit b2b699d on lane-13's and tracker-8's views written with their derates; ECO of
        commit 1f9f6d9, the third pass run by hand after make eco's first two
-     - GDS, ECO and full sign-off: running at this commit; slack, electrical, clocks, routing and the rest so far pass, ir open (tool: row)
+     - GDS, ECO and full sign-off: SIGNOFF OPEN, 28 checks pass; open: ir (tool: row)
      - +30.6 (sign-off, SS); +5.2 at global route, +30.6 after the ECO on its own extraction
      - 0
      - +8.0 (sign-off, FF); +8.1 after the ECO on its own extraction; 3,216 hold buffers after the tree, 491 cells added
@@ -426,7 +426,7 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 at global route
      - 1 M6 spacing marker after the flow's 64 iterations (net2008 against the tracker's M6 obstruction), 7
        after the ECO's first pass and 5 after its second (repeaters 1.1 um from the tracker's edge), 0 after the
-       third; drc running at this commit
+       third; drc passes
      - 7.1% SLVT of 18,839 cells (`make check-vt`); flat timing at SS -34.2 ps on 1 endpoint, FF hold -0.4 ps on 2
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,

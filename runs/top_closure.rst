@@ -145,7 +145,7 @@ Sign-off, with the partitions' views, and flat timing on sign-off's parasitics:
      - 0
      - SS setup -116.3 ps on 7 endpoints, FF hold +2.4 ps, shift passes
    * - top-8
-     - running at this commit; every check so far passes but ir (open)
+     - OPEN (28 checks pass, ir open)
      - +30.6 (sign-off, SS)
      - +8.0 (sign-off, FF)
      - 0

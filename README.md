@@ -26,11 +26,11 @@ the partitions' views with their derates in the input checks and the clock's unc
 (top-7's sign-off passed the reset path into the tracker at +7.9 ps that flat timing failed at -62.1 ps), the
 top's reset stage for the tracker on the tracker's clock branch, and an ECO that repairs setup and hold again on
 its own routed result. The final top gives SIGNOFF OPEN: 29 checks pass, setup +13.3 ps at SS and hold +8.5 ps
-at FF, and only the drop is open. The base top's sign-off was running at this commit (its ECO ended with setup
-+30.6 ps and hold +8.1 ps on the flow's extraction, and no routing marker). Flat timing fails at SS on the
-shadow configuration nets into lanes 2 and 3, which sign-off with the views cannot see (below). The static drop
-at each top stays a `tool:` row, since sign-off's solver draws each partition's current from one node a pin; our
-spread-load check stands in and passes. Figures name their run in `runs/runs.rst`.
+at FF, and only the drop is open. The base top gives SIGNOFF OPEN as well: 28 checks pass, setup +30.6 ps at SS
+and hold +8.0 ps at FF, and only the drop is open. Flat timing fails at SS on the shadow configuration nets into
+lanes 2 and 3, which sign-off with the views cannot see (below). The static drop at each top stays a `tool:`
+row, since sign-off's solver draws each partition's current from one node a pin; our spread-load check stands in
+and passes. Neither top is signed off, since only SIGNOFF PASS is. Figures name their run in `runs/runs.rst`.
 
 RTL freeze: the base RTL is that of commit 6027e28 with two later changes, the decimator's oscillator turn for
 review row 23 (commit 6e49e10) and the NR decimator's own slip register (commit af568cb, timing only). The
@@ -50,7 +50,7 @@ Base revision, figures from sign-off unless named otherwise:
 | Lane throughput | 614.4 Msps per lane | 615.08 Msps in sign-off's goal (lane-13), 614.40 Msps in `rxa_tb +test=workload` |
 | Core clock, lane | 904.225 ps, SS setup, SS and FF hold | SIGNOFF PASS (29 checks): setup +7.15 ps at SS, hold +2.85 ps at FF, both modes (lane-13) |
 | Core clock, tracker | 904.225 ps | SIGNOFF PASS (28 checks): setup +9.4 ps at SS, hold +4.1 ps at FF (tracker-8 ECO 2) |
-| Core clock, top | 904.225 ps | top-8: sign-off running at this commit, every check so far passing (slack, electrical with every port buffered, clocks, routing), setup +30.6 ps at SS and hold +8.0 ps at FF, ir open on its `tool:` row, drc not yet done (top-7 after its second ECO: setup +7.9 ps, hold -1.43 ps on one scan link, 321 ports without a buffer) |
+| Core clock, top | 904.225 ps | top-8: SIGNOFF OPEN, 28 checks pass (slack, electrical with every port buffered, clocks, routing, drc, lvs), setup +30.6 ps at SS and hold +8.0 ps at FF in both modes; open: the drop (`tool:` row) (top-7 after its second ECO: setup +7.9 ps, hold -1.43 ps on one scan link, 321 ports without a buffer) |
 | Lane size | about 22,000 cells | 54,718 cells at synthesis, 9,106 flops, 8,956 um2 of cells on the final layout (lane-13) |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis (tracker-8) |
 | Top size, own logic | about 10,000 cells | 10,921 cells at synthesis, partitions as blocks |
