@@ -108,9 +108,10 @@ the views as well: the lane's FF shares reach 24.0 ps and the tracker's 18.1 ps.
      shift SS   pass                                                                          PASS
      shift FF   pass                                                                          PASS
 
-Hold at FF now agrees with the top's sign-off within a few ps (top-8's sign-off reads +8.0 ps on the top's own
-scan links, flat timing -0.4 ps on two paths from the tracker's ``err_lte_timing`` outputs that sign-off reads at
-+11.0 ps with the views, a difference not yet traced), and the reset path into the tracker passes.
+The reset path into the tracker passes. Hold at FF reads lower in flat timing than in the top's sign-off, by
+6.1 ps at the worst endpoint of top-final-2 (+2.4 against +8.5 ps) and by 11.4 ps on two paths of top-8 from
+the tracker's ``err_lte_timing`` outputs into ``u_lte_loop.timing`` (-0.4 against +11.0 ps); that difference
+is not yet traced. Top-6's had been 33.9 ps before the views carried their wires.
 Every remaining setup miss runs from the top's shadow configuration into lanes 2 and 3. One inverter at the
 west end drives each such net to all five partitions' ``ctl_`` pins over 372 um, with some 1.5 ns of slew at
 lane 3's pin, and the lane's input buffers, timed at that slew, add about 170 ps that the view's single-value

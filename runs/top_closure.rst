@@ -151,8 +151,8 @@ Sign-off, with the partitions' views, and flat timing on sign-off's parasitics:
      - 0
      - flat timing at SS -34.2 ps on 1 endpoint, FF hold -0.4 ps on 2
 
-The reset path into the tracker now passes in both, and flat timing's hold at FF agrees with sign-off's within
-a few ps. What flat timing still fails is the shadow configuration into lanes 2 and 3
+The reset path into the tracker now passes in both. Flat timing's hold at FF reads 6.1 ps (top-final-2) and
+up to 11.4 ps (top-8, on two tracker outputs, not traced) below sign-off's. What flat timing still fails is the shadow configuration into lanes 2 and 3
 (``runs/flat_timing.rst``). The first ECO of top-final-2 (pass 1 of commit b7dd7cc, pass 2 of commit f2842df)
 had given SIGNOFF FAIL on ir alone, whose pending row for the final top was added after that run began, with
 setup +14.1 ps and hold +6.8 ps.
