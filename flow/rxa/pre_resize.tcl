@@ -113,6 +113,102 @@ foreach net $between {
 }
 puts "Partition repeaters: $repeaters nets"
 
+# BROADCAST NETS
+# The shadow configuration drives each of its 116 ctl_ nets to four or five partitions: one inverter beside the
+# shadow registers, west of the tracker, drove a net from lane 0's pins to lane 3's over 372 um. On top-final-2
+# that wire reached some 1.5 ns of slew at lane 3's pin and 636 ps from the inverter to the first cell inside the
+# lane at SS, and flat timing failed setup into lanes 2 and 3 by up to 116.3 ps. Sign-off with the views read the
+# same paths as met, since a partition's pins carry no slew limit there and its input checks do not follow the
+# slew. Each partition's pins of such a net therefore get a buffer of their own, 2 um outside the partition's
+# edge beside its pins, and the buffers form a chain each way from the driver, built from the farthest partition
+# inwards, so that each buffer drives its own partition's pins and the next buffer out. No wire then runs past
+# more than one partition's width unbuffered, and the chain follows the order in which the channel passes the
+# partitions. Loads of the top's own stay on the driver.
+# Sizes: on the first try every buffer was a BUFx4 and the driver stayed the INVx1 of synthesis, and at global
+# route the INVx1 took 147 ps into 26 fF and the chain's last segment, 124 um from lane 2 to lane 3, reached
+# 230 ps of slew (top-final, setup -69.5 ps at lane 3's pin). A buffer that drives the next one out is
+# therefore a BUFx6f, the last one of a chain a BUFx4, and an inverter or buffer that drives a chain below
+# strength 4 becomes the same function at strength 4.
+set broadcast_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+set broadcast_inner_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+set broadcast_drivers {INVx1_ASAP7_75t_L INVx4_ASAP7_75t_L INVx2_ASAP7_75t_L INVx4_ASAP7_75t_L
+  INVx3_ASAP7_75t_L INVx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set broadcast_resized 0
+set broadcast {}
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  set driver [$db_net getFirstOutput]
+  if {[$db_net getSigType] ne "SIGNAL" || $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set groups {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend groups [$inst getName] $pin
+    }
+  }
+  if {[dict size $groups] >= 2} {
+    lappend broadcast [list $net $groups]
+  }
+}
+set broadcast_buffers 0
+foreach entry $broadcast {
+  lassign $entry net groups
+  set driver_inst [[[sta::sta_to_db_net $net] getFirstOutput] getInst]
+  lassign [[[sta::sta_to_db_net $net] getFirstOutput] getAvgXY] -> driver_x driver_y
+  set driver_master [[$driver_inst getMaster] getName]
+  if {[dict exists $broadcast_drivers $driver_master]} {
+    $driver_inst swapMaster [[ord::get_db] findMaster [dict get $broadcast_drivers $driver_master]]
+    incr broadcast_resized
+  }
+  set sides {east {} west {}}
+  dict for {name pins} $groups {
+    set box [[$block findInst $name] getBBox]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        utl::error FLW 976 "Partition pin [get_full_name $pin] has no shape."
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+    if {$pin_y <= [$box yMin] + $dbu} {
+      set y [expr {[$box yMin] - 2 * $dbu}]
+    } elseif {$pin_y >= [$box yMax] - $dbu} {
+      set y [expr {[$box yMax] + 2 * $dbu}]
+    } else {
+      utl::error FLW 977 "Broadcast net [get_full_name $net] meets $name away from its south and north edges."
+    }
+    dict lappend sides [expr {$x >= $driver_x ? "east" : "west"}] [list $x $y $pins]
+  }
+  foreach side {east west} {
+    set members [lsort -integer -index 0 [dict get $sides $side]]
+    if {$side eq "east"} {
+      set members [lreverse $members]
+    }
+    set outer {}
+    foreach member $members {
+      lassign $member x y pins
+      set cell [expr {[llength $outer] ? $broadcast_inner_cell : $broadcast_cell}]
+      set pins [concat $pins $outer]
+      # insert_buffer warns that -net is ignored when a single load pin is given.
+      set on_net [expr {[llength $pins] > 1 ? [list -net $net] : {}}]
+      insert_buffer -buffer_cell $cell {*}$on_net -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name broadcast_buffer_$broadcast_buffers -net_name broadcast_net_$broadcast_buffers
+      set driven [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      set outer [get_pins [[[$driven getFirstOutput] getInst] getName]/A]
+      incr broadcast_buffers
+    }
+  }
+}
+puts "Broadcast nets: [llength $broadcast] nets, $broadcast_buffers buffers, $broadcast_resized drivers resized"
+
 # STATIC TEST NETS
 # test_mode is held by case analysis in every mode, so repair leaves its net alone, and unbuffered it reached 1 ns
 # of slew at SS across the die. Its loads are cut into bins of 40 um along x, east and west of the port, and each
