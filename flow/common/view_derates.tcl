@@ -7,6 +7,39 @@
 # share of each input's check is measured here, as the difference between the input's worst slack with the
 # derates and without them, and added to that input's setup and hold constraints in the view.
 #
+# write_timing_model gives each output one delay table a transition, from the late (max) analysis, and the top
+# times hold with those tables too. In the fast view that made the top read hold from the tracker's outputs some
+# 11 ps later than flat timing did: the tracker's err_lte_timing[3] reached its pin 194.0 ps after the clock pin
+# in the early analysis and 202.6 ps in the late one, without derates, and top-8's hold into u_lte_loop.timing[3]
+# read +11.0 ps with the view against -0.4 ps flat. The fast view serves hold at FF, so there each output's
+# clocked delay tables are moved by the difference between its early and late arrival, for rise and fall apart.
+# The slow view keeps the late tables, which setup at SS needs; hold at SS is judged with them, and flat timing
+# judges it without.
+#
+# Early and late arrival of each output, for rise and fall, on paths from a register: a dict by name and
+# transition of {early late}. An output that only an input reaches has no entry.
+proc ::output_arrivals {} {
+  set arrivals {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      set times {}
+      foreach delay {min max} {
+        set path_end [lindex [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 1 \
+          -endpoint_path_count 1] 0]
+        if {$path_end eq "" || [get_property [get_property $path_end startpoint] direction] eq "input"} {
+          break
+        }
+        lappend times [get_property [lindex [get_property $path_end points] end] arrival]
+      }
+      if {[llength $times] == 2} {
+        dict set arrivals "$name $transition" $times
+      }
+    }
+  }
+  return $arrivals
+}
+
 # Worst setup and hold slack of each input other than a clock, by name
 proc ::input_slacks {} {
   set slacks {}
@@ -26,6 +59,17 @@ proc ::write_derated_model {library_name design path} {
     set_timing_derate -late $kind 1.0
   }
   set plain [input_slacks]
+  set early_view [expr {$::env(VIEW_CORNER) eq "fast"}]
+  set output_shift {}
+  if {$early_view} {
+    dict for {key times} [output_arrivals] {
+      lassign $times early late
+      dict set output_shift $key [expr {min(0.0, $early - $late)}]
+    }
+    if {![dict size $output_shift]} {
+      utl::error FLW 969 "The fast view of $design has no clocked output to move to its early arrival."
+    }
+  }
   set derate_share {}
   dict for {name slacks} $derated {
     lassign $slacks setup hold
@@ -42,16 +86,39 @@ proc ::write_derated_model {library_name design path} {
   set pin ""
   set share {}
   set check ""
+  set clocked 0
+  set table ""
   set changed 0
+  set moved 0
   set out {}
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} {
       set pin $pin_name
       set share [expr {[dict exists $derate_share $pin] ? [dict get $derate_share $pin] : {}}]
+      set clocked 0
+      set table ""
     } elseif {[regexp {timing_type : (setup|recovery|hold|removal)_} $line -> type]} {
       set check [expr {$type in {setup recovery} ? 0 : 1}]
+      set clocked 0
+    } elseif {[regexp {timing_type : (rising|falling)_edge} $line]} {
+      set check ""
+      set clocked 1
     } elseif {[regexp {timing_type :} $line]} {
       set check ""
+      set clocked 0
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> transition]} {
+      set table $transition
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set table ""
+    } elseif {$early_view && $clocked && $table ne "" && [regexp {^(\s*values\(")([-0-9.eE+, ]+)("\);)\s*$} $line -> head values tail]} {
+      if {![dict exists $output_shift "$pin $table"]} {
+        utl::error FLW 970 "Clocked output $pin of the fast view has no measured $table arrival."
+      }
+      set shift [dict get $output_shift "$pin $table"]
+      set line "$head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail"
+      incr moved
+    } elseif {$early_view && $clocked && $table ne "" && [regexp {values\(} $line]} {
+      utl::error FLW 971 "Delay table of $pin in the view is not one line: $line"
     } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);)\s*$} $line -> head value tail]} {
       if {![llength $share]} {
         utl::error FLW 966 "Input $pin has a check in the view but no measured derate share."
@@ -66,6 +133,9 @@ proc ::write_derated_model {library_name design path} {
   if {!$changed} {
     utl::error FLW 968 "The view of $design has no input check to carry the derates."
   }
+  if {$early_view && !$moved} {
+    utl::error FLW 972 "The fast view of $design has no clocked output table to move."
+  }
   set channel [open $path w]
   puts -nonewline $channel [join $out "\n"]
   close $channel
@@ -78,10 +148,21 @@ proc ::write_derated_model {library_name design path} {
   }
   puts [format "Derates in the view: %d check values, most %.1f ps setup (%s) and %.1f ps hold (%s)" $changed \
     $worst_setup [expr {$worst_setup > 0 ? $worst_setup_pin : "none"}] $worst_hold [expr {$worst_hold > 0 ? $worst_hold_pin : "none"}]]
+  if {$early_view} {
+    set most 0.0
+    set most_key none
+    dict for {key shift} $output_shift {
+      if {$shift < $most} {set most $shift; set most_key $key}
+    }
+    puts [format "Outputs at their early arrival in the view: %d delay tables, most %.1f ps (%s)" $moved $most $most_key]
+  }
   if {[info exists ::env(VIEW_SHARE_REPORT)]} {
     set channel [open $::env(VIEW_SHARE_REPORT) w]
     dict for {name shares} $derate_share {
       puts $channel [format "%s %.2f %.2f" $name {*}$shares]
+    }
+    dict for {key shift} $output_shift {
+      puts $channel [format "%s %.2f" [join $key :] $shift]
     }
     close $channel
   }
