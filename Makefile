@@ -222,11 +222,23 @@ ci:
 
 # FULL BUILD AND SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each and our own checks. It takes
-# hours and runs outside CI. Each level's run goes to build/signoff/LEVEL, where the top's levels check finds
-# the partitions' runs. A failure stops it, and is the next work.
+# hours and runs outside CI, as `make -j 4 signoff`. Each level's run goes to build/signoff/LEVEL, where the
+# top's levels check finds the partitions' runs. A failure stops its own branch, and is the next work.
 # The final revision's lane and top follow the base's, in the base's outline, pins, macros and grid; the tracker
 # is the same in both revisions, and its sign-off serves both.
-.PHONY: signoff signoff-lane signoff-tracker signoff-top signoff-lane-final signoff-top-final
+#
+# Levels run side by side where their inputs allow:
+#   the lane (8 threads) and the tracker (6) first;
+#   the final lane (6) once the tracker is done, so that its detailed route (some 20 GB) does not meet the base
+#   lane's;
+#   the base top (8) once both partitions are signed off, since it reads their views and its levels check reads
+#   their runs;
+#   the final top's flow (6) once the final lane's views are written, and its sign-off once the base top's ECO
+#   result, which its [frozen] table reads, and the final lane's sign-off are there.
+# Every stage restarts only where its inputs' content changed, so a run stopped part way resumes from a new
+# checkout with the same build folder.
+.PHONY: signoff signoff-lane signoff-tracker build-top signoff-top build-lane-final signoff-lane-final
+.PHONY: build-top-final signoff-top-final release
 signoff: signoff-lane signoff-tracker signoff-top signoff-lane-final signoff-top-final
 
 signoff-lane:
@@ -234,49 +246,74 @@ signoff-lane:
 	$(MAKE) eco LEVEL=rxa_lane
 	$(MAKE) views LEVEL=rxa_lane
 	signoff run signoff/rxa_lane.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-scan-flush LEVEL=rxa_lane SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.v
-	$(MAKE) check-clocks LEVEL=rxa_lane CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.odb
-	$(MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_final.odb
-
-signoff-lane-final:
-	$(MAKE) finish LEVEL=rxa_lane VARIANT=final
-	$(MAKE) eco LEVEL=rxa_lane VARIANT=final
-	$(MAKE) views LEVEL=rxa_lane VARIANT=final
-	signoff run signoff/rxa_lane_final.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-scan-flush LEVEL=rxa_lane VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.v
-	$(MAKE) check-clocks LEVEL=rxa_lane VARIANT=final CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
-	$(MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane VARIANT=final PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
+	$(MAKE) check-scan-flush LEVEL=rxa_lane SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.v
+	$(MAKE) check-clocks LEVEL=rxa_lane CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.odb
+	$(MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.odb
 
 signoff-tracker:
 	$(MAKE) finish LEVEL=rxa_tracker
 	$(MAKE) eco LEVEL=rxa_tracker
 	$(MAKE) views LEVEL=rxa_tracker
 	signoff run signoff/rxa_tracker.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-scan-flush LEVEL=rxa_tracker SCAN_NETLIST=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/$(VARIANT)-eco/6_final.v
-	$(MAKE) check-clocks LEVEL=rxa_tracker CLOCKS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/$(VARIANT)-eco/6_final.odb
-	$(MAKE) check-vt check-utilization LEVEL=rxa_tracker PHYS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/$(VARIANT)-eco/6_final.odb
+	$(MAKE) check-scan-flush LEVEL=rxa_tracker SCAN_NETLIST=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.v
+	$(MAKE) check-clocks LEVEL=rxa_tracker CLOCKS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.odb
+	$(MAKE) check-vt check-utilization LEVEL=rxa_tracker PHYS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.odb
 
-signoff-top:
+build-top: signoff-lane signoff-tracker
 	$(MAKE) finish LEVEL=rxa
 	$(MAKE) power-sources
 	$(MAKE) eco LEVEL=rxa
+
+signoff-top: build-top
 	signoff run signoff/rxa.toml -j $(SIGNOFF_CORES)
 	$(MAKE) check-reset-x check-uplink-stages check-slip-latency
-	$(MAKE) check-scan-flush LEVEL=rxa SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.v
-	$(MAKE) check-channels check-vt LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.odb
+	$(MAKE) check-scan-flush LEVEL=rxa SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.v
+	$(MAKE) check-channels check-vt LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.odb
 	$(MAKE) check-ir-spread LEVEL=rxa
-	$(MAKE) check-freeze LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/$(VARIANT)-eco/6_final.odb
+	$(MAKE) check-freeze LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.odb
 	$(MAKE) flat-timing
 
-signoff-top-final:
+build-lane-final: signoff-tracker
+	$(MAKE) finish LEVEL=rxa_lane VARIANT=final
+	$(MAKE) eco LEVEL=rxa_lane VARIANT=final
+	$(MAKE) views LEVEL=rxa_lane VARIANT=final
+
+signoff-lane-final: build-lane-final signoff-lane
+	signoff run signoff/rxa_lane_final.toml -j $(SIGNOFF_CORES)
+	$(MAKE) check-scan-flush LEVEL=rxa_lane VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.v
+	$(MAKE) check-clocks LEVEL=rxa_lane VARIANT=final CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
+	$(MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane VARIANT=final PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
+
+# The power sources are the base top's, from the same grid (build-top writes them).
+build-top-final: build-lane-final signoff-tracker
 	$(MAKE) finish LEVEL=rxa VARIANT=final
 	$(MAKE) eco LEVEL=rxa VARIANT=final
+
+signoff-top-final: build-top-final build-top signoff-lane-final
 	signoff run signoff/rxa_final.toml -j $(SIGNOFF_CORES)
 	$(MAKE) check-reset-x-final check-uplink-stages-final check-slip-latency-final
 	$(MAKE) check-scan-flush LEVEL=rxa VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.v
 	$(MAKE) check-channels check-vt check-freeze LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb
 	$(MAKE) check-ir-spread LEVEL=rxa VARIANT=final
 	$(MAKE) flat-timing VARIANT=final
+
+# RELEASE
+# After `make signoff`, the release bars on every level and revision, each in a folder of its own under
+# build/release, since a run empties its folder and the top's levels check reads the partitions' runs under
+# build/signoff. Every level runs, whatever another gives; the target fails unless each gives SIGNOFF PASS, and
+# build/release/verdicts.txt lists the verdicts.
+RELEASE_LEVELS = rxa_lane rxa_tracker rxa rxa_lane_final rxa_final
+RELEASE_CORES ?= 3
+release:
+	@mkdir -p build/release
+	@rm -f build/release/verdicts.txt
+	@for level in $(RELEASE_LEVELS); do \
+	  ( signoff run signoff/$$level.toml --release -j $(RELEASE_CORES) --out build/release/$$level \
+	      > build/release/$$level.log 2>&1; \
+	    echo "$$level: $$(tail -n 1 build/release/$$level.log)" >> build/release/verdicts.txt ) & \
+	done; wait
+	@cat build/release/verdicts.txt
+	@test $$(grep -c ': SIGNOFF PASS$$' build/release/verdicts.txt) -eq $(words $(RELEASE_LEVELS))
 
 # HOUSEKEEPING
 .PHONY: clean-level
