@@ -30,8 +30,28 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_ROOT=$(ROOT) WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) FLOW_INPUTS=$(INPUTS) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: eco
+# The ECO runs again only when the content of its inputs changed: the routed database with its constraints and
+# parasitics, the scripts, the level's settings, the views that a top reads, and the ECO's own settings. A run
+# that resumes from a new checkout then keeps an ECO result whose inputs are the same, whatever their dates.
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
+  flow/common/eco.tcl flow/common/eco_trim.tcl mk/eco.mk flow/$(LEVEL)/config.mk flow/common/asap7.mk \
+  $(if $(filter rxa,$(LEVEL)),$(sort $(wildcard $(LANE_VIEWS)/*.lib $(TRACKER_VIEWS)/*.lib)))
+ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_SPLIT_LOADS) $(ECO_ROUTE) $(ECO_HOLD_FLOOR) $(ECO_HOLD_SETUP) \
+  $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(NUM_CORES) $(DONT_USE)
+ECO_STAMP = $(ECO_RESULTS)/eco.inputs
+
+.PHONY: eco eco-run
 eco:
+	@test -s $(RESULTS)/6_final.odb || { echo "no routed database in $(RESULTS)"; exit 1; }
+	@mkdir -p $(ECO_RESULTS)
+	@sum=$$( { cat $(ECO_INPUTS); echo "$(ECO_SETTINGS)"; } | sha256sum | cut -d' ' -f1); \
+	if [ -s $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$sum" ]; then \
+	  echo "ECO of $(LEVEL) $(VARIANT): inputs unchanged, result kept"; \
+	else \
+	  rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco-run && echo $$sum > $(ECO_STAMP); \
+	fi
+
+eco-run:
 	@mkdir -p $(ECO_RESULTS)
 	@test -s $(RESULTS)/6_final.odb || { echo "no routed database in $(RESULTS)"; exit 1; }
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
