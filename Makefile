@@ -237,65 +237,68 @@ ci:
 #   result, which its [frozen] table reads, and the final lane's sign-off are there.
 # Every stage restarts only where its inputs' content changed, so a run stopped part way resumes from a new
 # checkout with the same build folder.
+# Each level's own steps run one at a time: under make's job server the flow's makefile looked for
+# 2_1_floorplan.sdc before the floorplan stage had written it ("No rule to make target") on a clean checkout.
+LEVEL_MAKE = $(MAKE) -j1
 .PHONY: signoff signoff-lane signoff-tracker build-top signoff-top build-lane-final signoff-lane-final
 .PHONY: build-top-final signoff-top-final release
 signoff: signoff-lane signoff-tracker signoff-top signoff-lane-final signoff-top-final
 
 signoff-lane:
-	$(MAKE) finish LEVEL=rxa_lane
-	$(MAKE) eco LEVEL=rxa_lane
-	$(MAKE) views LEVEL=rxa_lane
+	$(LEVEL_MAKE) finish LEVEL=rxa_lane
+	$(LEVEL_MAKE) eco LEVEL=rxa_lane
+	$(LEVEL_MAKE) views LEVEL=rxa_lane
 	signoff run signoff/rxa_lane.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-scan-flush LEVEL=rxa_lane SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.v
-	$(MAKE) check-clocks LEVEL=rxa_lane CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.odb
-	$(MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.odb
+	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa_lane SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.v
+	$(LEVEL_MAKE) check-clocks LEVEL=rxa_lane CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.odb
+	$(LEVEL_MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.odb
 
 signoff-tracker:
-	$(MAKE) finish LEVEL=rxa_tracker
-	$(MAKE) eco LEVEL=rxa_tracker
-	$(MAKE) views LEVEL=rxa_tracker
+	$(LEVEL_MAKE) finish LEVEL=rxa_tracker
+	$(LEVEL_MAKE) eco LEVEL=rxa_tracker
+	$(LEVEL_MAKE) views LEVEL=rxa_tracker
 	signoff run signoff/rxa_tracker.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-scan-flush LEVEL=rxa_tracker SCAN_NETLIST=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.v
-	$(MAKE) check-clocks LEVEL=rxa_tracker CLOCKS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.odb
-	$(MAKE) check-vt check-utilization LEVEL=rxa_tracker PHYS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.odb
+	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa_tracker SCAN_NETLIST=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.v
+	$(LEVEL_MAKE) check-clocks LEVEL=rxa_tracker CLOCKS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.odb
+	$(LEVEL_MAKE) check-vt check-utilization LEVEL=rxa_tracker PHYS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.odb
 
 build-top: signoff-lane signoff-tracker
-	$(MAKE) finish LEVEL=rxa
-	$(MAKE) power-sources
-	$(MAKE) eco LEVEL=rxa
+	$(LEVEL_MAKE) finish LEVEL=rxa
+	$(LEVEL_MAKE) power-sources
+	$(LEVEL_MAKE) eco LEVEL=rxa
 
 signoff-top: build-top
 	signoff run signoff/rxa.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-reset-x check-uplink-stages check-slip-latency
-	$(MAKE) check-scan-flush LEVEL=rxa SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.v
-	$(MAKE) check-channels check-vt LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.odb
-	$(MAKE) check-ir-spread LEVEL=rxa
-	$(MAKE) check-freeze LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.odb
-	$(MAKE) flat-timing
+	$(LEVEL_MAKE) check-reset-x check-uplink-stages check-slip-latency
+	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.v
+	$(LEVEL_MAKE) check-channels check-vt LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.odb
+	$(LEVEL_MAKE) check-ir-spread LEVEL=rxa
+	$(LEVEL_MAKE) check-freeze LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.odb
+	$(LEVEL_MAKE) flat-timing
 
 build-lane-final: signoff-tracker
-	$(MAKE) finish LEVEL=rxa_lane VARIANT=final
-	$(MAKE) eco LEVEL=rxa_lane VARIANT=final
-	$(MAKE) views LEVEL=rxa_lane VARIANT=final
+	$(LEVEL_MAKE) finish LEVEL=rxa_lane VARIANT=final
+	$(LEVEL_MAKE) eco LEVEL=rxa_lane VARIANT=final
+	$(LEVEL_MAKE) views LEVEL=rxa_lane VARIANT=final
 
 signoff-lane-final: build-lane-final signoff-lane
 	signoff run signoff/rxa_lane_final.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-scan-flush LEVEL=rxa_lane VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.v
-	$(MAKE) check-clocks LEVEL=rxa_lane VARIANT=final CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
-	$(MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane VARIANT=final PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
+	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa_lane VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.v
+	$(LEVEL_MAKE) check-clocks LEVEL=rxa_lane VARIANT=final CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
+	$(LEVEL_MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane VARIANT=final PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
 
 # The power sources are the base top's, from the same grid (build-top writes them).
 build-top-final: build-lane-final signoff-tracker
-	$(MAKE) finish LEVEL=rxa VARIANT=final
-	$(MAKE) eco LEVEL=rxa VARIANT=final
+	$(LEVEL_MAKE) finish LEVEL=rxa VARIANT=final
+	$(LEVEL_MAKE) eco LEVEL=rxa VARIANT=final
 
 signoff-top-final: build-top-final build-top signoff-lane-final
 	signoff run signoff/rxa_final.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-reset-x-final check-uplink-stages-final check-slip-latency-final
-	$(MAKE) check-scan-flush LEVEL=rxa VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.v
-	$(MAKE) check-channels check-vt check-freeze LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb
-	$(MAKE) check-ir-spread LEVEL=rxa VARIANT=final
-	$(MAKE) flat-timing VARIANT=final
+	$(LEVEL_MAKE) check-reset-x-final check-uplink-stages-final check-slip-latency-final
+	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.v
+	$(LEVEL_MAKE) check-channels check-vt check-freeze LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb
+	$(LEVEL_MAKE) check-ir-spread LEVEL=rxa VARIANT=final
+	$(LEVEL_MAKE) flat-timing VARIANT=final
 
 # RELEASE
 # After `make signoff`, the release bars on every level and revision, each in a folder of its own under
