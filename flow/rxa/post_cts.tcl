@@ -158,6 +158,55 @@ estimate_parasitics -placement
 puts [format "tracker reset stage on %s: clock %.1f ps, tracker pin %.1f ps" [$tracker_net getName] \
   [late_arrival [get_full_name $reset_stage]/CLK] [late_arrival u_tracker/core_clk]]
 
+# BRANCH BUFFERS AT THEIR LOADS
+# The tree builder puts the register tree's first branch buffers in the channel beside the tracker
+# (clkbuf_1_0_1_core_clk_regs at x 181 um), while every leaf buffer that they drive stands in the top's west or
+# east region, 50 to 100 um away. Routed on M3 and M4, that branch of top-final-3 reached 327.8 ps of slew at FF
+# at its farthest leaf buffer, over the kit's 320 ps. A branch buffer below the root whose loads are all clock
+# buffers therefore moves to their centre where it stands more than 40 um from it. The delay chain and repair
+# below then work from the new arrivals.
+set moved_branches 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![regexp {^clkbuf_[1-9]} [[$driver getInst] getName]]} {
+    continue
+  }
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  set buffers_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffers_only 0
+      break
+    }
+    lassign [$iterm getAvgXY] -> x y
+    incr count
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {!$buffers_only || $count < 2} {
+    continue
+  }
+  set branch [$driver getInst]
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+  if {$distance > 40 * $dbu} {
+    $branch setLocation [expr {$centre_x - [[$branch getMaster] getWidth] / 2}] $centre_y
+    $branch setPlacementStatus PLACED
+    puts [format "branch %s moved %.1f um to the centre of its %d buffers" [$branch getName] \
+      [expr {double($distance) / $dbu}] $count]
+    incr moved_branches
+  }
+}
+puts "Branch buffers moved to their loads: $moved_branches"
+estimate_parasitics -placement
+
 # REGISTER TREE DELAY
 # The chain stands between the pin and the tree builder's root buffer, so every top register shares it.
 proc ::root_loads {net skip} {
