@@ -144,7 +144,10 @@ Hand-off views
 ``rxa_lane``, ``rxa_tracker``) and revision, into ``build/handoff/VARIANT/LEVEL``:
 
 - GDS and LEF (the LEF with its pins and the M6 supply pins of the partitions, M9 at the top),
-- Liberty at SS, TT and FF, each written in a session with that corner alone,
+- Liberty at SS, TT and FF, each written in a session with that corner alone. The input checks carry the
+  partition's own derates. A clocked output's delay at FF is its early arrival, since the FF model serves hold
+  checks, and at SS and TT its late arrival, so hold read at SS with these models is about 4% of the
+  clock-to-output optimistic,
 - the final netlist, and SPEF for each corner (ASAP7's extraction rules have one RC corner, so the three files
   hold the same extraction),
 - the SDC of each mode (``func`` and ``shift``),
@@ -159,14 +162,16 @@ made for the base takes the final without change.
 Revisions
 ---------
 
-The base revision is the one built first. Its lane and tracker give SIGNOFF PASS. Its top (top-8) gives SIGNOFF OPEN:
-it meets setup and hold with the partitions' views, buffers every port, and only the static drop is open. Flat timing still misses setup at SS on one shadow configuration net into lane 3 (README gives the open
-items with their runs). At both tops the static drop is read by sign-off with each partition's current at one
-node a pin; our own check with the current spread passes.
+The base revision is the one built first. Its lane and tracker give SIGNOFF PASS. Its top (top-9) gives SIGNOFF
+OPEN: it meets setup and hold with the partitions' views, buffers every port, passes flat timing in both modes
+at SS and FF, and only the static drop is open. At both tops the static drop is read by sign-off with each
+partition's current at one node a pin; our own check with the current spread passes.
 
 The final revision defers each slip to a slip point a quarter of the normal CP into the next symbol of the
 carrier being read (specification, section Final revision). With deferral on, the demodulator's FFT window
 must start more than about 80 NR or 40 LTE samples into the CP, so that a slip never lands in the window. Its
 RTL, models and benches are ``eco/final.patch``, and its lane and top are routed in the base's outline, pins
-and grid. Its lane gives SIGNOFF PASS, and its top SIGNOFF OPEN with only the drop open; flat timing misses
-setup at SS on the shadow configuration into lanes 2 and 3. The tracker is the same in both revisions.
+and grid. Its lane gives SIGNOFF PASS. Its top (top-final-3) fails sign-off on the clock pin slew of four leaf
+buffers at FF (0.3278 ns against 0.32 ns), which a change to the top's clock tree addresses but which has not been
+signed off again, and flat timing misses hold at FF by 3.7 ps on two paths from the ``scan_in`` ports. The tracker
+is the same in both revisions.

@@ -812,6 +812,13 @@ The DFE drop from the die pin to lanes 1 and 2 is about 74 um in the current flo
 first cut, for which the lane's 120 ps were set. At the first cut's rate (about 60 ps for 62 um) it takes
 about 12 ps more, which leaves that allowance about full. The top's ingress timing will show whether it holds.
 
+The shadow configuration's ``ctl_`` nets reach every lane, and 52 of them the tracker too, from one driver in
+the west region. Each partition's pins of such a net are driven by a buffer of their own in the channel, 2 um
+outside the partition's edge, and the buffers are chained outwards from the driver in the order in which the
+channel passes the partitions, so that no wire passes more than one lane's width (124 um) unbuffered. Without
+them the net to lane 3 ran 372 um with about 1.5 ns of slew at the pin, which a partition's view does not
+check.
+
 Paths between ``cfg_clk`` and ``core_clk`` (register file to shadow registers, status to the read mux) have
 one core period, because the clocks are edge-aligned. Both ends sit in the west region.
 

@@ -1,13 +1,12 @@
-Hand-off of the base partitions
-===============================
+Hand-off
+========
 
-``make handoff LEVEL=rxa_lane``, ``make handoff LEVEL=rxa_tracker`` and ``make handoff LEVEL=rxa_lane
-VARIANT=final`` built the partitions' hand-off from lane-13, tracker-8 and final-2 after their ECOs, under
-``build/handoff/base`` and ``build/handoff/final``: GDS, abstract, Liberty at SS, TT and FF with each input
-check carrying the partition's own derates (``flow/common/view_derates.tcl``), netlist, SPEF, the mode SDCs
-and the timing reports. The base partitions' hand-off was built at commit b7dd7cc, whose one changed file was
-the top's tree hook, and the final lane's at commit b2b699d. The reports time each level alone on the flow's
-extraction with its own constraints. Worst slack in ps:
+``make handoff LEVEL=... VARIANT=...`` built every level's hand-off at commit b30dbf6 from the ECO results of
+lane-13, tracker-8, final-2, top-9 and top-final-3, under ``build/handoff/base`` and ``build/handoff/final``:
+GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs and the timing reports. Each Liberty
+model's input checks carry the partition's own derates, and the FF models give each clocked output its early
+arrival (``flow/common/view_derates.tcl``). The reports time each level alone on the flow's extraction with its
+own constraints, and the tops time the partitions on their views. Worst slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -36,21 +35,20 @@ extraction with its own constraints. Worst slack in ps:
      - +1.4
      - +4,098.7
      - +1.4
-   * - rxa, base (top-8)
-     - +30.6
-     - +20.3
-     - +8.0
-     - +3,338.9
-     - +8.0
-   * - rxa, final (top-final-2)
-     - +13.3
-     - +23.8
-     - +8.5
-     - +3,327.7
-     - +8.5
+   * - rxa, base (top-9)
+     - +26.7
+     - +30.7
+     - +7.7
+     - +3,335.6
+     - +7.7
+   * - rxa, final (top-final-3)
+     - +27.5
+     - +23.2
+     - +5.6
+     - +3,330.4
+     - +5.6
 
-Sign-off reads the lane's FF hold as +2.85 ps on its own extraction and the final lane's as +1.42 ps. ``make
-handoff LEVEL=rxa`` built the base top's hand-off from top-8 after its ECO at commit 6a9e9ba, and ``make handoff
-LEVEL=rxa VARIANT=final`` the final top's from top-final-2 at commit 7ae4e89 (before it, the final top's
-hand-off looked for a final tracker's views), both from clean checkouts of the flow. The tops' reports time the
-partitions on their views, which carry the partitions' derates in their input checks.
+Sign-off reads the lane's FF hold as +2.85 ps on its own extraction and the final lane's as +1.42 ps. The
+partitions' figures are those of the previous build of their hand-off, since their layouts did not change. The
+final top's hand-off is built from top-final-3, which fails sign-off's clock pin slew at FF (README, open
+items), so it stands for a layout that is not signed off.

@@ -428,6 +428,31 @@ timing at placement. Cells are the placed instance count without taps and other 
        after the ECO's first pass and 5 after its second (repeaters 1.1 um from the tracker's edge), 0 after the
        third; drc passes
      - 7.1% SLVT of 18,839 cells (`make check-vt`); flat timing at SS -34.2 ps on 1 endpoint, FF hold -0.4 ps on 2
+   * - top-9
+     - base top placed again from the pin stage, flow and ECO of commit fe718c9: a chained buffer for each
+       partition on the 116 shadow configuration nets, and lane-13's and tracker-8's fast views with their
+       outputs at the early arrival
+     - GDS, ECO (three passes, all by make eco) and full sign-off: SIGNOFF OPEN, 28 checks pass; open: ir
+       (tool: row, 1.85% and 2.27%)
+     - +26.7 (sign-off, SS); +2.67 at global route
+     - 0
+     - +7.7 (sign-off, FF, both modes); -30.2 at global route; 3,383 hold buffers after the tree, 269 cells added
+       in the ECO's first pass and 14 in its second
+     - 0 at global route
+     - 0 after the flow's detailed route and after each ECO pass; drc passes
+     - 19,310 cells, 6.9% SLVT (`make check-vt`); flat timing func SS setup +7.2 ps (inside lane 3), func FF hold
+       +6.7 ps (`make flat-timing`)
+   * - top-final-3
+     - final top, the same flow and ECO as top-9, on final-2's and tracker-8's views
+     - GDS, ECO (three passes) and full sign-off: SIGNOFF FAIL on electrical, 4 clock pins over the slew limit
+       at FF (clkbuf_leaf_21_core_clk_regs/A 0.3278 ns against 0.32 ns), behind a branch buffer that the tree
+       builder left 92 um from its leaf buffers; replaced by top-final-4
+     - +27.5 (sign-off, SS); +11.8 at global route
+     - 0
+     - +5.6 (sign-off, FF, both modes); -15.3 at global route
+     - 0 at global route
+     - 0 after the flow's detailed route; drc passes; [frozen] outline, pins and pin order pass
+     - 19,751 cells; sign-off verdict SIGNOFF FAIL (electrical), ir open on its tool: row
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
@@ -435,4 +460,6 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `top-1 <top_place.rst>`_, `lane-10, tracker-6 and their ECOs <partition_signoff.rst>`_,
 `top-2 to top-5 <top_route.rst>`_, `the partitions' clock trees <partition_clock.rst>`_, `the top's grid <top_grid.rst>`_,
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
-`lane-13 <lane_closure.rst>`_ and `top-8 and top-final-2 <top_closure.rst>`_.
+`lane-13 <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
+<top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_ and `the release
+run <release.rst>`_.

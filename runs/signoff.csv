@@ -1,34 +1,34 @@
 name,figure,value
 rxa-base,bench_egress_samples_per_cycle,0.555556
-rxa-base,cell_area_um2,2482.87
+rxa-base,cell_area_um2,2535.2
 rxa-base,core_area_um2,115185
 rxa-base,die_area_um2,116064
 rxa-base,excepted_endpoints,1922
 rxa-base,exceptions,10
-rxa-base,hold_slack_ns,0.008048
+rxa-base,hold_slack_ns,0.007685
 rxa-base,lane_msps,614.4
 rxa-base,max_delays_ns,8.72993
 rxa-base,period_ns,0.904225
-rxa-base,power_mw,172.616
-rxa-base,setup_slack_ns,0.030637
+rxa-base,power_mw,172.653
+rxa-base,setup_slack_ns,0.026686
 rxa-base,synth_cells,10921
 rxa-base,timed_endpoints,11167
-rxa-base,wire_length_um,349585
+rxa-base,wire_length_um,347497
 rxa-final,bench_egress_samples_per_cycle,0.555556
-rxa-final,cell_area_um2,2522.12
+rxa-final,cell_area_um2,2606.23
 rxa-final,core_area_um2,115185
 rxa-final,die_area_um2,116064
 rxa-final,excepted_endpoints,1922
 rxa-final,exceptions,10
-rxa-final,hold_slack_ns,0.008452
+rxa-final,hold_slack_ns,0.005595
 rxa-final,lane_msps,614.4
 rxa-final,max_delays_ns,8.72993
 rxa-final,period_ns,0.904225
-rxa-final,power_mw,178.812
-rxa-final,setup_slack_ns,0.013285
+rxa-final,power_mw,178.828
+rxa-final,setup_slack_ns,0.027482
 rxa-final,synth_cells,11186
 rxa-final,timed_endpoints,12079
-rxa-final,wire_length_um,359684
+rxa-final,wire_length_um,357034
 rxa_lane-base,bench_cycles,18351
 rxa_lane-base,bench_egress_samples_per_cycle,0.556173
 rxa_lane-base,cell_area_um2,8975.93

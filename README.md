@@ -9,7 +9,7 @@ AXI4-Lite register file and passes the uplink bus through. The specification is 
 
 <img src="runs/rxa_6_final.png" width="450" alt="rxa routed">
 
-*The top of top-8 after its ECO, with the four lanes along the north edge and the tracker in the south band.
+*The top of top-9 after its ECO, with the four lanes along the north edge and the tracker in the south band.
 The final top is `runs/rxa_final_6_final.png` (top-final-2), and the partitions' own pictures are
 `runs/rxa_lane_6_final.png` (lane-13 after its ECO) and `runs/rxa_tracker_6_final.png` (tracker-8 after its
 second ECO).*
@@ -20,17 +20,33 @@ This is the closure pass of both revisions. The lane (lane-13: RTL and flow of c
 4ec3ad2) gives SIGNOFF PASS with 29 checks, as the tracker (tracker-8 after its second ECO) did with 28. The
 final revision's lane (final-2) gives SIGNOFF PASS with 29 checks in the base's outline, pins and pin order.
 
-Both tops were rebuilt from synthesis (top-8 and top-final-2, flow of commit b2b699d, ECO of commit 1f9f6d9)
-after four fixes, each traced in `runs/top_closure.rst`: a buffer on every switching port (321 ports had none),
-the partitions' views with their derates in the input checks and the clock's uncertainty at the partitions' pins
-(top-7's sign-off passed the reset path into the tracker at +7.9 ps that flat timing failed at -62.1 ps), the
-top's reset stage for the tracker on the tracker's clock branch, and an ECO that repairs setup and hold again on
-its own routed result. The final top gives SIGNOFF OPEN: 29 checks pass, setup +13.3 ps at SS and hold +8.5 ps
-at FF, and only the drop is open. The base top gives SIGNOFF OPEN as well: 28 checks pass, setup +30.6 ps at SS
-and hold +8.0 ps at FF, and only the drop is open. Flat timing fails at SS on the shadow configuration nets into
-lanes 2 and 3, which sign-off with the views cannot see (below). The static drop at each top stays a `tool:`
-row, since sign-off's solver draws each partition's current from one node a pin; our spread-load check stands in
-and passes. Neither top is signed off, since only SIGNOFF PASS is. Figures name their run in `runs/runs.rst`.
+The base top (top-9: flow and ECO of commit fe718c9, on lane-13's and tracker-8's views) gives SIGNOFF OPEN
+with 28 checks passing, setup +26.7 ps at SS and hold +7.7 ps at FF in both modes, and only the static drop
+open. Flat timing passes on it in both modes at SS and FF (setup +7.2 ps inside lane 3, hold +6.7 ps), with
+every level's netlist and sign-off parasitics. Two causes were fixed for this (`runs/top_broadcast.rst`): each
+partition's pins of a shadow configuration net now have a buffer of their own in the channel, chained from the
+driver (one inverter had driven 372 um to all five partitions, flat SS setup -116.3 ps), and the partitions'
+fast views give each clocked output its early arrival, which `write_timing_model` does not (the top had read
+hold from the tracker 11.4 ps better than flat timing). The static drop at each top stays a `tool:` row, since
+sign-off's solver draws each partition's current from one node a pin; our spread-load check stands in and
+passes. The earlier fixes of this pass (port buffers, the views' derates, the tracker's reset stage and the
+ECO's second pass) are traced in `runs/top_closure.rst`.
+
+The final top (top-final-3, the same flow and ECO on final-2's and tracker-8's views) gives SIGNOFF FAIL on
+one check: four clock pins read 0.3278 ns of slew at FF against 0.32 ns, at the leaf buffers behind a branch
+buffer that the tree builder left 92 um from the leaf buffers it drives. Its other 28 checks pass, with setup
++27.5 ps at SS, hold +5.6 ps at FF, drc, lvs and the [frozen] outline, pins and pin order against the base top,
+and the drop is open as at the base. The top's clock tree hook now moves such branch buffers to the centre of
+their loads (commit b30dbf6), which took the worst clock buffer input slew at global route from 342.8 ps to
+178.5 ps on the final top; that run (top-final-4) had not reached sign-off at this commit. Flat timing on
+top-final-3 passes at SS (setup +13.5 ps, the shadow configuration's -116.3 ps gone) and misses hold at FF by
+3.7 ps on two paths from the `scan_in` ports, whose input delays count from a lane register in the flat session.
+
+`make -j 4 signoff` now runs the levels side by side, and `make release` runs the release bars. The first
+run of it from a clean checkout (commit 32eb38d) stopped when the lane's detailed route was killed for memory
+beside this pass's top runs; it resumes from the same build folder, where each stage restarts only when its
+inputs' content changes. It has not finished, so release 1.0 is not made and no level is signed off by a
+single run. Neither top is signed off, since only SIGNOFF PASS is. Figures name their run in `runs/runs.rst`.
 
 RTL freeze: the base RTL is that of commit 6027e28 with two later changes, the decimator's oscillator turn for
 review row 23 (commit 6e49e10) and the NR decimator's own slip register (commit af568cb, timing only). The
@@ -50,25 +66,25 @@ Base revision, figures from sign-off unless named otherwise:
 | Lane throughput | 614.4 Msps per lane | 615.08 Msps in sign-off's goal (lane-13), 614.40 Msps in `rxa_tb +test=workload` |
 | Core clock, lane | 904.225 ps, SS setup, SS and FF hold | SIGNOFF PASS (29 checks): setup +7.15 ps at SS, hold +2.85 ps at FF, both modes (lane-13) |
 | Core clock, tracker | 904.225 ps | SIGNOFF PASS (28 checks): setup +9.4 ps at SS, hold +4.1 ps at FF (tracker-8 ECO 2) |
-| Core clock, top | 904.225 ps | top-8: SIGNOFF OPEN, 28 checks pass (slack, electrical with every port buffered, clocks, routing, drc, lvs), setup +30.6 ps at SS and hold +8.0 ps at FF in both modes; open: the drop (`tool:` row) (top-7 after its second ECO: setup +7.9 ps, hold -1.43 ps on one scan link, 321 ports without a buffer) |
+| Core clock, top | 904.225 ps | top-9: SIGNOFF OPEN, 28 checks pass (slack, electrical with every port buffered, clocks, routing, drc, lvs), setup +26.7 ps at SS and hold +7.7 ps at FF in both modes; open: the drop (`tool:` row) (top-8: setup +30.6 ps, hold +8.0 ps, with flat timing failing) |
 | Lane size | about 22,000 cells | 54,718 cells at synthesis, 9,106 flops, 8,956 um2 of cells on the final layout (lane-13) |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis (tracker-8) |
 | Top size, own logic | about 10,000 cells | 10,921 cells at synthesis, partitions as blocks |
 | Utilization | lanes 52%, tracker 54% | lane 52.1% and tracker 53.2% at placement with the base netlist; on the final layouts lane 58.6% (lane-13, over our 58% bound) and tracker 57.2% (tracker-8 ECO 2) |
 | Outline | about 2:1 | die 496 x 234 um (2.12:1) |
-| Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (top-8, `make check-channels`) |
-| Vt mix | SLVT at most 25% of cells | lane 1.2% (lane-13), tracker 0.8%, top 7.1% (top-8) (`make check-vt`) |
-| Clock skew, port registers | within 45 ps of the mean | lane 17.3 ps at SS (lane-13), tracker 18.2 ps; top-final-2 within 13 ps in sign-off's clocks check, top-8 passes the same check |
-| Clock pin slew | 60 ps at TT | lane 38.5 ps (lane-13), tracker 31.3 ps; top-final-2 37.5 ps in sign-off's clocks check, top-8 passes the same check |
+| Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (top-9, `make check-channels`) |
+| Vt mix | SLVT at most 25% of cells | lane 1.2% (lane-13), tracker 0.8%, top 6.9% of 19,310 cells (top-9) (`make check-vt`) |
+| Clock skew, port registers | within 45 ps of the mean | lane 17.3 ps at SS (lane-13), tracker 18.2 ps; top-9 passes sign-off's clocks check |
+| Clock pin slew | 60 ps at TT | lane 38.5 ps (lane-13), tracker 31.3 ps; top-9 passes sign-off's clocks check |
 | Partition insertion delay | from the floorplan (plan, section Clock tree) | lane 314.0 ps at SS and 195.6 ps at FF from the port (lane-13, on its extraction); tracker 238.4 ps and 147.4 ps from the clock pin (tracker-8, placement estimates) |
-| Scan | four chains per partition, chains 0 to 5 at the top | flushed on the final netlists (lane-13, tracker-8, top-8, final-2, top-final-2; `make check-scan-flush`) |
+| Scan | four chains per partition, chains 0 to 5 at the top | flushed on the final netlists (lane-13, tracker-8, top-9, final-2, top-final-3; `make check-scan-flush`) |
 | Four-state reset, uplink, slip latency | no unknown control pin, 2 stages, D + 4 in every lane | pass on the RTL of this commit (`make check-reset-x`, `check-uplink-stages`, `check-slip-latency`) |
 | Coverage | 90% of lines and branches | lane 100/100% and final lane 100/100% (sign-off); tracker, top and final top pass sign-off's coverage check in CI |
 | Mutants | 85% of 30, 70% of 20 in control | every drawn mutant caught on the lane, final lane, top and final top (sign-off); tracker in CI |
-| IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); at the top sign-off reads 1.85% (VDD) and 2.27% (VSS) at u_tracker on top-7 and top-final-2, drawing each partition's current from one node a pin (`tool:` row, tried again with signoff 1.6d, same figures); our spread-load check (`make check-ir-spread`, own power estimate) reads 0.83% and 0.83% on top-8 and 0.88% and 1.03% on top-final-2, which pass |
-| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | top-8 with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): func SS setup -34.2 ps on 1 endpoint (shadow configuration into lane 3), FF hold -0.4 ps on 2 endpoints in both modes (the tracker's err_lte_timing[3] and [4] into u_lte_loop.timing), shift SS passes. Top-7's miss into the tracker's reset (-62.1 ps) is gone; its cause is in `runs/top_closure.rst` |
+| IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); at the top sign-off reads 1.85% (VDD) and 2.27% (VSS) at u_tracker on top-9 and top-final-3, drawing each partition's current from one node a pin (`tool:` row, tried again in this pass with signoff 1.6d, same figures); our spread-load check (`make check-ir-spread`, own power estimate) reads 0.83% and 0.83% on top-9 and 0.88% and 0.84% on top-final-3, which pass |
+| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | passes on top-9 with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): func SS setup +7.2 ps (inside lane 3) and hold +24.2 ps, func FF hold +6.7 ps, shift SS and FF pass (top-8: SS setup -34.2 ps on the shadow configuration, FF hold -0.4 ps; `runs/top_broadcast.rst`) |
 
-Final revision (lane: commit 82d1dff's ECO on the flow of commit af568cb; top: top-final-2, flow of commit b2b699d, ECO of commit 1f9f6d9):
+Final revision (lane: commit 82d1dff's ECO on the flow of commit af568cb; top: top-final-3, flow and ECO of commit fe718c9):
 
 | Item | Target | Measured |
 |---|---|---|
@@ -76,9 +92,9 @@ Final revision (lane: commit 82d1dff's ECO on the flow of commit af568cb; top: t
 | Lane utilization | 56% (plan) | 61.3% on the final layout, within our 62% bound |
 | Lane clocks | as the base | insertion 310.7 ps at SS and 192.8 ps at FF from the port, port skew 23.2 ps, clock pin slew 57.8 ps at SS (our check) |
 | Lane macros and grid | the base's | `make check-freeze` passes on final-2 |
-| Top sign-off | SIGNOFF PASS | top-final-2: SIGNOFF OPEN, 29 checks pass (electrical with every port buffered, [frozen] outline, pins and pin order against the base top, drc, lvs), setup +13.3 ps at SS, hold +8.5 ps at FF; open: the drop (`tool:` row, 1.85% and 2.27%) |
-| Top checks | as the base | scan flush, channels (12.0 um, gaps 3.98 to 4.03 um), Vt 7.1% SLVT, freeze, spread-load drop 0.88% (VDD) and 1.03% (VSS) all pass on top-final-2 |
-| Flat timing, final | func and shift at SS and FF | top-final-2 with final-2 and tracker-8: func SS setup -116.3 ps on 7 endpoints (shadow configuration into lanes 2 and 3), hold +23.3 ps; func FF hold +2.4 ps; shift SS and FF pass |
+| Top sign-off | SIGNOFF PASS | top-final-3: SIGNOFF FAIL on electrical (four clock pins at 0.3278 ns of slew at FF against 0.32 ns); 28 checks pass ([frozen] outline, pins and pin order against the base top, slack, clocks, drc, lvs), setup +27.5 ps at SS, hold +5.6 ps at FF; open: the drop (`tool:` row, 1.85% and 2.27%) (top-final-2: SIGNOFF OPEN, setup +13.3 ps, hold +8.5 ps, flat timing failing) |
+| Top checks | as the base | scan flush, channels (12.0 um, gaps 3.98 to 4.03 um), Vt 6.8% SLVT of 19,751 cells, freeze, spread-load drop 0.88% (VDD) and 0.84% (VSS) all pass on top-final-3 |
+| Flat timing, final | func and shift at SS and FF | top-final-3 with final-2 and tracker-8: func SS setup +13.5 ps and hold +8.4 ps, shift SS passes; func and shift FF hold -3.7 ps on 2 endpoints (`scan_in[3]` and `scan_in[0]` into the loop filters' scan inputs) (top-final-2: SS setup -116.3 ps on the shadow configuration) |
 | RTL checks, final | as the base | four-state reset, uplink stages and slip latency with deferral on pass (`make check-reset-x-final`, `check-uplink-stages-final`, `check-slip-latency-final`) |
 
 The tracker is the same in both revisions, so tracker-8's sign-off serves both.
@@ -104,27 +120,33 @@ Closed:
 - The final revision's checks: slip latency with deferral on (`make check-slip-latency-final`, review row
   29), four-state reset and uplink stages on the final's RTL, and the final top's [frozen] outline, pins and
   pin order against the base top.
-- `make signoff` builds the final lane and the final top after the base; the tracker is the same in both
-  revisions, and its sign-off serves both.
+- The shadow configuration's nets have a chained buffer for each partition, and the partitions' fast views give
+  each clocked output its early arrival; flat timing passes on top-9 in both modes at SS and FF
+  (`runs/top_broadcast.rst`).
+- `make -j 4 signoff` builds the levels side by side in their order, the final lane and the final top after
+  the base's, and `make release` runs the release bars; the tracker is the same in both revisions, and its
+  sign-off serves both. The ECO stage keeps its result while its inputs' content is unchanged.
+- The west SRAM mirrored (MY) was tried once on the lane with its pins on their tracks: it routes clean on
+  the cut-down database and halves its nets' length, but does not shorten its paths in time, so R0 stays
+  (`runs/sram_mirror.rst`).
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
 - The static drop at both tops stays a `tool:` row: sign-off's solver draws each partition's current from one
   node a pin (1.85% and 2.27% against 1.5%), and our spread-load check stands in and passes.
-- Flat timing at SS fails on the shadow configuration nets into lanes 2 and 3 (top-8: -34.2 ps on 1 endpoint;
-  top-final-2: -116.3 ps on 7). One inverter at the west end drives each such net to all five partitions over
-  372 um, with some 1.5 ns of slew at lane 3's pin. The views' input checks are single values, blind to the
-  input slew, so sign-off with the views passes these paths; flat timing times the lane's own input buffers at
-  that slew. The fix is the one the placement stage was asked for: a driver for each partition, or repeaters
-  along the channel, placed by the data flow. It needs a new top placement and was not made in this pass.
-- Flat timing's FF hold on top-8 misses by 0.4 ps on two paths from the tracker's `err_lte_timing` outputs into
-  `u_lte_loop.timing`, which sign-off with the tracker's view reads at +11.0 ps; the 11.4 ps between them is
-  not traced.
+- The final top gives SIGNOFF FAIL on its clock pin slew at FF (top-final-3: 0.3278 ns on four leaf buffer
+  inputs against 0.32 ns, `signoff/pending`); the fix is committed (b30dbf6) and was judged at global route
+  only.
+- Flat timing on top-final-3 misses hold at FF by 3.7 ps and 2.4 ps on the paths from `scan_in[3]` and
+  `scan_in[0]` into the loop filters' scan inputs. The ports' input delays count from the reference register
+  that the constraints pick when they are read, which in the flat session is a lane 3 register at 306.4 ps;
+  not traced further. Top-9's flat timing passes.
 - Lane utilization 58.6% on lane-13 against our 58% bound, after three attempts (lane-10 61.0%, lane-12 58.8%,
   lane-13 58.6%). The next is to free the delay cells for hold repair (the platform's list bars them).
-- `make signoff` from a clean checkout has not been run for both revisions, so release 1.0 is not made. The
-  hand-off of every level and revision is built (`runs/handoff.rst`), from layouts that no single make run
-  produced.
+- Release 1.0 is not made: `make -j 4 signoff` from a clean checkout has not finished for both revisions
+  (`runs/release.rst`). The hand-off of every level and revision is built from this pass's layouts
+  (`runs/handoff.rst`), from layouts that no single make run produced; the final top's is from top-final-3,
+  which is not signed off.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
   to 1,331 against 655 because the 4-tap resampler's phase at the shifted band follows the fractional position;
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
@@ -135,8 +157,10 @@ Open (each sign-off item in `signoff/pending` with its figure):
   leaves out coupling between levels; our spread-load drop uses our own power estimate; the tracker's
   insertion figures are still placement estimates; the final's slip latency check does not exercise the due
   retard (review row 29); OpenROAD stopped once with ORD-2018 in the final top's second ECO pass, in its
-  multi-threaded arrival search, and the same pass on the same inputs then ran through.
-- The west SRAMs stand unmirrored; mirroring was not tried again this pass.
+  multi-threaded arrival search, and the same pass on the same inputs then ran through; hold at SS with the
+  partitions' slow views reads each clocked output at its late arrival, about 4% of its clock-to-output
+  optimistic, which flat timing covers; the shadow configuration's chain was judged by flat timing, not by a
+  slew limit at the partitions' pins, which the views do not carry.
 
 ## Tools
 
