@@ -19,7 +19,9 @@ that the floorplan stage writes as a side effect. Each level's own steps now run
 The second run started from a clean clone of commit 32eb38d with an empty build folder, beside this pass's
 top runs. The lane's detailed route was killed by the kernel for memory (``Command terminated by signal 9``,
 peak 14.0 GB) while both tops were in their ECOs and sign-off, so the lane's branch stopped and make started no
-new level. The tracker's branch ran on through its flow, ECO, views and sign-off. The lane was resumed from the
+new level. The tracker's branch ran on through its flow, ECO, views and sign-off, and gave SIGNOFF PASS with
+29 checks, setup +9.355 ps at SS and hold +4.067 ps at FF, the same figures as tracker-8's second ECO built in
+the working folder; its clock, Vt and utilization checks pass (57.2%). The lane was resumed from the
 same build folder at commit b30dbf6, whose changes to commit 32eb38d are the top's clock tree hook and
 documents, so the lane's inputs are the same; its detailed route restarted from the global route.
 
