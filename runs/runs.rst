@@ -453,6 +453,19 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 at global route
      - 0 after the flow's detailed route; drc passes; [frozen] outline, pins and pin order pass
      - 19,751 cells; sign-off verdict SIGNOFF FAIL (electrical), ir open on its tool: row
+   * - top-final-4
+     - top-final-3 from the tree stage with the clock tree hook of commit b30dbf6 (two branch buffers moved 91.5
+       and 41.2 um to their loads), same ECO
+     - GDS, ECO (three passes) and a partial sign-off (frozen, structure, design, parasitics, electrical,
+       slack, corners, placement, clocks, routing, macros): electrical passes, clocks fails on 3 register clock
+       pins at 67.1 ps of slew at TT against 60 ps (u_broadcast1/nr_step_out[6]); drc, lvs, ir, RTL checks and
+       flat timing not run
+     - +13.1 (sign-off, SS); +3.28 at global route
+     - 0
+     - +8.0 (sign-off, FF, both modes); -17.5 at global route
+     - 0 at global route
+     - 0 after the flow's detailed route and each ECO pass; drc not run
+     - worst clock buffer input slew at global route 178.5 ps (342.8 ps on top-final-3)
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and

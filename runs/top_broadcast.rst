@@ -152,6 +152,22 @@ it, before the register tree's delay chain is sized (commit b30dbf6). On the fin
 buffers (91.5 and 41.2 um), and the worst clock buffer input slew at global route fell from 342.8 ps to 178.5 ps,
 now on a ``ul_clk`` leaf, with setup at +3.3 ps and hold at -17.5 ps before the ECO.
 
+That run, top-final-4, was routed and taken through its three ECO passes, and a partial sign-off run (frozen,
+structure, design, parasitics, electrical, slack, corners, placement, clocks, routing and macros) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row rxa_final:electrical: remove the row
+   PASS  slack        36 of 36 items passed      setup +13.1 ps at SS, hold +8.0 ps at FF
+   FAIL  clocks       20 of 22 items passed
+         fail slew/func/TT: 67.134 ps (at most 60), u_broadcast1/nr_step_out[6]$_SDFF_PN0_/CLK; 3 of 2207 pins over
+
+Every electrical item passes, and the pending row for top-final-3's slew was removed. The leaf buffer inputs
+are clear, and three register clock pins behind one leaf of the moved branch are now
+over the typical corner's limit. The ECO splits a leaf only above 75 ps at SS, and that leaf was not split. Its
+drc, lvs, drop, RTL checks and flat timing were not run.
+
 Flat timing on top-final-3 misses hold at FF, in both modes, by 3.7 ps and 2.4 ps on the paths from the
 ``scan_in[3]`` and ``scan_in[0]`` ports into scan inputs of ``u_lte_loop`` and ``u_nr_loop``. Their input delays
 count from the reference register that the constraints pick when they are read, and in the flat session that

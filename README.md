@@ -38,7 +38,10 @@ buffer that the tree builder left 92 um from the leaf buffers it drives. Its oth
 +27.5 ps at SS, hold +5.6 ps at FF, drc, lvs and the [frozen] outline, pins and pin order against the base top,
 and the drop is open as at the base. The top's clock tree hook now moves such branch buffers to the centre of
 their loads (commit b30dbf6), which took the worst clock buffer input slew at global route from 342.8 ps to
-178.5 ps on the final top; that run (top-final-4) had not reached sign-off at this commit. Flat timing on
+178.5 ps on the final top. That run (top-final-4, routed and through its ECO) passes electrical, slack (setup
++13.1 ps, hold +8.0 ps), [frozen] and macros in a partial sign-off run, and fails clocks: three register clock
+pins behind a leaf of the moved branch read 67.1 ps of slew at TT against 60 ps. Its drc, lvs, ir and RTL checks
+and its flat timing were not run. Flat timing on
 top-final-3 passes at SS (setup +13.5 ps, the shadow configuration's -116.3 ps gone) and misses hold at FF by
 3.7 ps on two paths from the `scan_in` ports, whose input delays count from a lane register in the flat session.
 
@@ -134,9 +137,10 @@ Open (each sign-off item in `signoff/pending` with its figure):
 
 - The static drop at both tops stays a `tool:` row: sign-off's solver draws each partition's current from one
   node a pin (1.85% and 2.27% against 1.5%), and our spread-load check stands in and passes.
-- The final top gives SIGNOFF FAIL on its clock pin slew at FF (top-final-3: 0.3278 ns on four leaf buffer
-  inputs against 0.32 ns, `signoff/pending`); the fix is committed (b30dbf6) and was judged at global route
-  only.
+- The final top is not signed off. Top-final-3 gives SIGNOFF FAIL on its clock pin slew at FF (0.3278 ns on
+  four leaf buffer inputs against 0.32 ns). Top-final-4, with the branch buffers moved (commit b30dbf6), passes
+  electrical and slack in a partial run but fails clocks on three register clock pins at 67.1 ps of slew at TT
+  against 60 ps (`signoff/pending`); the leaf behind them was not split again.
 - Flat timing on top-final-3 misses hold at FF by 3.7 ps and 2.4 ps on the paths from `scan_in[3]` and
   `scan_in[0]` into the loop filters' scan inputs. The ports' input delays count from the reference register
   that the constraints pick when they are read, which in the flat session is a lane 3 register at 306.4 ps;
