@@ -41,13 +41,13 @@ their loads (commit b30dbf6), which took the worst clock buffer input slew at gl
 178.5 ps on the final top. That run (top-final-4, routed and through its ECO) passes electrical, slack (setup
 +13.1 ps, hold +8.0 ps), [frozen] and macros in a partial sign-off run, and fails clocks: three register clock
 pins behind a leaf of the moved branch read 67.1 ps of slew at TT against 60 ps. Its drc, lvs, ir and RTL checks
-and its flat timing were not run. Flat timing on
-top-final-3 passes at SS (setup +13.5 ps, the shadow configuration's -116.3 ps gone) and misses hold at FF by
+and its flat timing were not run. Flat timing on top-final-3 passes at SS (setup +13.5 ps, the shadow configuration's -116.3 ps gone) and misses hold at FF by
 3.7 ps on two paths from the `scan_in` ports, whose input delays count from a lane register in the flat session.
 
-`make -j 4 signoff` now runs the levels side by side, and `make release` runs the release bars. The first
-run of it from a clean checkout (commit 32eb38d) stopped when the lane's detailed route was killed for memory
-beside this pass's top runs; it resumes from the same build folder, where each stage restarts only when its
+`make -j 4 signoff` now runs the levels side by side, and `make release` runs the release bars. Its run from a
+clean checkout (commit 32eb38d, after a first try at commit fe718c9 had stopped in the flow's floorplan stage)
+rebuilt the tracker to SIGNOFF PASS with tracker-8's exact slacks, and stopped when the lane's detailed route
+was killed for memory beside this pass's top runs (`runs/release.rst`); it resumes from the same build folder, where each stage restarts only when its
 inputs' content changes. It has not finished, so release 1.0 is not made and no level is signed off by a
 single run. Neither top is signed off, since only SIGNOFF PASS is. Figures name their run in `runs/runs.rst`.
 
