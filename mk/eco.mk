@@ -4,8 +4,15 @@
 # final layout, and the views and the sign-off read it.
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
-# Clock leaves above this slew at the slow corner, in ps, are split.
-ECO_CLOCK_SLEW ?= 75
+# Clock leaves above this slew at the slow corner, in ps, are split. The kit's clock pin limit is 60 ps at TT, and
+# slew at SS is never less than at TT. The partitions' leaves are short and cell-bound, and 75 ps at SS kept them
+# under 60 ps at TT. The top's are long wires, whose slew changes little between corners: top-final-4's leaf of
+# u_broadcast1 stayed under 75 ps at SS and read 67.1 ps at TT, so the top splits at the limit itself, and a leaf
+# that has no side to split gets a BUFx24 driver (eco.tcl, section Long clock leaves).
+ECO_CLOCK_SLEW_rxa = 60
+ECO_CLOCK_SLEW ?= $(or $(ECO_CLOCK_SLEW_$(LEVEL)),75)
+ECO_CLOCK_UPSIZE_rxa = BUFx24_ASAP7_75t_L
+ECO_CLOCK_UPSIZE ?= $(ECO_CLOCK_UPSIZE_$(LEVEL))
 # Signal nets with more loads than ECO_SPLIT_LOADS are split in two.
 ECO_SPLIT_LOADS ?= 100
 # The partitions route every net again after their edits, and the top only the changed nets (eco.tcl, section
@@ -14,6 +21,10 @@ ECO_ROUTE_rxa = incremental
 ECO_ROUTE ?= $(or $(ECO_ROUTE_$(LEVEL)),full)
 # Data pins under ECO_HOLD_FLOOR after repair get a buffer each while setup keeps ECO_HOLD_SETUP, both in ps.
 ECO_HOLD_FLOOR ?= 5
+# The top's registers fed from its input ports are held to ECO_HOLD_PORT_FLOOR, for flat timing's reference
+# register (eco.tcl, section Hold endpoints that repair leaves).
+ECO_HOLD_PORT_FLOOR_rxa = 20
+ECO_HOLD_PORT_FLOOR ?= $(or $(ECO_HOLD_PORT_FLOOR_$(LEVEL)),$(ECO_HOLD_FLOOR))
 ECO_HOLD_SETUP ?= 15
 # The top takes a second pass on its routed result (eco.tcl, ECO_PASS 2), which repairs setup and hold on that
 # result's extraction: its first pass estimates the nets that it changes, and top-7's second ECO read +10.0 ps
@@ -36,7 +47,8 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
   flow/common/eco.tcl flow/common/eco_trim.tcl mk/eco.mk flow/$(LEVEL)/config.mk flow/common/asap7.mk \
   $(if $(filter rxa,$(LEVEL)),$(sort $(wildcard $(LANE_VIEWS)/*.lib $(TRACKER_VIEWS)/*.lib)))
-ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_SPLIT_LOADS) $(ECO_ROUTE) $(ECO_HOLD_FLOOR) $(ECO_HOLD_SETUP) \
+ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_CLOCK_UPSIZE) $(ECO_SPLIT_LOADS) $(ECO_ROUTE) $(ECO_HOLD_FLOOR) \
+  $(ECO_HOLD_PORT_FLOOR) $(ECO_HOLD_SETUP) \
   $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(NUM_CORES) $(DONT_USE)
 ECO_STAMP = $(ECO_RESULTS)/eco.inputs
 
@@ -58,14 +70,15 @@ eco-run:
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_ROUTE=$(ECO_ROUTE) \
-	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
+	  ECO_CLOCK_UPSIZE=$(ECO_CLOCK_UPSIZE) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) \
+	  ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/$(LEVEL)/$(VARIANT)/5_route_drc.rpt
 	@test -s $(ECO_RESULTS)/6_1_fill.odb
 	@grep -q "^ECO PASS 1 DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco.log
 	for pass in $$(seq 2 $(ECO_PASSES)); do \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco$$pass ECO_PASS=$$pass \
 	    ECO_ROUTE=incremental ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
-	    ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) && \
+	    ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) && \
 	  grep -q "^ECO PASS $$pass DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco$$pass.log || exit 1; \
 	done
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)

@@ -62,6 +62,9 @@ foreach inst [$block getInsts] {
 # for those more than 20 um east, where a side has three or more. A single buffer for the far sinks of both sides
 # (top-7) stood at their centre, 90 um from the farthest, and gave 118.7 ps at TT. A net that feeds buffers or
 # partitions is a branch of a balanced tree and is left alone.
+# A leaf over the bound that has no such side keeps its sinks, and on a level that names ECO_CLOCK_UPSIZE its
+# driver takes that cell where the cell is wider: top-final-4's leaf of u_broadcast1 was not split and read
+# 67.1 ps at TT on three register clock pins.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
 foreach net [$block getNets] {
@@ -93,6 +96,7 @@ foreach net [$block getNets] {
   if {!$leaf || $worst <= $::env(ECO_CLOCK_SLEW)} {
     continue
   }
+  set split 0
   foreach side {west east} {
     set group [dict get $far $side]
     if {[llength $group] < 3 * 3} {
@@ -119,6 +123,23 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
     puts [format "clock leaf %s at %.1f ps: %d sinks %s of the driver moved to %s" [$net getName] $worst \
       [llength $loads] $side $name]
+    incr split
+  }
+  if {$split == 0 && [info exists ::env(ECO_CLOCK_UPSIZE)] && $::env(ECO_CLOCK_UPSIZE) ne ""} {
+    set driver_inst [$driver getInst]
+    set old_master [$driver_inst getMaster]
+    set new_master [[ord::get_db] findMaster $::env(ECO_CLOCK_UPSIZE)]
+    if {$new_master eq "NULL"} {
+      utl::error FLW 977 "ECO_CLOCK_UPSIZE names no cell: $::env(ECO_CLOCK_UPSIZE)."
+    }
+    if {[$new_master getWidth] > [$old_master getWidth]} {
+      $driver_inst swapMaster $new_master
+      puts [format "clock leaf %s at %.1f ps with no side to split: driver %s from %s to %s" [$net getName] \
+        $worst [$driver_inst getName] [$old_master getName] [$new_master getName]]
+    } else {
+      puts [format "clock leaf %s at %.1f ps with no side to split, driver %s already %s" [$net getName] \
+        $worst [$driver_inst getName] [$old_master getName]]
+    }
   }
 }
 
@@ -210,6 +231,11 @@ if {$pass == 1} {
 # one buffer ahead of it a round, while its setup slack stays above ECO_HOLD_SETUP. The data pins of blocks
 # (partitions and SRAMs) count too: top-6's ECO looked at registers only, and left 41 inputs of lane 2 at -15.0 ps
 # at FF, which repair had read as met on the nets that it had changed and estimated again.
+# A register's data pin whose shortest path starts at an input port is held to ECO_HOLD_PORT_FLOOR where a level
+# sets it higher. Flat timing counts the top's input delays from a reference register that the constraints pick
+# among every register of the flat netlist, the partitions' included, and it read top-final-3's paths from
+# scan_in[3] and scan_in[0] into the loop filters' scan inputs 3.7 and 2.4 ps short at FF, where this session had
+# left them above the 5 ps floor. Those paths have 300 ps of setup budget at a 904 ps period.
 proc hold_pins {} {
   set pins {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
@@ -231,17 +257,34 @@ proc hold_pins {} {
   }
   return $pins
 }
+proc from_input_port {pin} {
+  set path [find_timing_paths -to $pin -path_delay min]
+  if {[llength $path] == 0} {
+    return 0
+  }
+  set start [get_property [lindex $path 0] startpoint]
+  return [expr {[$start is_top_level_port] && [get_property $start direction] eq "input"}]
+}
+set port_floor [expr {[info exists ::env(ECO_HOLD_PORT_FLOOR)] ? max($::env(ECO_HOLD_PORT_FLOOR), $::env(ECO_HOLD_FLOOR))
+                                                                : $::env(ECO_HOLD_FLOOR)}]
 set hold_count 0
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
+  set port_ends 0
   foreach pin [hold_pins] {
     set hold_slack [get_property $pin slack_min]
-    if {$hold_slack eq "INF" || $hold_slack >= $::env(ECO_HOLD_FLOOR)} {
+    if {$hold_slack eq "INF" || $hold_slack >= $port_floor} {
       continue
+    }
+    if {$hold_slack >= $::env(ECO_HOLD_FLOOR)} {
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] || ![from_input_port $pin]} {
+        continue
+      }
+      incr port_ends
     }
     dict set ends [get_full_name $pin] [list $hold_slack [get_property $pin slack_max]]
   }
-  puts "hold round $round: [dict size $ends] data pins under $::env(ECO_HOLD_FLOOR) ps"
+  puts "hold round $round: [dict size $ends] data pins under $::env(ECO_HOLD_FLOOR) ps, or under $port_floor ps from an input port ($port_ends)"
   dict for {name slacks} $ends {
     lassign $slacks hold_slack setup_slack
     if {$setup_slack < $::env(ECO_HOLD_SETUP)} {
