@@ -223,82 +223,120 @@ ci:
 # FULL BUILD AND SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each and our own checks. It takes
 # hours and runs outside CI, as `make -j 4 signoff`. Each level's run goes to build/signoff/LEVEL, where the
-# top's levels check finds the partitions' runs. A failure stops its own branch, and is the next work.
-# The final revision's lane and top follow the base's, in the base's outline, pins, macros and grid; the tracker
-# is the same in both revisions, and its sign-off serves both.
+# top's levels check finds the partitions' runs. The final revision's lane and top follow the base's, in the
+# base's outline, pins, macros and grid; the tracker is the same in both revisions, and its sign-off serves both.
 #
-# Levels run side by side where their inputs allow:
+# A level's build (flow, ECO and, for a partition, its views) waits only for the builds whose results it reads:
 #   the lane (8 threads) and the tracker (6) first;
-#   the final lane (6) once the tracker is done, so that its detailed route (some 20 GB) does not meet the base
-#   lane's;
-#   the base top (8) once both partitions are signed off, since it reads their views and its levels check reads
-#   their runs;
-#   the final top's flow (6) once the final lane's views are written, and its sign-off once the base top's ECO
-#   result, which its [frozen] table reads, and the final lane's sign-off are there.
+#   the base top (8) once both partitions' views are written;
+#   the final lane (6) once the base lane's ECO is done, so that its detailed route (some 20 GB) does not meet
+#   the base lane's ECO route (some 20 GB);
+#   the final top (6) once the final lane's views are written.
+# A level's sign-off run and our own checks on it follow its build, and the top's sign-off run follows the
+# partitions' runs, which its levels check reads; the final top's [frozen] table reads the base top's ECO result.
+# The sign-off runs and our checks do not stop the builds that follow: each verdict is written to
+# build/signoff/status.txt, and the target fails at the end unless every sign-off run exited 0 (PASS or OPEN) and
+# every own check passed. The first clean run stopped every later level on our lane utilization check.
 # Every stage restarts only where its inputs' content changed, so a run stopped part way resumes from a new
 # checkout with the same build folder.
 # Each level's own steps run one at a time: under make's job server the flow's makefile looked for
 # 2_1_floorplan.sdc before the floorplan stage had written it ("No rule to make target") on a clean checkout.
 LEVEL_MAKE = $(MAKE) -j1
-.PHONY: signoff signoff-lane signoff-tracker build-top signoff-top build-lane-final signoff-lane-final
-.PHONY: build-top-final signoff-top-final release
-signoff: signoff-lane signoff-tracker signoff-top signoff-lane-final signoff-top-final
+SIGNOFF_STATUS = build/signoff/status.txt
+# $(call judged,NAME,COMMAND): runs COMMAND and writes its outcome under NAME without stopping make.
+judged = if $(2); then echo "pass  $(1)" >> $(SIGNOFF_STATUS); else echo "FAIL  $(1)" >> $(SIGNOFF_STATUS); fi
 
-signoff-lane:
+LANE_ECO = $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco
+LANE_FINAL_ECO = $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco
+TRACKER_ECO = $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco
+TOP_ECO = $(ROOT)/build/rxa/results/asap7/rxa/base-eco
+TOP_FINAL_ECO = $(ROOT)/build/rxa/results/asap7/rxa/final-eco
+
+.PHONY: signoff signoff-start build-lane signoff-lane build-tracker signoff-tracker build-top signoff-top
+.PHONY: build-lane-final signoff-lane-final build-top-final signoff-top-final release
+signoff: signoff-lane signoff-tracker signoff-top signoff-lane-final signoff-top-final
+	@echo "SIGN-OFF RUNS AND OWN CHECKS"
+	@cat $(SIGNOFF_STATUS)
+	@! grep -q "^FAIL" $(SIGNOFF_STATUS)
+
+signoff-start:
+	@mkdir -p build/signoff
+	@rm -f $(SIGNOFF_STATUS)
+	@echo "make signoff at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $$(date -u +%FT%TZ)" \
+	  > build/signoff/started.txt
+
+build-lane: signoff-start
 	$(LEVEL_MAKE) finish LEVEL=rxa_lane
 	$(LEVEL_MAKE) eco LEVEL=rxa_lane
 	$(LEVEL_MAKE) views LEVEL=rxa_lane
-	signoff run signoff/rxa_lane.toml -j $(SIGNOFF_CORES)
-	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa_lane SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.v
-	$(LEVEL_MAKE) check-clocks LEVEL=rxa_lane CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.odb
-	$(LEVEL_MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/base-eco/6_final.odb
 
-signoff-tracker:
+signoff-lane: build-lane
+	@$(call judged,signoff rxa_lane,signoff run signoff/rxa_lane.toml -j $(SIGNOFF_CORES))
+	@$(call judged,scan flush rxa_lane,$(LEVEL_MAKE) check-scan-flush LEVEL=rxa_lane SCAN_NETLIST=$(LANE_ECO)/6_final.v)
+	@$(call judged,clocks rxa_lane,$(LEVEL_MAKE) check-clocks LEVEL=rxa_lane CLOCKS_ODB=$(LANE_ECO)/6_final.odb)
+	@for check in vt utilization freeze; do \
+	  $(call judged,$$check rxa_lane,$(LEVEL_MAKE) check-$$check LEVEL=rxa_lane PHYS_ODB=$(LANE_ECO)/6_final.odb); \
+	done
+
+build-tracker: signoff-start
 	$(LEVEL_MAKE) finish LEVEL=rxa_tracker
 	$(LEVEL_MAKE) eco LEVEL=rxa_tracker
 	$(LEVEL_MAKE) views LEVEL=rxa_tracker
-	signoff run signoff/rxa_tracker.toml -j $(SIGNOFF_CORES)
-	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa_tracker SCAN_NETLIST=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.v
-	$(LEVEL_MAKE) check-clocks LEVEL=rxa_tracker CLOCKS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.odb
-	$(LEVEL_MAKE) check-vt check-utilization LEVEL=rxa_tracker PHYS_ODB=$(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.odb
 
-build-top: signoff-lane signoff-tracker
+signoff-tracker: build-tracker
+	@$(call judged,signoff rxa_tracker,signoff run signoff/rxa_tracker.toml -j $(SIGNOFF_CORES))
+	@$(call judged,scan flush rxa_tracker,$(LEVEL_MAKE) check-scan-flush LEVEL=rxa_tracker SCAN_NETLIST=$(TRACKER_ECO)/6_final.v)
+	@$(call judged,clocks rxa_tracker,$(LEVEL_MAKE) check-clocks LEVEL=rxa_tracker CLOCKS_ODB=$(TRACKER_ECO)/6_final.odb)
+	@for check in vt utilization; do \
+	  $(call judged,$$check rxa_tracker,$(LEVEL_MAKE) check-$$check LEVEL=rxa_tracker PHYS_ODB=$(TRACKER_ECO)/6_final.odb); \
+	done
+
+build-top: build-lane build-tracker
 	$(LEVEL_MAKE) finish LEVEL=rxa
 	$(LEVEL_MAKE) power-sources
 	$(LEVEL_MAKE) eco LEVEL=rxa
 
-signoff-top: build-top
-	signoff run signoff/rxa.toml -j $(SIGNOFF_CORES)
-	$(LEVEL_MAKE) check-reset-x check-uplink-stages check-slip-latency
-	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.v
-	$(LEVEL_MAKE) check-channels check-vt LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.odb
-	$(LEVEL_MAKE) check-ir-spread LEVEL=rxa
-	$(LEVEL_MAKE) check-freeze LEVEL=rxa PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/base-eco/6_final.odb
-	$(LEVEL_MAKE) flat-timing
+signoff-top: build-top signoff-lane signoff-tracker
+	@$(call judged,signoff rxa,signoff run signoff/rxa.toml -j $(SIGNOFF_CORES))
+	@for check in reset-x uplink-stages slip-latency; do \
+	  $(call judged,$$check,$(LEVEL_MAKE) check-$$check); \
+	done
+	@$(call judged,scan flush rxa,$(LEVEL_MAKE) check-scan-flush LEVEL=rxa SCAN_NETLIST=$(TOP_ECO)/6_final.v)
+	@for check in channels vt freeze; do \
+	  $(call judged,$$check rxa,$(LEVEL_MAKE) check-$$check LEVEL=rxa PHYS_ODB=$(TOP_ECO)/6_final.odb); \
+	done
+	@$(call judged,ir spread rxa,$(LEVEL_MAKE) check-ir-spread LEVEL=rxa)
+	@$(call judged,flat timing rxa,$(LEVEL_MAKE) flat-timing)
 
-build-lane-final: signoff-tracker
+build-lane-final: build-lane
 	$(LEVEL_MAKE) finish LEVEL=rxa_lane VARIANT=final
 	$(LEVEL_MAKE) eco LEVEL=rxa_lane VARIANT=final
 	$(LEVEL_MAKE) views LEVEL=rxa_lane VARIANT=final
 
 signoff-lane-final: build-lane-final signoff-lane
-	signoff run signoff/rxa_lane_final.toml -j $(SIGNOFF_CORES)
-	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa_lane VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.v
-	$(LEVEL_MAKE) check-clocks LEVEL=rxa_lane VARIANT=final CLOCKS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
-	$(LEVEL_MAKE) check-vt check-utilization check-freeze LEVEL=rxa_lane VARIANT=final PHYS_ODB=$(ROOT)/build/rxa_lane/results/asap7/rxa_lane/final-eco/6_final.odb
+	@$(call judged,signoff rxa_lane_final,signoff run signoff/rxa_lane_final.toml -j $(SIGNOFF_CORES))
+	@$(call judged,scan flush rxa_lane_final,$(LEVEL_MAKE) check-scan-flush LEVEL=rxa_lane VARIANT=final SCAN_NETLIST=$(LANE_FINAL_ECO)/6_final.v)
+	@$(call judged,clocks rxa_lane_final,$(LEVEL_MAKE) check-clocks LEVEL=rxa_lane VARIANT=final CLOCKS_ODB=$(LANE_FINAL_ECO)/6_final.odb)
+	@for check in vt utilization freeze; do \
+	  $(call judged,$$check rxa_lane_final,$(LEVEL_MAKE) check-$$check LEVEL=rxa_lane VARIANT=final PHYS_ODB=$(LANE_FINAL_ECO)/6_final.odb); \
+	done
 
 # The power sources are the base top's, from the same grid (build-top writes them).
-build-top-final: build-lane-final signoff-tracker
+build-top-final: build-lane-final build-tracker
 	$(LEVEL_MAKE) finish LEVEL=rxa VARIANT=final
 	$(LEVEL_MAKE) eco LEVEL=rxa VARIANT=final
 
-signoff-top-final: build-top-final build-top signoff-lane-final
-	signoff run signoff/rxa_final.toml -j $(SIGNOFF_CORES)
-	$(LEVEL_MAKE) check-reset-x-final check-uplink-stages-final check-slip-latency-final
-	$(LEVEL_MAKE) check-scan-flush LEVEL=rxa VARIANT=final SCAN_NETLIST=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.v
-	$(LEVEL_MAKE) check-channels check-vt check-freeze LEVEL=rxa VARIANT=final PHYS_ODB=$(ROOT)/build/rxa/results/asap7/rxa/final-eco/6_final.odb
-	$(LEVEL_MAKE) check-ir-spread LEVEL=rxa VARIANT=final
-	$(LEVEL_MAKE) flat-timing VARIANT=final
+signoff-top-final: build-top-final build-top signoff-lane-final signoff-tracker
+	@$(call judged,signoff rxa_final,signoff run signoff/rxa_final.toml -j $(SIGNOFF_CORES))
+	@for check in reset-x-final uplink-stages-final slip-latency-final; do \
+	  $(call judged,$$check,$(LEVEL_MAKE) check-$$check); \
+	done
+	@$(call judged,scan flush rxa_final,$(LEVEL_MAKE) check-scan-flush LEVEL=rxa VARIANT=final SCAN_NETLIST=$(TOP_FINAL_ECO)/6_final.v)
+	@for check in channels vt freeze; do \
+	  $(call judged,$$check rxa_final,$(LEVEL_MAKE) check-$$check LEVEL=rxa VARIANT=final PHYS_ODB=$(TOP_FINAL_ECO)/6_final.odb); \
+	done
+	@$(call judged,ir spread rxa_final,$(LEVEL_MAKE) check-ir-spread LEVEL=rxa VARIANT=final)
+	@$(call judged,flat timing rxa_final,$(LEVEL_MAKE) flat-timing VARIANT=final)
 
 # RELEASE
 # After `make signoff`, the release bars on every level and revision, each in a folder of its own under
