@@ -25,7 +25,37 @@ the working folder; its clock, Vt and utilization checks pass (57.2%). The lane 
 same build folder at commit b30dbf6, whose changes to commit 32eb38d are the top's clock tree hook and
 documents, so the lane's inputs are the same; its detailed route restarted from the global route.
 
-What is left is the lane's route, ECO and sign-off, the final lane, both tops and the release bars. A top
-takes some three hours from its flow to the end of its flat timing, and the final top starts after the final
-lane, so the rest needs a session of its own, started early, with no other routing beside it. Every stage
-restarts only where its inputs' content changed, so the partitions already built are kept.
+The third run started at 06:28 from a clean clone of commit 23cff7f with an empty build folder, on a machine
+with none of the earlier build folders, and nothing else routing beside it. At 06:34, while both partitions were
+in placement, the checkout moved to commit 2400be7, whose changes are the ECO stage's script and settings and
+the pending list; no stage had read them yet, so every level's ECO ran on commit 2400be7. At 09:40, once the
+lane's ECO result was written, the run was stopped and started again in the same build folder at commit 41245dd:
+under the earlier rule our own lane utilization check (58.6% against 58%, listed) would have failed
+the lane's branch and stopped both tops and the final lane. Since commit 41245dd the sign-off runs and our checks
+write their verdicts to ``build/signoff/status.txt`` and stop no later level, and the target fails at the end.
+The restarted run kept every stage whose inputs' content was unchanged (both partitions' flows and ECOs, the
+final lane's stages up to global routing) and ran the partitions' sign-off again.
+
+.. code-block:: text
+
+   pass  signoff rxa_lane          SIGNOFF PASS rxa_lane-base: 29 passed
+   pass  scan flush rxa_lane
+   pass  clocks rxa_lane           insertion 314.0 ps at SS, 195.6 ps at FF; port skew 17.3 ps; pin slew 38.5 ps at TT
+   pass  vt rxa_lane               SLVT 704 of 59,884 cells (1.2%)
+   FAIL  utilization rxa_lane      utilization 0.586, limit 0.580, target 0.52 (base)
+   pass  freeze rxa_lane
+   pass  signoff rxa_tracker       SIGNOFF PASS rxa_tracker-base: 29 passed
+   pass  scan flush rxa_tracker
+   pass  clocks rxa_tracker
+   pass  vt rxa_tracker
+   pass  utilization rxa_tracker
+
+The lane's figures are lane-13's to the last digit: setup +7.151 ps at SS, hold +2.850 ps at FF, 8,956.1 um2 of
+cells. The tracker has tracker-8's cell area (5,383.7 um2) and reads setup +5.497 ps at SS and hold +3.900 ps at
+FF, where the second run (on another machine, ECO of commit 32eb38d) read +9.355 ps and +4.067 ps; the
+difference was not traced.
+
+Stage times in this run: the lane's flow to GDS took 1 h 52 min, of which detailed routing 73 min at 20.1 GB, and
+its ECO (every net routed again) 80 min at 22.2 GB; the tracker's flow took 65 min, of which detailed routing 43
+min at 11.8 GB. Each partition's sign-off run took about 25 minutes beside the other runs.
+

@@ -466,6 +466,25 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 at global route
      - 0 after the flow's detailed route and each ECO pass; drc not run
      - worst clock buffer input slew at global route 178.5 ps (342.8 ps on top-final-3)
+   * - release-3 lane
+     - rxa_lane of commit 41245dd (RTL and flow as lane-13), clean `make -j 4 signoff` from an empty build folder
+     - GDS, ECO and full sign-off: SIGNOFF PASS, 29 checks
+     - +7.151 (sign-off, SS), as lane-13
+     - 0
+     - +2.850 (sign-off, FF, both modes), as lane-13
+     - 0 at global route
+     - 0; drc passes
+     - 59,884 cells, 8,956.1 um2 of cells; 58.6% on our utilization check (FAIL, listed); detailed route 73 min at
+       20.1 GB, ECO route 80 min at 22.2 GB
+   * - release-3 tracker
+     - rxa_tracker of commit 41245dd (RTL and flow as tracker-8), the same clean run
+     - GDS, ECO and full sign-off: SIGNOFF PASS, 29 checks
+     - +5.497 (sign-off, SS); the earlier clean run on another machine read +9.355
+     - 0
+     - +3.900 (sign-off, FF, both modes); the earlier clean run read +4.067
+     - 0 at global route
+     - 0; drc passes
+     - 33,386 cells, 5,383.7 um2 of cells as tracker-8; detailed route 43 min at 11.8 GB
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and

@@ -172,3 +172,22 @@ Flat timing on top-final-3 misses hold at FF, in both modes, by 3.7 ps and 2.4 p
 ``scan_in[3]`` and ``scan_in[0]`` ports into scan inputs of ``u_lte_loop`` and ``u_nr_loop``. Their input delays
 count from the reference register that the constraints pick when they are read, and in the flat session that
 is a lane 3 register with its clock at 306.4 ps. Sign-off with the views passes these paths. Not traced further.
+
+Top ECO after top-final-4
+-------------------------
+
+Two changes to the top's ECO stage (commit 2400be7), both set for the top alone in ``mk/eco.mk``, so that the
+partitions' ECOs do what they did:
+
+- Clock leaves. The ECO split a leaf above 75 ps at SS, a bound set on the partitions, whose leaves are short and
+  cell-bound. Top-final-4's leaf of ``u_broadcast1`` was not split and read 67.1 ps at TT, so its slew at SS was
+  at most 75 ps, less than 12% above TT's: the top's leaves are long wires, whose slew changes little between
+  corners. The top now splits leaves above 60 ps at SS, the TT limit itself, since slew at SS is never below TT's;
+  a leaf over that bound with fewer than three far sinks on either side gets a BUFx24 driver instead.
+- Hold from the input ports. Top-final-3's flat timing read the ``scan_in[3]`` and ``scan_in[0]`` paths 3.7 and
+  2.4 ps short at FF, where the top's own session had left every data pin above the 5 ps floor: flat timing
+  counts the input delays from a reference register picked among every register of the flat netlist. A top
+  register's data pin whose shortest path starts at an input port is now held to 20 ps, above the 8.7 ps or more
+  seen between the two sessions; the scan ports have 300 ps of setup budget at the functional period.
+
+Neither has run on a top yet: the release run's tops are the first (``runs/release.rst``).

@@ -16,9 +16,12 @@ second ECO).*
 
 ## Status
 
-This is the closure pass of both revisions. The lane (lane-13: RTL and flow of commit af568cb, ECO of commit
-4ec3ad2) gives SIGNOFF PASS with 29 checks, as the tracker (tracker-8 after its second ECO) did with 28. The
-final revision's lane (final-2) gives SIGNOFF PASS with 29 checks in the base's outline, pins and pin order.
+This is the closure pass of both revisions. A clean `make -j 4 signoff` (commit 41245dd; `runs/release.rst`)
+has rebuilt both partitions from an empty build folder: the lane gives SIGNOFF PASS with 29 checks and lane-13's
+figures to the last digit (setup +7.15 ps at SS, hold +2.85 ps at FF), and the tracker gives SIGNOFF PASS with 29
+checks (setup +5.50 ps, hold +3.90 ps). Our checks pass on both, except the lane's utilization (58.6% against our
+58% bound, listed). Both tops and the final lane were still being built by that run when these figures were
+written; release 1.0 is not made, and neither top is signed off.
 
 The base top (top-9: flow and ECO of commit fe718c9, on lane-13's and tracker-8's views) gives SIGNOFF OPEN
 with 28 checks passing, setup +26.7 ps at SS and hold +7.7 ps at FF in both modes, and only the static drop
@@ -30,26 +33,19 @@ fast views give each clocked output its early arrival, which `write_timing_model
 hold from the tracker 11.4 ps better than flat timing). The static drop at each top stays a `tool:` row, since
 sign-off's solver draws each partition's current from one node a pin; our spread-load check stands in and
 passes. The earlier fixes of this pass (port buffers, the views' derates, the tracker's reset stage and the
-ECO's second pass) are traced in `runs/top_closure.rst`.
+ECO's second pass) are traced in `runs/top_closure.rst`. The top's clock tree hook (commit b30dbf6) and ECO
+(commit 2400be7) have changed since top-9, and the clean run's base top is the first built with both.
 
-The final top (top-final-3, the same flow and ECO on final-2's and tracker-8's views) gives SIGNOFF FAIL on
-one check: four clock pins read 0.3278 ns of slew at FF against 0.32 ns, at the leaf buffers behind a branch
-buffer that the tree builder left 92 um from the leaf buffers it drives. Its other 28 checks pass, with setup
-+27.5 ps at SS, hold +5.6 ps at FF, drc, lvs and the [frozen] outline, pins and pin order against the base top,
-and the drop is open as at the base. The top's clock tree hook now moves such branch buffers to the centre of
-their loads (commit b30dbf6), which took the worst clock buffer input slew at global route from 342.8 ps to
-178.5 ps on the final top. That run (top-final-4, routed and through its ECO) passes electrical, slack (setup
-+13.1 ps, hold +8.0 ps), [frozen] and macros in a partial sign-off run, and fails clocks: three register clock
-pins behind a leaf of the moved branch read 67.1 ps of slew at TT against 60 ps. Its drc, lvs, ir and RTL checks
-and its flat timing were not run. Flat timing on top-final-3 passes at SS (setup +13.5 ps, the shadow configuration's -116.3 ps gone) and misses hold at FF by
-3.7 ps on two paths from the `scan_in` ports, whose input delays count from a lane register in the flat session.
-
-`make -j 4 signoff` now runs the levels side by side, and `make release` runs the release bars. Its run from a
-clean checkout (commit 32eb38d, after a first try at commit fe718c9 had stopped in the flow's floorplan stage)
-rebuilt the tracker to SIGNOFF PASS with tracker-8's exact slacks, and stopped when the lane's detailed route
-was killed for memory beside this pass's top runs (`runs/release.rst`); it resumes from the same build folder, where each stage restarts only when its
-inputs' content changes. It has not finished, so release 1.0 is not made and no level is signed off by a
-single run. Neither top is signed off, since only SIGNOFF PASS is. Figures name their run in `runs/runs.rst`.
+The final top is not signed off. Top-final-3 (the same flow and ECO as top-9, on final-2's and tracker-8's views)
+gave SIGNOFF FAIL on four clock leaf buffer inputs at 0.3278 ns of slew at FF against 0.32 ns, behind a branch
+buffer that the tree builder left 92 um from its loads; its other 28 checks pass, with setup +27.5 ps at SS, hold
++5.6 ps at FF, drc, lvs and the [frozen] outline, pins and pin order against the base top. With the branch
+buffers moved to their loads (commit b30dbf6), top-final-4 passed electrical and slack (setup +13.1 ps, hold
++8.0 ps) in a partial run and failed clocks: three register clock pins behind one leaf read 67.1 ps of slew at
+TT against 60 ps. Flat timing on top-final-3 missed hold at FF by 3.7 ps on two paths from the `scan_in` ports.
+The top's ECO now splits clock leaves at 60 ps at SS and holds register pins fed from input ports to 20 ps of hold
+(commit 2400be7, `runs/top_broadcast.rst`, section Top ECO after top-final-4); no final top has been built with it
+yet.
 
 RTL freeze: the base RTL is that of commit 6027e28 with two later changes, the decimator's oscillator turn for
 review row 23 (commit 6e49e10) and the NR decimator's own slip register (commit af568cb, timing only). The
@@ -67,8 +63,8 @@ Base revision, figures from sign-off unless named otherwise:
 | Item | Target | Measured |
 |---|---|---|
 | Lane throughput | 614.4 Msps per lane | 615.08 Msps in sign-off's goal (lane-13), 614.40 Msps in `rxa_tb +test=workload` |
-| Core clock, lane | 904.225 ps, SS setup, SS and FF hold | SIGNOFF PASS (29 checks): setup +7.15 ps at SS, hold +2.85 ps at FF, both modes (lane-13) |
-| Core clock, tracker | 904.225 ps | SIGNOFF PASS (28 checks): setup +9.4 ps at SS, hold +4.1 ps at FF (tracker-8 ECO 2) |
+| Core clock, lane | 904.225 ps, SS setup, SS and FF hold | SIGNOFF PASS (29 checks): setup +7.15 ps at SS, hold +2.85 ps at FF, both modes (lane-13, and the clean run of commit 41245dd with the same figures) |
+| Core clock, tracker | 904.225 ps | SIGNOFF PASS (29 checks): setup +5.50 ps at SS, hold +3.90 ps at FF (clean run of commit 41245dd; tracker-8 ECO 2 read +9.4 ps and +4.1 ps with the same cell area, not traced) |
 | Core clock, top | 904.225 ps | top-9: SIGNOFF OPEN, 28 checks pass (slack, electrical with every port buffered, clocks, routing, drc, lvs), setup +26.7 ps at SS and hold +7.7 ps at FF in both modes; open: the drop (`tool:` row) (top-8: setup +30.6 ps, hold +8.0 ps, with flat timing failing) |
 | Lane size | about 22,000 cells | 54,718 cells at synthesis, 9,106 flops, 8,956 um2 of cells on the final layout (lane-13) |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis (tracker-8) |
@@ -128,7 +124,10 @@ Closed:
   (`runs/top_broadcast.rst`).
 - `make -j 4 signoff` builds the levels side by side in their order, the final lane and the final top after
   the base's, and `make release` runs the release bars; the tracker is the same in both revisions, and its
-  sign-off serves both. The ECO stage keeps its result while its inputs' content is unchanged.
+  sign-off serves both. The ECO stage keeps its result while its inputs' content is unchanged. Sign-off runs
+  and our checks write their verdicts to `build/signoff/status.txt` and stop no later level; the target fails
+  at the end on any FAIL.
+- Both partitions rebuilt by one clean run to SIGNOFF PASS (commit 41245dd, `runs/release.rst`).
 - The west SRAM mirrored (MY) was tried once on the lane with its pins on their tracks: it routes clean on
   the cut-down database and halves its nets' length, but does not shorten its paths in time, so R0 stays
   (`runs/sram_mirror.rst`).
@@ -137,20 +136,23 @@ Open (each sign-off item in `signoff/pending` with its figure):
 
 - The static drop at both tops stays a `tool:` row: sign-off's solver draws each partition's current from one
   node a pin (1.85% and 2.27% against 1.5%), and our spread-load check stands in and passes.
-- The final top is not signed off. Top-final-3 gives SIGNOFF FAIL on its clock pin slew at FF (0.3278 ns on
-  four leaf buffer inputs against 0.32 ns). Top-final-4, with the branch buffers moved (commit b30dbf6), passes
-  electrical and slack in a partial run but fails clocks on three register clock pins at 67.1 ps of slew at TT
-  against 60 ps (`signoff/pending`); the leaf behind them was not split again.
+- The final top is not signed off. Top-final-3 gave SIGNOFF FAIL on its clock pin slew at FF (0.3278 ns on
+  four leaf buffer inputs against 0.32 ns). Top-final-4, with the branch buffers moved (commit b30dbf6), passed
+  electrical and slack in a partial run but failed clocks on three register clock pins at 67.1 ps of slew at TT
+  against 60 ps; the leaf behind them was not split. The ECO now splits the top's leaves at 60 ps at SS and
+  gives a BUFx24 driver to a leaf with no side to split (commit 2400be7); not yet run on a final top, so
+  `signoff/pending` no longer carries the row and the next run judges it.
 - Flat timing on top-final-3 misses hold at FF by 3.7 ps and 2.4 ps on the paths from `scan_in[3]` and
   `scan_in[0]` into the loop filters' scan inputs. The ports' input delays count from the reference register
-  that the constraints pick when they are read, which in the flat session is a lane 3 register at 306.4 ps;
-  not traced further. Top-9's flat timing passes.
+  that the constraints pick when they are read, which in the flat session is a lane 3 register at 306.4 ps.
+  The top's ECO now holds register pins fed from input ports to 20 ps (commit 2400be7); not yet run on a final
+  top. Top-9's flat timing passes.
 - Lane utilization 58.6% on lane-13 against our 58% bound, after three attempts (lane-10 61.0%, lane-12 58.8%,
   lane-13 58.6%). The next is to free the delay cells for hold repair (the platform's list bars them).
-- Release 1.0 is not made: `make -j 4 signoff` from a clean checkout has not finished for both revisions
-  (`runs/release.rst`). The hand-off of every level and revision is built from this pass's layouts
-  (`runs/handoff.rst`), from layouts that no single make run produced; the final top's is from top-final-3,
-  which is not signed off.
+- Release 1.0 is not made: the clean `make -j 4 signoff` of commit 41245dd had signed off both partitions
+  and was building both tops and the final lane when these figures were written (`runs/release.rst`). The
+  hand-off of every level and revision is built from the previous pass's layouts (`runs/handoff.rst`), from
+  layouts that no single make run produced; the final top's is from top-final-3, which is not signed off.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
   to 1,331 against 655 because the 4-tap resampler's phase at the shifted band follows the fractional position;
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
@@ -179,6 +181,7 @@ constraint, floorplan, Vt, utilization, freeze and scan flush checks and the phy
 simulation checks' and the flat timing check's bad cases, synthesis of the tracker and the top and `signoff run --early` on both; and `signoff run
 --only lock,design,bench,coverage,mutants` on all three levels and on the final revision's lane and top.
 
-`make signoff` builds every level of both revisions from a clean checkout to GDS, runs each level's ECO stage,
-and runs the sign-off and our checks (hours, outside CI). Other targets: `make synth|floorplan|place|cts|route|finish LEVEL=rxa_lane|rxa_tracker|rxa`,
+`make -j 4 signoff` builds every level of both revisions from a clean checkout to GDS, runs each level's ECO
+stage, and runs the sign-off and our checks (hours, outside CI), with each verdict in
+`build/signoff/status.txt`. Other targets: `make synth|floorplan|place|cts|route|finish LEVEL=rxa_lane|rxa_tracker|rxa`,
 `make eco LEVEL=...`, `make views LEVEL=...`, `make global-route LEVEL=...`, `make flat-timing`, `make report-place`, `make picture`, `make bench LEVEL=...`, `make early LEVEL=...`, `make handoff LEVEL=... VARIANT=...`, `make check-ir-spread LEVEL=rxa`, `make bench-misses` (the top bench's listed misses), and for the final revision `make final-sources` and `make final-bench LEVEL=rxa_lane|rxa`; `VARIANT=final` builds the final's flow from the patched sources.
