@@ -45,12 +45,15 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # parasitics, the scripts, the level's settings, the views that a top reads, and the ECO's own settings. A run
 # that resumes from a new checkout then keeps an ECO result whose inputs are the same, whatever their dates.
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
-  flow/common/eco.tcl flow/common/eco_trim.tcl mk/eco.mk flow/$(LEVEL)/config.mk flow/common/asap7.mk \
+  flow/common/eco.tcl flow/common/eco_pass.sh flow/common/eco_trim.tcl mk/eco.mk flow/$(LEVEL)/config.mk flow/common/asap7.mk \
   $(if $(filter rxa,$(LEVEL)),$(sort $(wildcard $(LANE_VIEWS)/*.lib $(TRACKER_VIEWS)/*.lib)))
 ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_CLOCK_UPSIZE) $(ECO_SPLIT_LOADS) $(ECO_ROUTE) $(ECO_HOLD_FLOOR) \
-  $(ECO_HOLD_PORT_FLOOR) $(ECO_HOLD_SETUP) \
+  $(ECO_HOLD_PORT_FLOOR) $(ECO_HOLD_SETUP) $(ECO_ACCESS_TRIES) \
   $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(NUM_CORES) $(DONT_USE)
 ECO_STAMP = $(ECO_RESULTS)/eco.inputs
+ECO_LOGS = $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)
+# Runs of a pass that stops with DRT-1231 (flow/common/eco_pass.sh)
+ECO_ACCESS_TRIES ?= 3
 
 .PHONY: eco eco-run
 eco:
@@ -69,17 +72,18 @@ eco-run:
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
-	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_ROUTE=$(ECO_ROUTE) \
-	  ECO_CLOCK_UPSIZE=$(ECO_CLOCK_UPSIZE) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) \
-	  ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
+	$(ROOT)/flow/common/eco_pass.sh 1 $(ECO_LOGS)/6_0_eco.log $(ECO_RESULTS)/eco_access_pins_1.txt $(ECO_ACCESS_TRIES) \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_ROUTE=$(ECO_ROUTE) ECO_CLOCK_UPSIZE=$(ECO_CLOCK_UPSIZE) \
+	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/$(LEVEL)/$(VARIANT)/5_route_drc.rpt
 	@test -s $(ECO_RESULTS)/6_1_fill.odb
-	@grep -q "^ECO PASS 1 DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco.log
 	for pass in $$(seq 2 $(ECO_PASSES)); do \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco$$pass ECO_PASS=$$pass \
-	    ECO_ROUTE=incremental ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
-	    ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) && \
-	  grep -q "^ECO PASS $$pass DONE" $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco$$pass.log || exit 1; \
+	  $(ROOT)/flow/common/eco_pass.sh $$pass $(ECO_LOGS)/6_0_eco$$pass.log $(ECO_RESULTS)/eco_access_pins_$$pass.txt \
+	    $(ECO_ACCESS_TRIES) $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco$$pass \
+	    ECO_PASS=$$pass ECO_ROUTE=incremental ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
+	    ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
+	    || exit 1; \
 	done
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

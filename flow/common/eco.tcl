@@ -470,6 +470,69 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $added cells added, [expr {[llength $changed_cells] - $added}] cells moved or resized"
 if {$::env(ECO_ROUTE) eq "incremental"} {
+  # The cells beside a changed cell in its row have their signal nets routed again too: the base top's first ECO
+  # pass in the clean run of commit 41245dd stopped in detailed routing with DRT-1231 on a kept register's data
+  # pin (u_register_file.lte_read_delay[15]) near the new hold buffers of the AXI inputs. A pin that a pass still
+  # names in DRT-1231 is listed in ECO_ACCESS_PINS_FILE by the ECO stage (flow/common/eco_pass.sh), which runs
+  # the pass again, and the signal nets of that pin's cell and of every cell within 1 um are routed again.
+  set bucket [expr {5 * $dbu}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+      dict lappend bins $bx,[expr {[$box yMin] / $bucket}] $inst
+    }
+  }
+  # Cells whose outline comes within reach_x and reach_y (dbu) of the given cell's
+  proc ::cells_beside {inst bins bucket reach_x reach_y} {
+    set box [$inst getBBox]
+    set found {}
+    for {set bx [expr {([$box xMin] - $reach_x) / $bucket}]} {$bx <= ([$box xMax] + $reach_x) / $bucket} {incr bx} {
+      for {set by [expr {([$box yMin] - $reach_y) / $bucket - 1}]} {$by <= ([$box yMax] + $reach_y) / $bucket} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $bins $bx,$by] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] >= [$box xMin] - $reach_x && [$other_box xMin] <= [$box xMax] + $reach_x &&
+              [$other_box yMax] > [$box yMin] - $reach_y && [$other_box yMin] < [$box yMax] + $reach_y} {
+            dict set found [$other getName] $other
+          }
+        }
+      }
+    }
+    return [dict values $found]
+  }
+  # A changed cell's neighbours in its row, up to 0.5 um away; a named pin's cell and every cell within 1 um.
+  set route_cells {}
+  foreach inst $changed_cells {
+    foreach other [cells_beside $inst $bins $bucket [expr {$dbu / 2}] 0] {
+      dict set route_cells [$other getName] $other
+    }
+  }
+  set access_cells 0
+  if {[info exists ::env(ECO_ACCESS_PINS_FILE)] && [file exists $::env(ECO_ACCESS_PINS_FILE)]} {
+    set channel [open $::env(ECO_ACCESS_PINS_FILE)]
+    foreach pin [split [string trim [read $channel]] "\n"] {
+      set inst_name [file dirname $pin]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 978 "ECO: the pin $pin without access point names no cell."
+      }
+      foreach other [concat [list $inst] [cells_beside $inst $bins $bucket $dbu $dbu]] {
+        dict set route_cells [$other getName] $other
+      }
+      incr access_cells
+    }
+    close $channel
+  }
+  puts "ECO: [dict size $route_cells] cells beside the changed cells and the $access_cells cells named by DRT-1231"
   set rerouted {}
   foreach inst $changed_cells {
     foreach iterm [$inst getITerms] {
@@ -480,6 +543,22 @@ if {$::env(ECO_ROUTE) eq "incremental"} {
           odb::dbWire_destroy [$net getWire]
         }
       }
+    }
+  }
+  # The nets of the cells beside them, signal nets only, so that the clock tree keeps its wires. Their pins stay,
+  # so each connection is made again for the incremental global route to take the net up.
+  foreach inst [dict values $route_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]} {
+        continue
+      }
+      dict set rerouted [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $iterm disconnect
+      $iterm connect $net
     }
   }
   # A net's connection is made again so that the incremental global route takes it up with the others.

@@ -1,0 +1,22 @@
+#!/bin/bash
+# One pass of the ECO stage: eco_pass.sh PASS LOG PINS TRIES COMMAND...
+# COMMAND runs flow/common/eco.tcl. A run whose detailed route stops with DRT-1231 (a pin without access point)
+# runs again with the named pins listed in PINS, whose cells and their neighbours then have their nets routed
+# again (eco.tcl, section Routing), up to TRIES runs. Any other failure, or the last try's, fails the pass.
+set -u
+pass=$1 log=$2 pins_file=$3 tries=$4
+shift 4
+rm -f "$pins_file"
+for try in $(seq 1 "$tries"); do
+  if "$@" ECO_ACCESS_PINS_FILE="$pins_file" && grep -q "^ECO PASS $pass DONE" "$log"; then
+    exit 0
+  fi
+  pins=$(grep -o "Pin [^ ]* does not have access point" "$log" | cut -d' ' -f2)
+  if [ -z "$pins" ] || [ "$try" -eq "$tries" ]; then
+    echo "ECO pass $pass failed on try $try (log $log)"
+    exit 1
+  fi
+  printf '%s\n' $pins >> "$pins_file"
+  echo "ECO pass $pass: DRT-1231 on $(echo $pins), run again"
+done
+exit 1
