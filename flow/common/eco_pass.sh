@@ -2,7 +2,10 @@
 # One pass of the ECO stage: eco_pass.sh PASS LOG PINS TRIES COMMAND...
 # COMMAND runs flow/common/eco.tcl. A run whose detailed route stops with DRT-1231 (a pin without access point)
 # runs again with the named pins listed in PINS, whose cells and their neighbours then have their nets routed
-# again (eco.tcl, section Routing), up to TRIES runs. Any other failure, or the last try's, fails the pass.
+# again (eco.tcl, section Routing), up to TRIES runs. OpenROAD's ORD-2018 ("Pin is not ITerm or BTerm or
+# modITerm"), thrown at random in its multi-threaded arrival search, stopped the final top's second pass once and
+# the base top's first pass once, and the same pass on the same inputs ran through both times, so such a run is
+# tried again as it was. Any other failure, or the last try's, fails the pass.
 set -u
 pass=$1 log=$2 pins_file=$3 tries=$4
 shift 4
@@ -10,6 +13,10 @@ rm -f "$pins_file"
 for try in $(seq 1 "$tries"); do
   if "$@" ECO_ACCESS_PINS_FILE="$pins_file" && grep -q "^ECO PASS $pass DONE" "$log"; then
     exit 0
+  fi
+  if [ "$try" -lt "$tries" ] && grep -q "ERROR ORD-2018" "$log"; then
+    echo "ECO pass $pass: OpenROAD stopped with ORD-2018, run again"
+    continue
   fi
   pins=$(grep -o "Pin [^ ]* does not have access point" "$log" | cut -d' ' -f2)
   if [ -z "$pins" ] || [ "$try" -eq "$tries" ]; then
