@@ -59,3 +59,21 @@ Stage times in this run: the lane's flow to GDS took 1 h 52 min, of which detail
 its ECO (every net routed again) 80 min at 22.2 GB; the tracker's flow took 65 min, of which detailed routing 43
 min at 11.8 GB. Each partition's sign-off run took about 25 minutes beside the other runs.
 
+The base top's flow ran from 09:45 beside the partitions' sign-off runs and the final lane, and its ECO's first
+pass stopped in detailed routing at 11:20:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_register_file.lte_read_delay\[15\]$_SDFFE_PN0P_/D does not have access point
+   Error: eco.tcl, 515 DRT-1231
+
+The pin is a kept register's data pin, on a net that the pass had not touched, in the region where the pass had
+put 51 hold buffers on the AXI and scan inputs (the new 20 ps floor on register pins fed from input ports). The
+ECO's incremental route now also routes the signal nets of the cells beside each changed cell in its row, and a
+pass that still stops with DRT-1231 runs again with the named pin's cell and every cell within 1 um routed again
+(``flow/common/eco_pass.sh``, commit 90fe48c). The next try stopped at once with OpenROAD's ORD-2018 ("Pin is not
+ITerm or BTerm or modITerm") in its arrival search, which had stopped the final top's second pass once before and
+then run through on the same inputs; it did so again here, and the pass runner now tries such a run again as it
+was (commit 7383667). With make's branch for both tops stopped by the failed ECO, the base top's ECO was run again
+by hand (``make eco LEVEL=rxa``) in the same checkout, now at commit 7383667, and so were the final lane's ECO,
+views and sign-off once its flow had finished, while make waited for the final lane's detailed route.
