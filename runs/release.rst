@@ -75,5 +75,7 @@ pass that still stops with DRT-1231 runs again with the named pin's cell and eve
 ITerm or BTerm or modITerm") in its arrival search, which had stopped the final top's second pass once before and
 then run through on the same inputs; it did so again here, and the pass runner now tries such a run again as it
 was (commit 7383667). With make's branch for both tops stopped by the failed ECO, the base top's ECO was run again
-by hand (``make eco LEVEL=rxa``) in the same checkout, now at commit 7383667, and so were the final lane's ECO,
-views and sign-off once its flow had finished, while make waited for the final lane's detailed route.
+by hand (``make eco LEVEL=rxa``) in the same checkout, now at commit 7383667. Make, waiting for its unfinished
+jobs, ran the rest of the final lane's recipe once its flow had finished, and its ECO started beside one started
+by hand for the same level; both were stopped within two minutes, make with them, and the final lane's ECO,
+views, sign-off run and our checks were then run by hand, as was the base top's sign-off run after its ECO.
