@@ -79,3 +79,12 @@ by hand (``make eco LEVEL=rxa``) in the same checkout, now at commit 7383667. Ma
 jobs, ran the rest of the final lane's recipe once its flow had finished, and its ECO started beside one started
 by hand for the same level; both were stopped within two minutes, make with them, and the final lane's ECO,
 views, sign-off run and our checks were then run by hand, as was the base top's sign-off run after its ECO.
+
+The by-hand ECO of the base top, with the row neighbours of its 351 new and 4 changed cells routed again (704
+cells, 1,506 nets), stopped again with DRT-1231 on the same pin, ``u_register_file.lte_read_delay[15]/D``, so
+routing the neighbours' nets again does not free it; the pin's access is blocked by something that stays, most
+likely a new cell placed against the register. The pass runner then ran the pass a third time with that
+register and every cell within 1 um routed again (726 cells), and that try was in its detailed route when this
+record was written. Setup before the pass read +26.6 ps and hold -29.6 ps at the session's estimate; after repair
+and the hold buffers, hold read +10.0 ps. Not yet tried: placement padding for the ECO's new cells, so that none
+stands against a kept cell's pins.

@@ -21,8 +21,9 @@ has rebuilt both partitions from an empty build folder: the lane gives SIGNOFF P
 figures to the last digit (setup +7.15 ps at SS, hold +2.85 ps at FF), and the tracker gives SIGNOFF PASS with 29
 checks (setup +5.50 ps, hold +3.90 ps). Our checks pass on both, except the lane's utilization (58.6% against our
 58% bound, listed). The base top's first ECO pass in that run stopped in detailed routing on a pin without
-access point (DRT-1231), which the ECO stage now handles (commit 90fe48c); the base top's ECO and the final lane's
-ECO were then run by hand in the same build folder, and were still running when these figures were written. The
+access point (DRT-1231) on a kept register's data pin; the ECO stage now routes the changed cells' neighbours
+again and retries such a pass (commit 90fe48c), but the by-hand run stopped on the same pin again and was in its
+last try when these figures were written, as was the final lane's ECO (`runs/release.rst`). The
 final top has not been built on this run. Release 1.0 is not made, and neither top is signed off.
 
 The base top (top-9: flow and ECO of commit fe718c9, on lane-13's and tracker-8's views) gives SIGNOFF OPEN
@@ -152,7 +153,8 @@ Open (each sign-off item in `signoff/pending` with its figure):
 - Lane utilization 58.6% on lane-13 against our 58% bound, after three attempts (lane-10 61.0%, lane-12 58.8%,
   lane-13 58.6%). The next is to free the delay cells for hold repair (the platform's list bars them).
 - Release 1.0 is not made: the clean `make -j 4 signoff` of commit 41245dd signed off both partitions, and
-  stopped on the base top's ECO (DRT-1231, since handled by the ECO stage); the base top's and the final lane's
+  stopped on the base top's ECO (DRT-1231 on a kept register's data pin, which recurred after the neighbours'
+  nets were routed again; next: placement padding for the ECO's new cells); the base top's and the final lane's
   ECOs were running by hand when these figures were written, and the final top was not built (`runs/release.rst`). The
   hand-off of every level and revision is built from the previous pass's layouts (`runs/handoff.rst`), from
   layouts that no single make run produced; the final top's is from top-final-3, which is not signed off.
