@@ -253,7 +253,7 @@ TOP_ECO = $(ROOT)/build/rxa/results/asap7/rxa/base-eco
 TOP_FINAL_ECO = $(ROOT)/build/rxa/results/asap7/rxa/final-eco
 
 .PHONY: signoff signoff-start build-lane signoff-lane build-tracker signoff-tracker build-top signoff-top
-.PHONY: build-lane-final signoff-lane-final build-top-final signoff-top-final release
+.PHONY: build-lane-final-route build-lane-final signoff-lane-final build-top-final signoff-top-final release
 signoff: signoff-lane signoff-tracker signoff-top signoff-lane-final signoff-top-final
 	@echo "SIGN-OFF RUNS AND OWN CHECKS"
 	@cat $(SIGNOFF_STATUS)
@@ -308,7 +308,13 @@ signoff-top: build-top signoff-lane signoff-tracker
 	@$(call judged,ir spread rxa,$(LEVEL_MAKE) check-ir-spread LEVEL=rxa)
 	@$(call judged,flat timing rxa,$(LEVEL_MAKE) flat-timing)
 
-build-lane-final: build-lane
+# The final lane runs up to its global route once the tracker is signed off, beside the base lane's ECO, and
+# routes in detail after the base lane is built: two lanes' detailed routes or ECOs side by side need some
+# 42 GB, near the machine's 47 GB.
+build-lane-final-route: signoff-tracker
+	$(LEVEL_MAKE) global-route LEVEL=rxa_lane VARIANT=final
+
+build-lane-final: build-lane build-lane-final-route
 	$(LEVEL_MAKE) finish LEVEL=rxa_lane VARIANT=final
 	$(LEVEL_MAKE) eco LEVEL=rxa_lane VARIANT=final
 	$(LEVEL_MAKE) views LEVEL=rxa_lane VARIANT=final

@@ -34,6 +34,10 @@ ECO_HOLD_SETUP ?= 15
 # edges (top-8: repeaters 1.1 um from the tracker); with nothing left it writes nothing.
 ECO_PASSES_rxa = 3
 ECO_PASSES ?= $(or $(ECO_PASSES_$(LEVEL)),1)
+# The top's new and changed cells keep ECO_PAD_SITES free sites on each side through legalization, so that none
+# stands against a kept cell's pins (eco.tcl, section Repair). The partitions route every net again and pad none.
+ECO_PAD_SITES_rxa = 1
+ECO_PAD_SITES ?= $(or $(ECO_PAD_SITES_$(LEVEL)),0)
 # After routing, Vt swaps bring failing paths above ECO_TRIM_MARGIN, in ps.
 ECO_TRIM_MARGIN ?= 2
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -48,7 +52,7 @@ ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.sp
   flow/common/eco.tcl flow/common/eco_pass.sh flow/common/eco_trim.tcl mk/eco.mk flow/$(LEVEL)/config.mk flow/common/asap7.mk \
   $(if $(filter rxa,$(LEVEL)),$(sort $(wildcard $(LANE_VIEWS)/*.lib $(TRACKER_VIEWS)/*.lib)))
 ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_CLOCK_UPSIZE) $(ECO_SPLIT_LOADS) $(ECO_ROUTE) $(ECO_HOLD_FLOOR) \
-  $(ECO_HOLD_PORT_FLOOR) $(ECO_HOLD_SETUP) $(ECO_ACCESS_TRIES) \
+  $(ECO_HOLD_PORT_FLOOR) $(ECO_HOLD_SETUP) $(ECO_ACCESS_TRIES) $(ECO_PAD_SITES) \
   $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(NUM_CORES) $(DONT_USE)
 ECO_STAMP = $(ECO_RESULTS)/eco.inputs
 ECO_LOGS = $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)
@@ -76,14 +80,14 @@ eco-run:
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_ROUTE=$(ECO_ROUTE) ECO_CLOCK_UPSIZE=$(ECO_CLOCK_UPSIZE) \
 	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
-	  ECO_DRC_REPORT=$(WORK)/reports/asap7/$(LEVEL)/$(VARIANT)/5_route_drc.rpt
+	  ECO_PAD_SITES=$(ECO_PAD_SITES) ECO_DRC_REPORT=$(WORK)/reports/asap7/$(LEVEL)/$(VARIANT)/5_route_drc.rpt
 	@test -s $(ECO_RESULTS)/6_1_fill.odb
 	for pass in $$(seq 2 $(ECO_PASSES)); do \
 	  $(ROOT)/flow/common/eco_pass.sh $$pass $(ECO_LOGS)/6_0_eco$$pass.log $(ECO_RESULTS)/eco_access_pins_$$pass.txt \
 	    $(ECO_ACCESS_TRIES) $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco$$pass \
 	    ECO_PASS=$$pass ECO_ROUTE=incremental ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
 	    ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
-	    || exit 1; \
+	    ECO_PAD_SITES=$(ECO_PAD_SITES) || exit 1; \
 	done
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -444,9 +444,29 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# ECO_PAD_SITES (sites, on each side) keeps the new and changed cells off the kept cells' pins during
+# legalization. The clean run of commit 41245dd put the base top's port hold buffers against a kept register
+# whose data pin then had no access point (DRT-1231 on u_register_file.lte_read_delay[15]/D), and routing that
+# register's nets again did not free it. The filler placed afterwards takes the gap.
+set pad_sites [expr {[info exists ::env(ECO_PAD_SITES)] ? $::env(ECO_PAD_SITES) : 0}]
+set padded {}
+if {$pad_sites > 0} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      lappend padded [$inst getName]
+    }
+  }
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances [get_cells $padded] -left $pad_sites -right $pad_sites
+  }
+  puts "ECO: [llength $padded] new or changed cells padded by $pad_sites sites on each side"
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {[llength $padded] > 0} {
+  set_placement_padding -instances [get_cells $padded] -left 0 -right 0
 }
 check_placement -verbose
 
@@ -575,6 +595,19 @@ if {$::env(ECO_ROUTE) eq "incremental"} {
   }
   puts "ECO: [dict size $rerouted] nets routed again"
   global_route -end_incremental -verbose
+  # The last try of a pass that stopped with DRT-1231 (flow/common/eco_pass.sh sets ECO_ACCESS_ALL) takes the
+  # wires off every signal net and routes them again in the guides that they have; the clock nets keep their
+  # wires, so the tree stays as it was timed.
+  if {[info exists ::env(ECO_ACCESS_ALL)] && $::env(ECO_ACCESS_ALL) == 1} {
+    set bare 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr bare
+      }
+    }
+    puts "ECO: wires taken off all $bare signal nets, routed again in their guides"
+  }
 } else {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

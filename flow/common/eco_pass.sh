@@ -2,7 +2,9 @@
 # One pass of the ECO stage: eco_pass.sh PASS LOG PINS TRIES COMMAND...
 # COMMAND runs flow/common/eco.tcl. A run whose detailed route stops with DRT-1231 (a pin without access point)
 # runs again with the named pins listed in PINS, whose cells and their neighbours then have their nets routed
-# again (eco.tcl, section Routing), up to TRIES runs. OpenROAD's ORD-2018 ("Pin is not ITerm or BTerm or
+# again (eco.tcl, section Routing), up to TRIES runs; the last of them takes the wires off every signal net and
+# routes them again in their guides (ECO_ACCESS_ALL), which routed clean where the named pins' nets alone did
+# not. OpenROAD's ORD-2018 ("Pin is not ITerm or BTerm or
 # modITerm"), thrown at random in its multi-threaded arrival search, stopped the final top's second pass once and
 # the base top's first pass once, and the same pass on the same inputs ran through both times, so such a run is
 # tried again as it was. Any other failure, or the last try's, fails the pass.
@@ -10,8 +12,9 @@ set -u
 pass=$1 log=$2 pins_file=$3 tries=$4
 shift 4
 rm -f "$pins_file"
+all=0
 for try in $(seq 1 "$tries"); do
-  if "$@" ECO_ACCESS_PINS_FILE="$pins_file" && grep -q "^ECO PASS $pass DONE" "$log"; then
+  if "$@" ECO_ACCESS_PINS_FILE="$pins_file" ECO_ACCESS_ALL=$all && grep -q "^ECO PASS $pass DONE" "$log"; then
     exit 0
   fi
   if [ "$try" -lt "$tries" ] && grep -q "ERROR ORD-2018" "$log"; then
@@ -24,6 +27,11 @@ for try in $(seq 1 "$tries"); do
     exit 1
   fi
   printf '%s\n' $pins >> "$pins_file"
-  echo "ECO pass $pass: DRT-1231 on $(echo $pins), run again"
+  if [ $((try + 1)) -eq "$tries" ]; then
+    all=1
+    echo "ECO pass $pass: DRT-1231 on $(echo $pins), run again with every signal net routed again"
+  else
+    echo "ECO pass $pass: DRT-1231 on $(echo $pins), run again"
+  fi
 done
 exit 1
