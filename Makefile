@@ -252,8 +252,9 @@ TRACKER_ECO = $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco
 TOP_ECO = $(ROOT)/build/rxa/results/asap7/rxa/base-eco
 TOP_FINAL_ECO = $(ROOT)/build/rxa/results/asap7/rxa/final-eco
 
-.PHONY: signoff signoff-start build-lane signoff-lane build-tracker signoff-tracker build-top signoff-top
-.PHONY: build-lane-final-route build-lane-final signoff-lane-final build-top-final signoff-top-final release
+.PHONY: signoff signoff-start build-lane-routed build-lane signoff-lane build-tracker signoff-tracker build-top signoff-top
+.PHONY: build-top-flow build-lane-final-route build-lane-final-routed build-lane-final signoff-lane-final
+.PHONY: build-top-final-flow build-top-final signoff-top-final release
 signoff: signoff-lane signoff-tracker signoff-top signoff-lane-final signoff-top-final
 	@echo "SIGN-OFF RUNS AND OWN CHECKS"
 	@cat $(SIGNOFF_STATUS)
@@ -265,8 +266,12 @@ signoff-start:
 	@echo "make signoff at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $$(date -u +%FT%TZ)" \
 	  > build/signoff/started.txt
 
-build-lane: signoff-start
+# The top's flow starts on the lane's routed views and runs beside the lane's ECO (mk/top.mk).
+build-lane-routed: signoff-start
 	$(LEVEL_MAKE) finish LEVEL=rxa_lane
+	$(LEVEL_MAKE) views-routed LEVEL=rxa_lane
+
+build-lane: build-lane-routed
 	$(LEVEL_MAKE) eco LEVEL=rxa_lane
 	$(LEVEL_MAKE) views LEVEL=rxa_lane
 
@@ -291,9 +296,11 @@ signoff-tracker: build-tracker
 	  $(call judged,$$check rxa_tracker,$(LEVEL_MAKE) check-$$check LEVEL=rxa_tracker PHYS_ODB=$(TRACKER_ECO)/6_final.odb); \
 	done
 
-build-top: build-lane build-tracker
+build-top-flow: build-lane-routed build-tracker
 	$(LEVEL_MAKE) finish LEVEL=rxa
 	$(LEVEL_MAKE) power-sources
+
+build-top: build-top-flow build-lane
 	$(LEVEL_MAKE) eco LEVEL=rxa
 
 signoff-top: build-top signoff-lane signoff-tracker
@@ -308,14 +315,17 @@ signoff-top: build-top signoff-lane signoff-tracker
 	@$(call judged,ir spread rxa,$(LEVEL_MAKE) check-ir-spread LEVEL=rxa)
 	@$(call judged,flat timing rxa,$(LEVEL_MAKE) flat-timing)
 
-# The final lane runs up to its global route once the tracker is signed off, beside the base lane's ECO, and
-# routes in detail after the base lane is built: two lanes' detailed routes or ECOs side by side need some
-# 42 GB, near the machine's 47 GB.
-build-lane-final-route: signoff-tracker
+# The final lane runs up to its global route once the base top's flow is done, beside the top's and the base
+# lane's ECOs, and routes in detail after the base lane is built: two lanes' detailed routes or ECOs side by side
+# need some 42 GB, near the machine's 47 GB.
+build-lane-final-route: build-top-flow
 	$(LEVEL_MAKE) global-route LEVEL=rxa_lane VARIANT=final
 
-build-lane-final: build-lane build-lane-final-route
+build-lane-final-routed: build-lane build-lane-final-route
 	$(LEVEL_MAKE) finish LEVEL=rxa_lane VARIANT=final
+	$(LEVEL_MAKE) views-routed LEVEL=rxa_lane VARIANT=final
+
+build-lane-final: build-lane-final-routed
 	$(LEVEL_MAKE) eco LEVEL=rxa_lane VARIANT=final
 	$(LEVEL_MAKE) views LEVEL=rxa_lane VARIANT=final
 
@@ -328,8 +338,10 @@ signoff-lane-final: build-lane-final signoff-lane
 	done
 
 # The power sources are the base top's, from the same grid (build-top writes them).
-build-top-final: build-lane-final build-tracker
+build-top-final-flow: build-lane-final-routed build-tracker
 	$(LEVEL_MAKE) finish LEVEL=rxa VARIANT=final
+
+build-top-final: build-top-final-flow build-lane-final
 	$(LEVEL_MAKE) eco LEVEL=rxa VARIANT=final
 
 signoff-top-final: build-top-final build-top signoff-lane-final signoff-tracker

@@ -24,7 +24,10 @@ PARTITION_GDS ?= $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)-eco/6_
   $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base-eco/6_final.gds
 LANE_VIEWS ?= $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)/views
 TRACKER_VIEWS ?= $(ROOT)/build/rxa_tracker/results/asap7/rxa_tracker/base/views
-ORFS += ADDITIONAL_GDS="$(PARTITION_GDS)" LANE_VIEWS=$(LANE_VIEWS) TRACKER_VIEWS=$(TRACKER_VIEWS)
+# The top's flow reads the lanes' views from their routed databases (make views-routed), so that it runs beside
+# the lanes' ECOs, some 80 minutes each. Its ECO and sign-off read the views of the lanes' ECO results.
+LANE_FLOW_VIEWS ?= $(ROOT)/build/rxa_lane/results/asap7/rxa_lane/$(VARIANT)/views_routed
+ORFS += ADDITIONAL_GDS="$(PARTITION_GDS)" LANE_VIEWS=$(LANE_FLOW_VIEWS) TRACKER_VIEWS=$(TRACKER_VIEWS)
 ORFS_ECO += ADDITIONAL_GDS="$(PARTITION_GDS)" LANE_VIEWS=$(LANE_VIEWS) TRACKER_VIEWS=$(TRACKER_VIEWS)
 HOOKS_4_1_cts = flow/rxa/pre_cts.tcl flow/rxa/post_cts.tcl flow/common/wire_rc.tcl flow/rxa/wire_rc.tcl
 endif
