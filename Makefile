@@ -82,6 +82,11 @@ synth: $(if $(FINAL_VARIANT),final-sources)
 floorplan place cts route finish: synth stale
 	$(ORFS) $@
 
+# The routed, filled and reported database without the GDS merge
+.PHONY: final-report
+final-report: synth stale
+	$(ORFS) $(LOGS)/6_report.log $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
+
 .PHONY: global-place global-route
 global-place: synth stale
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
@@ -296,12 +301,15 @@ signoff-tracker: build-tracker
 	  $(call judged,$$check rxa_tracker,$(LEVEL_MAKE) check-$$check LEVEL=rxa_tracker PHYS_ODB=$(TRACKER_ECO)/6_final.odb); \
 	done
 
+# The top's flow stops at its final report: the merged GDS needs the lanes' ECO layouts, and the ECO needs only the
+# database, constraints and parasitics.
 build-top-flow: build-lane-routed build-tracker
-	$(LEVEL_MAKE) finish LEVEL=rxa
+	$(LEVEL_MAKE) final-report LEVEL=rxa
 	$(LEVEL_MAKE) power-sources
 
 build-top: build-top-flow build-lane
 	$(LEVEL_MAKE) eco LEVEL=rxa
+	$(LEVEL_MAKE) finish LEVEL=rxa
 
 signoff-top: build-top signoff-lane signoff-tracker
 	@$(call judged,signoff rxa,signoff run signoff/rxa.toml -j $(SIGNOFF_CORES))
@@ -339,10 +347,11 @@ signoff-lane-final: build-lane-final signoff-lane
 
 # The power sources are the base top's, from the same grid (build-top writes them).
 build-top-final-flow: build-lane-final-routed build-tracker
-	$(LEVEL_MAKE) finish LEVEL=rxa VARIANT=final
+	$(LEVEL_MAKE) final-report LEVEL=rxa VARIANT=final
 
 build-top-final: build-top-final-flow build-lane-final
 	$(LEVEL_MAKE) eco LEVEL=rxa VARIANT=final
+	$(LEVEL_MAKE) finish LEVEL=rxa VARIANT=final
 
 signoff-top-final: build-top-final build-top signoff-lane-final signoff-tracker
 	@$(call judged,signoff rxa_final,signoff run signoff/rxa_final.toml -j $(SIGNOFF_CORES))
