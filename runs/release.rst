@@ -88,3 +88,94 @@ register and every cell within 1 um routed again (726 cells), and that try was i
 record was written. Setup before the pass read +26.6 ps and hold -29.6 ps at the session's estimate; after repair
 and the hold buffers, hold read +10.0 ps. Not yet tried: placement padding for the ECO's new cells, so that none
 stands against a kept cell's pins.
+
+Fourth run
+----------
+
+The fourth run started at 12:37 from a clean clone of commit 2b2d6ea with an empty build folder, on a new
+machine. Commit 2b2d6ea pads the top ECO's new and changed cells by one site on each side through legalization,
+makes a pass's last DRT-1231 try route every signal net again in its guides, and starts the final lane's stages
+up to global routing once the tracker is signed off. At 14:12, while both partitions were in detailed routing,
+the checkout moved to commit 8bfff32, whose changes are make's order (the top's flow on the lane's views from its
+routed database, beside the lane's ECO) and content stamps on the views; no stage had read them yet.
+
+Both partitions gave the third run's results to the last digit where they are finished:
+
+.. code-block:: text
+
+   pass  signoff rxa_tracker       SIGNOFF PASS rxa_tracker-base: 29 passed (setup +5.497 ps SS, hold +3.900 ps FF)
+   pass  scan flush rxa_tracker
+   pass  clocks rxa_tracker
+   pass  vt rxa_tracker
+   pass  utilization rxa_tracker
+
+This machine was slower. The lane's flow took 2 h 50 min, of which detailed routing 2 h 3 min at 20.4 GB (72%
+more processor time than the third run's 73 minutes, for the same result), beside the tracker's ECO and, for 20
+minutes, two trial routes of the tracker's global route. Its ECO, which routes every net again for 65 new cells,
+took some 110 minutes.
+
+At 16:17 make was stopped, since it would have started the base top's flow only after the lane's ECO, and the
+base top would not have reached its sign-off within the session. The running jobs went on, and the remaining
+steps were run by hand in the same checkout, as make at commit ecad68a runs them:
+
+- the lane's views from its routed database (``make views-routed LEVEL=rxa_lane``), at 15:27, in 6 minutes;
+- the base top's flow on those views (``make finish LEVEL=rxa``), from 15:36. It reached its final report in
+  72 minutes with a clean detailed route, and stopped at the GDS merge, which reads the lanes' ECO layouts.
+  Make now stops the top's flow at its final report (``make final-report``) and merges after the ECO
+  (commit ecad68a);
+- the top's ECO (``make eco LEVEL=rxa``) from 16:56, on the lane's routed views, since the lane's own ECO had
+  not finished; make runs it on the views of the lane's ECO result;
+- the lane's ECO result's views, sign-off and our checks (``make signoff-lane``) once the lane's ECO ended.
+
+The top ECO's first pass on the clean base top read hold -26.3 ps before repair and +10.0 ps after it, added 287
+cells (75 hold buffers, 13 slew buffers, 31 buffers on port-fed pins under the 20 ps floor, and the rest) and
+padded its 292 new and changed cells by one site. Its detailed route passed pin access and routed to no marker
+without DRT-1231, where the third run stopped twice on a kept register's data pin beside the new port buffers:
+
+.. code-block:: text
+
+   ECO: 292 new or changed cells padded by 1 sites on each side
+   ECO: 287 cells added, 5 cells moved or resized
+   ECO: 550 cells beside the changed cells and the 0 cells named by DRT-1231
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 26.19
+   worst slack min 4.38
+   ECO PASS 1 DONE
+
+The pass took 57 minutes, of which detailed routing 36 (2,350 markers after iteration 0, 13.1 GB). Its
+second pass was running when the session's runs stopped, and the top's sign-off, our checks on the top and flat
+timing did not run. The lane's ECO ended at 17:55 with no marker. With the time left, only sign-off's timing group ran
+on it (``signoff run signoff/rxa_lane.toml --only timing``, SIGNOFF PARTIAL): electrical, parasitics, corners and
+slack pass, with setup +7.2 ps at SS and hold +2.8 ps at FF as lane-13; our utilization check reads 58.6%
+(listed).
+
+What stands after this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reached
+     - Figures
+   * - rxa_tracker
+     - SIGNOFF PASS, our checks pass
+     - setup +5.497 ps at SS, hold +3.900 ps at FF, 5,383.7 um2 of cells, as the third run
+   * - rxa_lane
+     - flow and ECO (65 cells added, 2 resized, every net routed again), sign-off's timing group
+     - setup +7.2 ps at SS, hold +2.8 ps at FF, as lane-13; utilization 58.6% (listed)
+   * - rxa (base top)
+     - flow on the lane's routed views, ECO pass 1 of 3
+     - flow: setup +0.67 ps and hold -15.1 ps at global route, +25.7 ps and -17.4 ps on the flow's final report;
+       ECO pass 1: +26.2 ps and +4.4 ps on its own extraction
+   * - rxa_lane final, rxa final
+     - final lane to its clock tree; final top not started
+     - none
+
+A clean ``make -j 4 signoff`` takes longer than a session on this machine. The two lanes' detailed routes and
+ECOs need some 20 GB each and run one after the other, since two side by side come near the machine's 47 GB,
+and each lane takes about 2 h 50 min to its routed layout here and 1 h 50 min to its ECO result (every net
+routed again). With the top's flow beside the lane's ECO, the base revision needs some 6 hours and both
+revisions some 10. A trial of the tracker's detailed route with jemalloc in place of the C library's allocator (two
+threads, stopped after 20 minutes) grew by 2.9 GB from 10% to 20% of the first iteration, against 3.0 GB in the
+run's own route at six threads, so the router's memory is its data and not the allocator's. The next step is to route the partitions' ECOs incrementally, as the top's, now that padding keeps
+new cells off kept pins: 65 new cells in a lane do not need 110 minutes.

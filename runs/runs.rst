@@ -485,6 +485,36 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 at global route
      - 0; drc passes
      - 33,386 cells, 5,383.7 um2 of cells as tracker-8; detailed route 43 min at 11.8 GB
+   * - release-4 tracker
+     - rxa_tracker of commit 2b2d6ea (RTL and flow as tracker-8), clean `make -j 4 signoff` on a new machine
+     - GDS, ECO and full sign-off: SIGNOFF PASS, 29 checks
+     - +5.497 (sign-off, SS), as release-3
+     - 0
+     - +3.900 (sign-off, FF, both modes), as release-3
+     - 0 at global route
+     - 0; drc passes
+     - 33,386 cells, 5,383.7 um2 of cells; detailed route 64 min at 12.2 GB
+   * - release-4 lane
+     - rxa_lane of commit 2b2d6ea (RTL and flow as lane-13), the same clean run
+     - GDS and ECO (65 cells added, 2 resized); sign-off's timing group alone (SIGNOFF PARTIAL: electrical,
+       parasitics, corners and slack pass); full sign-off not run in the session
+     - +7.2 (sign-off, SS), as lane-13
+     - 0
+     - +2.8 (sign-off, FF, both modes), as lane-13
+     - 0 at global route
+     - 0 after the flow's detailed route and after the ECO
+     - 58.6% on our utilization check (FAIL, listed); detailed route 2 h 3 min at 20.4 GB, ECO about 110 min
+   * - release-4 top
+     - base top of commit ecad68a's make order: flow on the lane's routed views beside the lane's ECO, ECO on the
+       same views (by hand), new cells padded by one site
+     - ECO pass 1 of 3; sign-off not run
+     - +0.67 at global route, +25.7 on the flow's report, +26.2 after ECO pass 1 (the pass's own extraction)
+     - 0
+     - -15.1 at global route, -17.4 on the flow's report, -26.3 before and +10.0 after repair, +4.4 after ECO
+       pass 1 routed; 287 cells added in pass 1
+     - 0 at global route
+     - 0 after the flow's detailed route (54 min, 12.9 GB) and after ECO pass 1 (no DRT-1231)
+     - flat timing, our checks and sign-off not run
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and

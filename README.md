@@ -16,15 +16,18 @@ second ECO).*
 
 ## Status
 
-This is the closure pass of both revisions. A clean `make -j 4 signoff` (commit 41245dd; `runs/release.rst`)
-has rebuilt both partitions from an empty build folder: the lane gives SIGNOFF PASS with 29 checks and lane-13's
-figures to the last digit (setup +7.15 ps at SS, hold +2.85 ps at FF), and the tracker gives SIGNOFF PASS with 29
-checks (setup +5.50 ps, hold +3.90 ps). Our checks pass on both, except the lane's utilization (58.6% against our
-58% bound, listed). The base top's first ECO pass in that run stopped in detailed routing on a pin without
-access point (DRT-1231) on a kept register's data pin; the ECO stage now routes the changed cells' neighbours
-again and retries such a pass (commit 90fe48c), but the by-hand run stopped on the same pin again and was in its
-last try when these figures were written, as was the final lane's ECO (`runs/release.rst`). The
-final top has not been built on this run. Release 1.0 is not made, and neither top is signed off.
+This is the closure pass of both revisions. Two clean `make -j 4 signoff` runs from empty build folders have
+rebuilt both partitions (commits 41245dd and 2b2d6ea; `runs/release.rst`). The tracker gives SIGNOFF PASS with 29
+checks in both (setup +5.50 ps at SS, hold +3.90 ps at FF), and the lane gave SIGNOFF PASS in the first with
+lane-13's figures to the last digit (setup +7.15 ps, hold +2.85 ps), which sign-off's timing group read again in
+the second (+7.2 ps, +2.8 ps; its full sign-off did not run); our checks pass on both, except the lane's
+utilization (58.6% against our 58% bound, listed). In the second run (commit 2b2d6ea, then ecad68a's make order
+by hand) the base top's flow ran on the lane's routed views beside the lane's ECO, and its ECO's first pass, now
+with its new cells padded by one site, routed to no marker without the DRT-1231 stop that had ended the first
+run's top (setup +26.2 ps, hold +4.4 ps on its own extraction). Its later passes, the top's sign-off and the
+final revision did not run within the session: a clean run of both revisions takes some 10 hours on this
+machine, since the two lanes' routes and ECOs (20 GB each) run one after the other. Release 1.0 is not made,
+and neither top is signed off.
 
 The base top (top-9: flow and ECO of commit fe718c9, on lane-13's and tracker-8's views) gives SIGNOFF OPEN
 with 28 checks passing, setup +26.7 ps at SS and hold +7.7 ps at FF in both modes, and only the static drop
@@ -127,7 +130,9 @@ Closed:
   (`runs/top_broadcast.rst`).
 - `make -j 4 signoff` builds the levels side by side in their order, the final lane and the final top after
   the base's, and `make release` runs the release bars; the tracker is the same in both revisions, and its
-  sign-off serves both. The ECO stage keeps its result while its inputs' content is unchanged. Sign-off runs
+  sign-off serves both. Each top's flow starts on its lane's views from the lane's routed database, beside the
+  lane's ECO, and its ECO and sign-off read the views of the lane's ECO result (commits 8bfff32 and ecad68a).
+  The ECO stage and the views keep their results while their inputs' content is unchanged. Sign-off runs
   and our checks write their verdicts to `build/signoff/status.txt` and stop no later level; the target fails
   at the end on any FAIL.
 - Both partitions rebuilt by one clean run to SIGNOFF PASS (commit 41245dd, `runs/release.rst`).
@@ -152,10 +157,12 @@ Open (each sign-off item in `signoff/pending` with its figure):
   top. Top-9's flat timing passes.
 - Lane utilization 58.6% on lane-13 against our 58% bound, after three attempts (lane-10 61.0%, lane-12 58.8%,
   lane-13 58.6%). The next is to free the delay cells for hold repair (the platform's list bars them).
-- Release 1.0 is not made: the clean `make -j 4 signoff` of commit 41245dd signed off both partitions, and
-  stopped on the base top's ECO (DRT-1231 on a kept register's data pin, which recurred after the neighbours'
-  nets were routed again; next: placement padding for the ECO's new cells); the base top's and the final lane's
-  ECOs were running by hand when these figures were written, and the final top was not built (`runs/release.rst`). The
+- Release 1.0 is not made. The clean run of commit 41245dd signed off both partitions and stopped on the base
+  top's ECO (DRT-1231 on a kept register's data pin). The clean run of commit 2b2d6ea signed off the tracker,
+  built the lane and routed the base top's first ECO pass clean with the ECO's new cells padded, and the session
+  ended before the top's sign-off (`runs/release.rst`, section Fourth run). Both revisions from a clean checkout
+  need some 10 hours here, longer than a session; next: incremental routing of the partitions' ECOs (65 new
+  cells in a lane were routed with every net again, 110 minutes). The
   hand-off of every level and revision is built from the previous pass's layouts (`runs/handoff.rst`), from
   layouts that no single make run produced; the final top's is from top-final-3, which is not signed off.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
@@ -189,4 +196,4 @@ simulation checks' and the flat timing check's bad cases, synthesis of the track
 `make -j 4 signoff` builds every level of both revisions from a clean checkout to GDS, runs each level's ECO
 stage, and runs the sign-off and our checks (hours, outside CI), with each verdict in
 `build/signoff/status.txt`. Other targets: `make synth|floorplan|place|cts|route|finish LEVEL=rxa_lane|rxa_tracker|rxa`,
-`make eco LEVEL=...`, `make views LEVEL=...`, `make global-route LEVEL=...`, `make flat-timing`, `make report-place`, `make picture`, `make bench LEVEL=...`, `make early LEVEL=...`, `make handoff LEVEL=... VARIANT=...`, `make check-ir-spread LEVEL=rxa`, `make bench-misses` (the top bench's listed misses), and for the final revision `make final-sources` and `make final-bench LEVEL=rxa_lane|rxa`; `VARIANT=final` builds the final's flow from the patched sources.
+`make eco LEVEL=...`, `make views LEVEL=...`, `make views-routed LEVEL=...`, `make final-report LEVEL=...`, `make global-route LEVEL=...`, `make flat-timing`, `make report-place`, `make picture`, `make bench LEVEL=...`, `make early LEVEL=...`, `make handoff LEVEL=... VARIANT=...`, `make check-ir-spread LEVEL=rxa`, `make bench-misses` (the top bench's listed misses), and for the final revision `make final-sources` and `make final-bench LEVEL=rxa_lane|rxa`; `VARIANT=final` builds the final's flow from the patched sources.
