@@ -145,8 +145,8 @@ without DRT-1231, where the third run stopped twice on a kept register's data pi
 The pass took 57 minutes, of which detailed routing 36 (2,350 markers after iteration 0, 13.1 GB). Its
 second pass was running when the session's runs stopped, and the top's sign-off, our checks on the top and flat
 timing did not run. The lane's ECO ended at 17:55 with no marker. With the time left, only sign-off's timing group ran
-on it (``signoff run signoff/rxa_lane.toml --only timing``, SIGNOFF PARTIAL): electrical, parasitics, corners and
-slack pass, with setup +7.2 ps at SS and hold +2.8 ps at FF as lane-13; our utilization check reads 58.6%
+on it (``signoff run signoff/rxa_lane.toml --only timing``): SIGNOFF PARTIAL with its 8 checks passing, setup
++7.151 ps at SS and hold +2.850 ps at FF, lane-13's figures to the last digit; our utilization check reads 58.6%
 (listed).
 
 What stands after this run:
@@ -162,7 +162,7 @@ What stands after this run:
      - setup +5.497 ps at SS, hold +3.900 ps at FF, 5,383.7 um2 of cells, as the third run
    * - rxa_lane
      - flow and ECO (65 cells added, 2 resized, every net routed again), sign-off's timing group
-     - setup +7.2 ps at SS, hold +2.8 ps at FF, as lane-13; utilization 58.6% (listed)
+     - setup +7.151 ps at SS, hold +2.850 ps at FF, as lane-13; utilization 58.6% (listed)
    * - rxa (base top)
      - flow on the lane's routed views, ECO pass 1 of 3
      - flow: setup +0.67 ps and hold -15.1 ps at global route, +25.7 ps and -17.4 ps on the flow's final report;

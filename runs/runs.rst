@@ -496,11 +496,11 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 33,386 cells, 5,383.7 um2 of cells; detailed route 64 min at 12.2 GB
    * - release-4 lane
      - rxa_lane of commit 2b2d6ea (RTL and flow as lane-13), the same clean run
-     - GDS and ECO (65 cells added, 2 resized); sign-off's timing group alone (SIGNOFF PARTIAL: electrical,
-       parasitics, corners and slack pass); full sign-off not run in the session
-     - +7.2 (sign-off, SS), as lane-13
+     - GDS and ECO (65 cells added, 2 resized); sign-off's timing group alone (SIGNOFF PARTIAL, its 8 checks
+       pass); full sign-off not run in the session
+     - +7.151 (sign-off, SS), as lane-13
      - 0
-     - +2.8 (sign-off, FF, both modes), as lane-13
+     - +2.850 (sign-off, FF, both modes), as lane-13
      - 0 at global route
      - 0 after the flow's detailed route and after the ECO
      - 58.6% on our utilization check (FAIL, listed); detailed route 2 h 3 min at 20.4 GB, ECO about 110 min
