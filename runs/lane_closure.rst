@@ -70,3 +70,52 @@ estimates before (lane-12 341.5 and 209.9 ps). The utilization stays over our bo
 buffers make most of the gap between the 52.1% at placement and the final figure; the platform's list bars
 the delay cells (HB*xp67), which would take the long hold chains at the lane's inputs in fewer cells, and that
 is the next attempt.
+
+Delay cells for hold repair (trial to global route)
+---------------------------------------------------
+
+The fourth attempt at the lane's utilization, judged at the clock tree and global route before any routing.
+Our utilization check reads the base lane of the clean run of commit 2b2d6ea at 0.586 at global route already
+(9,011.7 um2 of cells in 15,382.6 um2 of free core), the same as on its final layout after the ECO (9,018.5
+um2), so the gap to the 52.1% at placement opens in the clock tree stage. By cell name on that run's tree
+database, the stage adds 481.8 um2 of clock tree (3.1 points: 762 BUFx12 and 534 BUFx24, of which 420 BUFx24
+are the tree builder's fan-out buffers that drive some 9 registers each on the gated subtrees) and 276.4 um2 of
+hold buffers (1.8 points: 3,792 BUFx2).
+
+Hold repair takes the buffer with the most hold delay per area among the cells that it may use, which the
+platform's list leaves as BUFx2. The trial (``runs/lane_hold_cells.patch``, not part of the flow) freed the
+HB*xp67 delay cells for the tree stage's hold repair alone: setup repair ran first without them and they were
+barred again afterwards, so the repair after global routing and the ECO still use BUFx2. It started from the
+same run's placed database (commit 2b2d6ea), at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base lane, clean run of 2b2d6ea
+     - trial, HB*xp67 for the tree stage's hold repair
+   * - hold cells inserted after the tree
+     - 3,792 BUFx2, 276.4 um2
+     - 2,146 HB4xp67 (1,235 insertions), 219.0 um2
+   * - hold buffers after global routing
+     - 132
+     - 68
+   * - setup and hold at global route (flow's estimate)
+     - -1.39 ps, +9.42 ps
+     - -1.40 ps, +10.06 ps
+   * - cells, cell area at global route
+     - 61,959, 9,011.7 um2
+     - 60,254, 8,950.0 um2
+   * - utilization at global route (our check)
+     - 58.6%
+     - 58.2%
+
+The tree stage's repair left its worst hold endpoint at +4.9 ps against the 10 ps margin (RSZ-0064) where the
+base reached +10.0 ps, and repair after global routing brought it to +10.06 ps with 68 BUFx2. Timing at global
+route is the same within 0.01 ps for setup. The trial saves 0.4 points and 1,705 cells, which does not bring
+the lane under our 58% bound on its own: HB4xp67, the pick, has BUFx4's area and about twice BUFx2's hold
+delay. It was not taken into the flow in this pass, since the release run is built on commit 2b2d6ea's flow
+and a changed tree stage restarts every level. The larger share is the tree's fan-out buffers: BUFx24 stages
+that drive about nine registers each on the gated subtrees, which a smaller fan-out buffer or larger leaf
+clusters would shrink, with the tree's insertion and skew to be judged again. Both are the next attempts; the
+lane's utilization stays listed at 58.6%.

@@ -515,6 +515,17 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 at global route
      - 0 after the flow's detailed route (54 min, 12.9 GB) and after ECO pass 1 (no DRT-1231)
      - flat timing, our checks and sign-off not run
+   * - lane-hb (trial)
+     - rxa_lane of commit 2b2d6ea from the clean run's placed database, HB*xp67 delay cells freed for the tree
+       stage's hold repair (``lane_hold_cells.patch``)
+     - global route
+     - -1.40 (flow's estimate; base -1.39)
+     - not read
+     - +10.06 (flow's estimate; base +9.42); 1,235 hold insertions after the tree (base 3,792), 68 after global
+       routing (base 132)
+     - 0 (24.15% of routing resources used, base 24.23%)
+     - not routed
+     - 60,254 cells, 8,950.0 um2 of cells, 58.2% on our utilization check (base 61,959, 9,011.7 um2, 58.6%)
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
@@ -522,6 +533,6 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `top-1 <top_place.rst>`_, `lane-10, tracker-6 and their ECOs <partition_signoff.rst>`_,
 `top-2 to top-5 <top_route.rst>`_, `the partitions' clock trees <partition_clock.rst>`_, `the top's grid <top_grid.rst>`_,
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
-`lane-13 <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
+`lane-13 and the hold cells trial <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
 <top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_ and `the release
 run <release.rst>`_.
