@@ -112,10 +112,53 @@ same run's placed database (commit 2b2d6ea), at 4 threads.
 
 The tree stage's repair left its worst hold endpoint at +4.9 ps against the 10 ps margin (RSZ-0064) where the
 base reached +10.0 ps, and repair after global routing brought it to +10.06 ps with 68 BUFx2. Timing at global
-route is the same within 0.01 ps for setup. The trial saves 0.4 points and 1,705 cells, which does not bring
-the lane under our 58% bound on its own: HB4xp67, the pick, has BUFx4's area and about twice BUFx2's hold
-delay. It was not taken into the flow in this pass, since the release run is built on commit 2b2d6ea's flow
-and a changed tree stage restarts every level. The larger share is the tree's fan-out buffers: BUFx24 stages
-that drive about nine registers each on the gated subtrees, which a smaller fan-out buffer or larger leaf
-clusters would shrink, with the tree's insertion and skew to be judged again. Both are the next attempts; the
-lane's utilization stays listed at 58.6%.
+route is the same within 0.01 ps for setup. The delay cells alone save 0.4 points and 1,705 cells, which does
+not bring the lane under our 58% bound: HB4xp67, the pick, has BUFx4's area and about twice BUFx2's hold delay.
+
+Delay cells and smaller fan-out buffers (trial to global route)
+---------------------------------------------------------------
+
+The larger share of the tree stage's area is the tree builder's fan-out buffers: with ``-root_buf BUFx24`` it
+puts a BUFx24 at every fan-out stage of each subtree, also on the gated subtrees of 32 to 128 registers, where
+each drives some nine registers (534 BUFx24, 233.6 um2). The second trial (``runs/lane_tree_trial.patch``)
+took BUFx12 for the root and fan-out buffers as well as for the stages, with the delay cells for hold as above,
+from the same placed database at 4 threads. The tree keeps its 1,296 buffers and its shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global route, flow's estimate; clocks from our check)
+     - base lane, clean run of 2b2d6ea
+     - delay cells and BUFx12 fan-out buffers
+   * - clock tree cells
+     - 481.8 um2
+     - 367.9 um2
+   * - hold cells after the tree, after global routing
+     - 3,792 BUFx2 (276.4 um2), 132
+     - 1,223 insertions (211.8 um2), 33
+   * - setup and hold
+     - -1.39 ps, +9.42 ps
+     - -1.59 ps, +10.02 ps
+   * - overflow
+     - 0 (24.23% of resources)
+     - 0 (24.07%)
+   * - insertion from the port at SS, FF, TT
+     - 333.2, 205.9, 251.8 ps
+     - 329.5, 196.7, 244.6 ps
+   * - port skew at SS; clock pin slew at TT
+     - 14.9 ps; 37.6 ps
+     - 13.1 ps; 40.9 ps
+   * - cells, cell area
+     - 61,959, 9,011.7 um2
+     - 60,157, 8,826.5 um2
+   * - utilization (our check)
+     - 58.6% (FAIL)
+     - 57.4% (PASS)
+
+Both trials start from the same placed database as the base, so the differences are the tree stage's alone.
+The second reaches the bound at global route with the same timing, a shorter tree and port skew within our
+window, and is the change for the lane's next build. It was not taken into this pass's flow: the release run
+is built on commit 2b2d6ea's flow, and a changed tree stage restarts both partitions and the levels after them,
+some 10 hours here. Routing, the ECO and sign-off on it are not run, and its effect on the tracker (which
+shares the tree stage and passes our bound at 57.2%) is not measured. The lane's utilization stays listed at
+58.6% for the release run.

@@ -526,6 +526,16 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 (24.15% of routing resources used, base 24.23%)
      - not routed
      - 60,254 cells, 8,950.0 um2 of cells, 58.2% on our utilization check (base 61,959, 9,011.7 um2, 58.6%)
+   * - lane-tree (trial)
+     - as lane-hb, with BUFx12 for the tree builder's root and fan-out buffers (``lane_tree_trial.patch``)
+     - global route
+     - -1.59 (flow's estimate)
+     - not read
+     - +10.02 (flow's estimate); 1,223 hold insertions after the tree, 33 after global routing
+     - 0 (24.07% of routing resources used)
+     - not routed
+     - 60,157 cells, 8,826.5 um2 of cells, 57.4% on our utilization check (PASS); clock tree 367.9 um2 against
+       481.8, insertion 329.5 ps at SS from the port, port skew 13.1 ps, clock pin slew 40.9 ps at TT
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and

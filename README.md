@@ -156,9 +156,11 @@ Open (each sign-off item in `signoff/pending` with its figure):
   The top's ECO now holds register pins fed from input ports to 20 ps (commit 2400be7); not yet run on a final
   top. Top-9's flat timing passes.
 - Lane utilization 58.6% on lane-13 against our 58% bound, after four attempts (lane-10 61.0%, lane-12 58.8%,
-  lane-13 58.6%, and a trial to global route with the HB*xp67 delay cells freed for hold repair, 58.2%, not
-  taken into the flow; `runs/lane_closure.rst`, section Delay cells for hold repair). The tree's BUFx24 fan-out
-  buffers on the gated subtrees (about nine registers each) are the larger share and the next attempt.
+  lane-13 58.6%, and a trial to global route with the HB*xp67 delay cells freed for hold repair, 58.2%). A
+  fifth trial to global route, with those delay cells and BUFx12 in place of the tree builder's BUFx24 fan-out
+  buffers, reads 57.4% with the same timing and a shorter tree (`runs/lane_closure.rst`, sections Delay cells);
+  it is the change for the lane's next build, not taken into this release run's flow, since it restarts both
+  partitions and every level after them.
 - Release 1.0 is not made. The clean run of commit 41245dd signed off both partitions and stopped on the base
   top's ECO (DRT-1231 on a kept register's data pin). The clean run of commit 2b2d6ea signed off the tracker,
   built the lane and routed the base top's first ECO pass clean with the ECO's new cells padded, and the session
