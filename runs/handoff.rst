@@ -52,3 +52,35 @@ Sign-off reads the lane's FF hold as +2.85 ps on its own extraction and the fina
 partitions' figures are those of the previous build of their hand-off, since their layouts did not change. The
 final top's hand-off is built from top-final-3, which fails sign-off's clock pin slew at FF (README, open
 items), so it stands for a layout that is not signed off.
+
+Release run
+-----------
+
+The partitions' hand-off was built again from the release run's ECO results (commit 0e45209, ``make handoff
+LEVEL=rxa_tracker`` and ``LEVEL=rxa_lane`` in the release checkout). Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - func SS setup
+     - func SS hold
+     - func FF hold
+     - shift SS setup
+     - shift FF hold
+   * - rxa_lane (release run)
+     - +7.2
+     - +25.8
+     - +3.5
+     - +4,102.9
+     - +3.5
+   * - rxa_tracker (release run)
+     - +6.5
+     - +13.0
+     - +3.8
+     - +4,102.3
+     - +3.8
+
+The lane's figures equal lane-13's. The tracker's differ from tracker-8 ECO 2's (+9.1, +13.6, +4.7), since the
+release run's tracker is the clean run's own layout; sign-off reads it at +5.497 ps and +3.900 ps. The tops'
+and the final lane's hand-off were not built from the release run.

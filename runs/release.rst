@@ -179,3 +179,89 @@ revisions some 10. A trial of the tracker's detailed route with jemalloc in plac
 threads, stopped after 20 minutes) grew by 2.9 GB from 10% to 20% of the first iteration, against 3.0 GB in the
 run's own route at six threads, so the router's memory is its data and not the allocator's. The next step is to route the partitions' ECOs incrementally, as the top's, now that padding keeps
 new cells off kept pins: 65 new cells in a lane do not need 110 minutes.
+
+Fourth run, resumed
+-------------------
+
+The machine and its build folder stayed. At 18:30 the release checkout moved to commit 0e45209, whose only
+change to the flow since 8bfff32 is make's ``final-report`` target (commit ecad68a), and ``make -j 4 signoff``
+ran again in the same build folder. It kept every stage whose inputs' content was unchanged: both partitions'
+flows and ECOs, the lane's routed views, the base top's flow and the final lane's stages to its clock tree. It
+wrote the views of the lane's ECO result (three corners, one session each) and ran the base top's ECO on them,
+since the fourth run's by-hand first pass had read the lane's routed views and left no stamp.
+
+The base top's ECO, as make runs it, on the views of the lane's ECO result:
+
+.. code-block:: text
+
+   ECO pass 1 on 6_0_eco                          hold before repair -26.25 ps, after +10.03 ps
+   ECO: ingress over the tracker, 34 buffers moved into the channel
+   ECO: 275 new or changed cells padded by 1 sites on each side
+   ECO: 270 cells added, 5 cells moved or resized  (75 hold buffers, 13 slew buffers)
+   ECO: 1026 nets routed again                     markers 2250, 222, 187, 4, 0; no DRT-1231
+   worst slack max 26.34  worst slack min -3.80    (pass 1's own extraction)
+   ECO pass 2: 4 cells added, 8 nets routed again; markers 62, 57, 57, 3, 3, 0
+   worst slack max 26.34  worst slack min 5.60
+   ECO pass 3: no data pin under 5 ps and no setup miss on the routed extraction, nothing written
+
+Pass 1 took 64 minutes and pass 2 43, beside the lane's and tracker's sign-off runs and the final
+lane's detailed route. The Vt trim that follows the passes then stopped before its first timing report with
+OpenROAD's ORD-2018 ("Pin is not ITerm or BTerm or modITerm"), thrown in OpenSTA's multi-threaded arrival search
+while it seeded a reference pin's input delays (``sta::ArrivalVisitor::enqueueRefPinInputDelays``), as in the
+ECO passes of earlier runs. The ECO stage retries a pass on ORD-2018 (``flow/common/eco_pass.sh``), but not the
+trim, so make stopped every later level. The trim, the SDC copy and the report and GDS steps of ``eco-run``
+were run again by hand with make's own command lines (the trim passed on its first try and swapped no cell;
+setup +26.34 ps, hold +5.60 ps), the ECO's stamp was written with make's own checksum command, and make then
+reported the result as kept. The first make had finished the final lane's detailed route and routed views;
+``make -j 4 signoff`` was started again at 22:09. The trim's retry on ORD-2018 is not yet in the flow.
+
+Sign-off of this run's layouts:
+
+.. code-block:: text
+
+   pass  signoff rxa_lane          SIGNOFF PASS rxa_lane-base: 29 passed (setup +7.151 ps SS, hold +2.850 ps FF)
+   pass  scan flush rxa_lane
+   pass  clocks rxa_lane
+   pass  vt rxa_lane
+   FAIL  utilization rxa_lane      utilization 0.586, limit 0.580, target 0.52 (base)   (listed)
+   pass  freeze rxa_lane
+   pass  signoff rxa_tracker       SIGNOFF PASS rxa_tracker-base: 29 passed (setup +5.497 ps SS, hold +3.900 ps FF)
+   pass  scan flush, clocks, vt, utilization rxa_tracker
+
+The base top's sign-off ran once by hand on the ECO result, with its own output folder
+(``signoff run signoff/rxa.toml -j 6 --out build/signoff/rxa-early-look``), while the first make stood
+stopped:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rxa-base (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   setup +26.339 ps at SS, hold +5.602 ps at FF (both modes), drc: 0 violations,
+   router violations 0, port skew 21.6 ps, 19,020 placed cells, 2,513.3 um2 of the top's own cells
+   OPEN  ir  drop/VDD 1.8489 %, drop/VSS 2.2653 % at u_tracker (at most 1.5)   [tool: row, as top-9]
+
+Our checks on the same layout, by hand with the commands of ``make signoff-top``: scan flush, channels, Vt,
+freeze and the spread-load drop pass, and flat timing, on every level's netlist and that sign-off run's
+parasitics (``make flat-timing FLAT_DIR_rxa=build/signoff/rxa-early-look``), passes in both modes:
+
+.. code-block:: text
+
+   FLAT TIMING PASS func SS: setup_wns_ps=7.2 hold_wns_ps=28.7
+   FLAT TIMING PASS func FF: setup_wns_ps=248.8 hold_wns_ps=5.6
+   FLAT TIMING PASS shift SS: setup_wns_ps=3339.3 hold_wns_ps=28.7
+   FLAT shift FF: setup_wns_ps=3714.5 hold_wns_ps=5.6
+
+The hand-off of both partitions (``make handoff LEVEL=rxa_tracker`` and ``LEVEL=rxa_lane``) was built from this
+run's ECO results: worst slack in the tracker's reports +6.5 ps (func SS setup), +13.0 ps (SS hold) and +3.8 ps
+(FF hold), and in the lane's +7.2, +25.8 and +3.5 ps, the lane's equal to lane-13's hand-off.
+
+The final lane routed in 2 h 55 min of detailed routing at 20.7 GB beside the base top's ECO and the sign-off
+runs, to no marker (setup -0.95 ps and hold +9.85 ps at global route, 179 hold buffers there; +5.48 ps setup on
+the flow's final report). Its ECO added 184 cells and routes every net again; the final top's flow runs on the
+final lane's routed views.
+
+A trial of the partitions' ECO with incremental routing, as the top's, ran beside this run on a copy of the
+tracker's routed database (``make eco-run LEVEL=rxa_tracker ECO_ROUTE=incremental ECO_PAD_SITES=1``, 4 threads,
+in a build folder of its own). Its repair matched the release run's ECO (61 cells added, 1 resized, hold +8.40
+ps after repair), and it padded 62 cells and routed 433 nets again. Its detailed route's first iteration walked
+the whole die and reached 11.4 GB, as much as the tracker's full route, when a guard of ours ended the trial
+with 2.3 GB of the machine's memory left, ten minutes into that iteration. Its time and result are not known.

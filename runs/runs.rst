@@ -515,6 +515,27 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 at global route
      - 0 after the flow's detailed route (54 min, 12.9 GB) and after ECO pass 1 (no DRT-1231)
      - flat timing, our checks and sign-off not run
+   * - release-4r top
+     - base top, the same clean run resumed at commit 0e45209 (flow of 2b2d6ea): ECO by make on the views of the
+       lane's ECO result, three passes; the trim after them and the GDS run again by hand after ORD-2018
+     - GDS after ECO; sign-off by hand (``--out build/signoff/rxa-early-look``): SIGNOFF OPEN, 29 passed, open
+       ir (tool: row); our checks and flat timing pass
+     - +26.339 (sign-off, SS)
+     - 0
+     - +5.602 (sign-off, FF, both modes); pass 1 -26.25 before and +10.03 after repair, -3.80 routed; pass 2
+       +5.60
+     - 0 at global route
+     - 0 after every ECO pass (no DRT-1231); drc 0
+     - 19,020 placed cells, 2,513.3 um2 of the top's own cells; 270 cells added in pass 1 and 4 in pass 2
+   * - release-4r final lane
+     - rxa_lane final of commit 2b2d6ea's flow, the same run
+     - GDS (flow); ECO running at the session's end
+     - -0.95 at global route, +5.48 on the flow's report
+     - 0
+     - +9.85 at global route (179 hold buffers there)
+     - 0 (26.60% of routing resources used)
+     - 0 after the flow's detailed route (2 h 55 min, 20.7 GB)
+     - 184 cells added by the ECO, every net routed again
    * - lane-hb (trial)
      - rxa_lane of commit 2b2d6ea from the clean run's placed database, HB*xp67 delay cells freed for the tree
        stage's hold repair (``lane_hold_cells.patch``)

@@ -9,27 +9,36 @@ AXI4-Lite register file and passes the uplink bus through. The specification is 
 
 <img src="runs/rxa_6_final.png" width="450" alt="rxa routed">
 
-*The top of top-9 after its ECO, with the four lanes along the north edge and the tracker in the south band.
+*The base top of the release run after its ECO (commit 0e45209), with the four lanes along the north edge and the tracker in the south band.
 The final top is `runs/rxa_final_6_final.png` (top-final-2), and the partitions' own pictures are
 `runs/rxa_lane_6_final.png` (lane-13 after its ECO) and `runs/rxa_tracker_6_final.png` (tracker-8 after its
 second ECO).*
 
 ## Status
 
-This is the closure pass of both revisions. Two clean `make -j 4 signoff` runs from empty build folders have
-rebuilt both partitions (commits 41245dd and 2b2d6ea; `runs/release.rst`). The tracker gives SIGNOFF PASS with 29
-checks in both (setup +5.50 ps at SS, hold +3.90 ps at FF), and the lane gave SIGNOFF PASS in the first with
-lane-13's figures to the last digit (setup +7.15 ps, hold +2.85 ps), which sign-off's timing group read again in
-the second to the last digit (its full sign-off did not run); our checks pass on both, except the lane's
-utilization (58.6% against our 58% bound, listed). In the second run (commit 2b2d6ea, then ecad68a's make order
-by hand) the base top's flow ran on the lane's routed views beside the lane's ECO, and its ECO's first pass, now
-with its new cells padded by one site, routed to no marker without the DRT-1231 stop that had ended the first
-run's top (setup +26.2 ps, hold +4.4 ps on its own extraction). Its later passes, the top's sign-off and the
-final revision did not run within the session: a clean run of both revisions takes some 10 hours on this
-machine, since the two lanes' routes and ECOs (20 GB each) run one after the other. Release 1.0 is not made,
-and neither top is signed off.
+This is the closure pass of both revisions. The clean `make -j 4 signoff` run started at commit 2b2d6ea from an
+empty build folder, and resumed in the same build folder at commit 0e45209 (the same flow, with make's
+`final-report` target), has built every level of the base revision and run its sign-off (`runs/release.rst`,
+sections Fourth run and Fourth run, resumed). Both partitions give SIGNOFF PASS; the base top gives SIGNOFF OPEN
+on the `tool:` row alone, so it is not signed off:
 
-The base top (top-9: flow and ECO of commit fe718c9, on lane-13's and tracker-8's views) gives SIGNOFF OPEN
+- rxa_lane: SIGNOFF PASS, 29 checks, setup +7.151 ps at SS and hold +2.850 ps at FF (lane-13's figures to the
+  last digit); our checks pass except the lane's utilization, 58.6% against our 58% bound (listed).
+- rxa_tracker: SIGNOFF PASS, 29 checks, setup +5.497 ps and hold +3.900 ps; our checks pass.
+- rxa (base top), with its ECO run by make on the views of the lane's ECO result: SIGNOFF OPEN with 29 checks
+  passing, setup +26.339 ps at SS and hold +5.602 ps at FF in both modes, drc and lvs clean; open only the
+  static drop, a `tool:` row (1.85% and 2.27% at u_tracker, as top-9). Our checks on it (scan flush, channels,
+  Vt, freeze, spread-load drop) pass, and flat timing passes in both modes at SS and FF (setup +7.2 ps, hold
+  +5.6 ps at FF). This sign-off ran by hand on the ECO result while make stood stopped: the ECO's Vt trim had
+  stopped on OpenROAD's random ORD-2018, and its last steps were run again by hand with make's command lines.
+  Make's own run of the top's sign-off was under way when this was written (`build/signoff/status.txt`).
+
+The final revision is not signed off. In the same run the final lane is routed (no marker) and its ECO was
+running at the session's end, and the final top's flow was running on the final lane's routed views. Release
+1.0 is not made. The lane's utilization has a change ready, tried to global route only (57.4% with the same
+timing; `runs/lane_closure.rst`), which is not in the flow, since it restarts every level.
+
+Before the release run, the base top of top-9 (flow and ECO of commit fe718c9, on lane-13's and tracker-8's views) gave SIGNOFF OPEN
 with 28 checks passing, setup +26.7 ps at SS and hold +7.7 ps at FF in both modes, and only the static drop
 open. Flat timing passes on it in both modes at SS and FF (setup +7.2 ps inside lane 3, hold +6.7 ps), with
 every level's netlist and sign-off parasitics. Two causes were fixed for this (`runs/top_broadcast.rst`): each
@@ -40,7 +49,7 @@ hold from the tracker 11.4 ps better than flat timing). The static drop at each 
 sign-off's solver draws each partition's current from one node a pin; our spread-load check stands in and
 passes. The earlier fixes of this pass (port buffers, the views' derates, the tracker's reset stage and the
 ECO's second pass) are traced in `runs/top_closure.rst`. The top's clock tree hook (commit b30dbf6) and ECO
-(commit 2400be7) have changed since top-9, and the clean run's base top is the first built with both.
+(commit 2400be7) changed after top-9, and the release run's base top is the first built with both.
 
 The final top is not signed off. Top-final-3 (the same flow and ECO as top-9, on final-2's and tracker-8's views)
 gave SIGNOFF FAIL on four clock leaf buffer inputs at 0.3278 ns of slew at FF against 0.32 ns, behind a branch
@@ -71,7 +80,7 @@ Base revision, figures from sign-off unless named otherwise:
 | Lane throughput | 614.4 Msps per lane | 615.08 Msps in sign-off's goal (lane-13), 614.40 Msps in `rxa_tb +test=workload` |
 | Core clock, lane | 904.225 ps, SS setup, SS and FF hold | SIGNOFF PASS (29 checks): setup +7.15 ps at SS, hold +2.85 ps at FF, both modes (lane-13, and the clean run of commit 41245dd with the same figures) |
 | Core clock, tracker | 904.225 ps | SIGNOFF PASS (29 checks): setup +5.50 ps at SS, hold +3.90 ps at FF (clean run of commit 41245dd; tracker-8 ECO 2 read +9.4 ps and +4.1 ps with the same cell area, not traced) |
-| Core clock, top | 904.225 ps | top-9: SIGNOFF OPEN, 28 checks pass (slack, electrical with every port buffered, clocks, routing, drc, lvs), setup +26.7 ps at SS and hold +7.7 ps at FF in both modes; open: the drop (`tool:` row) (top-8: setup +30.6 ps, hold +8.0 ps, with flat timing failing) |
+| Core clock, top | 904.225 ps | release run (commit 0e45209, `runs/release.rst`): SIGNOFF OPEN, 29 checks pass (slack, electrical, clocks, routing, drc, lvs, levels), setup +26.339 ps at SS and hold +5.602 ps at FF in both modes; open: the drop (`tool:` row) (top-9: setup +26.7 ps, hold +7.7 ps) |
 | Lane size | about 22,000 cells | 54,718 cells at synthesis, 9,106 flops, 8,956 um2 of cells on the final layout (lane-13) |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis (tracker-8) |
 | Top size, own logic | about 10,000 cells | 10,921 cells at synthesis, partitions as blocks |
@@ -87,7 +96,7 @@ Base revision, figures from sign-off unless named otherwise:
 | Coverage | 90% of lines and branches | lane 100/100% and final lane 100/100% (sign-off); tracker, top and final top pass sign-off's coverage check in CI |
 | Mutants | 85% of 30, 70% of 20 in control | every drawn mutant caught on the lane, final lane, top and final top (sign-off); tracker in CI |
 | IR drop | 2% a rail, 0.5% inside a partition, 1.5% at the top | lane 0.33% and 0.37% (lane-13), tracker within 0.5% (tracker-8); at the top sign-off reads 1.85% (VDD) and 2.27% (VSS) at u_tracker on top-9 and top-final-3, drawing each partition's current from one node a pin (`tool:` row, tried again in this pass with signoff 1.6d, same figures); our spread-load check (`make check-ir-spread`, own power estimate) reads 0.83% and 0.83% on top-9 and 0.88% and 0.84% on top-final-3, which pass |
-| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | passes on top-9 with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): func SS setup +7.2 ps (inside lane 3) and hold +24.2 ps, func FF hold +6.7 ps, shift SS and FF pass (top-8: SS setup -34.2 ps on the shadow configuration, FF hold -0.4 ps; `runs/top_broadcast.rst`) |
+| Flat timing | every level's netlist and parasitics, func and shift at SS and FF | passes on the release run's base top with its lane and tracker (commit 0e45209): func SS setup +7.2 ps and hold +28.7 ps, func FF hold +5.6 ps, shift SS and FF pass; passes on top-9 with lane-13 and tracker-8 on sign-off's parasitics (`make flat-timing`): func SS setup +7.2 ps (inside lane 3) and hold +24.2 ps, func FF hold +6.7 ps, shift SS and FF pass (top-8: SS setup -34.2 ps on the shadow configuration, FF hold -0.4 ps; `runs/top_broadcast.rst`) |
 
 Final revision (lane: commit 82d1dff's ECO on the flow of commit af568cb; top: top-final-3, flow and ECO of commit fe718c9):
 
@@ -161,14 +170,17 @@ Open (each sign-off item in `signoff/pending` with its figure):
   buffers, reads 57.4% with the same timing and a shorter tree (`runs/lane_closure.rst`, sections Delay cells);
   it is the change for the lane's next build, not taken into this release run's flow, since it restarts both
   partitions and every level after them.
-- Release 1.0 is not made. The clean run of commit 41245dd signed off both partitions and stopped on the base
-  top's ECO (DRT-1231 on a kept register's data pin). The clean run of commit 2b2d6ea signed off the tracker,
-  built the lane and routed the base top's first ECO pass clean with the ECO's new cells padded, and the session
-  ended before the top's sign-off (`runs/release.rst`, section Fourth run). Both revisions from a clean checkout
-  need some 10 hours here, longer than a session; next: incremental routing of the partitions' ECOs (65 new
-  cells in a lane were routed with every net again, 110 minutes). The
-  hand-off of every level and revision is built from the previous pass's layouts (`runs/handoff.rst`), from
-  layouts that no single make run produced; the final top's is from top-final-3, which is not signed off.
+- Release 1.0 is not made. The clean run of commit 2b2d6ea, resumed at commit 0e45209 in the same build folder,
+  has the base revision built and its sign-off run (lane and tracker SIGNOFF PASS, base top SIGNOFF OPEN on the
+  `tool:` row); its final lane's ECO and final top's flow were running at the session's end, and the final
+  top's ECO and sign-off and `make release` remain (`runs/release.rst`). The run was steered by hand twice: the
+  base top's flow in the fourth run, and the last steps of the base top's ECO after the Vt trim stopped on
+  ORD-2018, which the ECO stage retries for its passes but not for the trim (fix not yet in the flow). Both
+  revisions from a clean checkout need some 10 hours here, longer than a session, so the run resumes from its
+  build folder; a trial of the tracker's ECO with incremental routing was stopped for memory in its detailed
+  route's first iteration (11.4 GB, as much as a full route), so its time is not known. The hand-off of both
+  partitions is built from the release run's ECO results; that of the tops and of the final lane is from the
+  previous pass's layouts (`runs/handoff.rst`), and the final top's from top-final-3, which is not signed off.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
   to 1,331 against 655 because the 4-tap resampler's phase at the shifted band follows the fractional position;
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
@@ -178,8 +190,9 @@ Open (each sign-off item in `signoff/pending` with its figure):
   surviving mutants stops with a Yosys assertion, so survivors are judged by reading them; the flat timing check
   leaves out coupling between levels; our spread-load drop uses our own power estimate; the tracker's
   insertion figures are still placement estimates; the final's slip latency check does not exercise the due
-  retard (review row 29); OpenROAD stopped once with ORD-2018 in the final top's second ECO pass, in its
-  multi-threaded arrival search, and the same pass on the same inputs then ran through; hold at SS with the
+  retard (review row 29); OpenROAD stops at random with ORD-2018 in its multi-threaded arrival search (seen in
+  the final top's second ECO pass, the base top's first pass and, in the release run, the base top's Vt trim),
+  and the same step on the same inputs then ran through; hold at SS with the
   partitions' slow views reads each clocked output at its late arrival, about 4% of its clock-to-output
   optimistic, which flat timing covers; the shadow configuration's chain was judged by flat timing, not by a
   slew limit at the partitions' pins, which the views do not carry.
