@@ -256,8 +256,10 @@ run's ECO results: worst slack in the tracker's reports +6.5 ps (func SS setup),
 
 The final lane routed in 2 h 55 min of detailed routing at 20.7 GB beside the base top's ECO and the sign-off
 runs, to no marker (setup -0.95 ps and hold +9.85 ps at global route, 179 hold buffers there; +5.48 ps setup on
-the flow's final report). Its ECO added 184 cells and routes every net again; the final top's flow runs on the
-final lane's routed views.
+the flow's final report). Its ECO added 184 cells (setup +5.48 ps and hold +5.70 ps after repair) and routes
+every net again, which takes some two hours here; it was ended at 23:01, in its detailed route at 16.5 GB, since
+it could not finish within the session and the base top's sign-off and the final top's detailed route needed
+the memory. Make then started no later level. The final top's flow runs on the final lane's routed views.
 
 A trial of the partitions' ECO with incremental routing, as the top's, ran beside this run on a copy of the
 tracker's routed database (``make eco-run LEVEL=rxa_tracker ECO_ROUTE=incremental ECO_PAD_SITES=1``, 4 threads,

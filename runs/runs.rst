@@ -529,7 +529,7 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 19,020 placed cells, 2,513.3 um2 of the top's own cells; 270 cells added in pass 1 and 4 in pass 2
    * - release-4r final lane
      - rxa_lane final of commit 2b2d6ea's flow, the same run
-     - GDS (flow); ECO running at the session's end
+     - GDS (flow); ECO ended in its detailed route (it could not finish within the session)
      - -0.95 at global route, +5.48 on the flow's report
      - 0
      - +9.85 at global route (179 hold buffers there)

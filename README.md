@@ -33,9 +33,9 @@ on the `tool:` row alone, so it is not signed off:
   stopped on OpenROAD's random ORD-2018, and its last steps were run again by hand with make's command lines.
   Make's own run of the top's sign-off was under way when this was written (`build/signoff/status.txt`).
 
-The final revision is not signed off. In the same run the final lane is routed (no marker) and its ECO was
-running at the session's end, and the final top's flow was running on the final lane's routed views. Release
-1.0 is not made. The lane's utilization has a change ready, tried to global route only (57.4% with the same
+The final revision is not signed off. In the same run the final lane is routed to no marker; its ECO, which
+routes every net again (some two hours), was ended in its detailed route since it could not finish within the
+session, and the final top's flow ran on the final lane's routed views. Release 1.0 is not made. The lane's utilization has a change ready, tried to global route only (57.4% with the same
 timing; `runs/lane_closure.rst`), which is not in the flow, since it restarts every level.
 
 Before the release run, the base top of top-9 (flow and ECO of commit fe718c9, on lane-13's and tracker-8's views) gave SIGNOFF OPEN
@@ -172,8 +172,8 @@ Open (each sign-off item in `signoff/pending` with its figure):
   partitions and every level after them.
 - Release 1.0 is not made. The clean run of commit 2b2d6ea, resumed at commit 0e45209 in the same build folder,
   has the base revision built and its sign-off run (lane and tracker SIGNOFF PASS, base top SIGNOFF OPEN on the
-  `tool:` row); its final lane's ECO and final top's flow were running at the session's end, and the final
-  top's ECO and sign-off and `make release` remain (`runs/release.rst`). The run was steered by hand twice: the
+  `tool:` row); the final lane's ECO (ended in the session, see above), the final top's ECO, both final
+  sign-offs and `make release` remain (`runs/release.rst`). The run was steered by hand twice: the
   base top's flow in the fourth run, and the last steps of the base top's ECO after the Vt trim stopped on
   ORD-2018, which the ECO stage retries for its passes but not for the trim (fix not yet in the flow). Both
   revisions from a clean checkout need some 10 hours here, longer than a session, so the run resumes from its
