@@ -259,7 +259,10 @@ runs, to no marker (setup -0.95 ps and hold +9.85 ps at global route, 179 hold b
 the flow's final report). Its ECO added 184 cells (setup +5.48 ps and hold +5.70 ps after repair) and routes
 every net again, which takes some two hours here; it was ended at 23:01, in its detailed route at 16.5 GB, since
 it could not finish within the session and the base top's sign-off and the final top's detailed route needed
-the memory. Make then started no later level. The final top's flow runs on the final lane's routed views.
+the memory. Make then started no later level. The final top's flow, on the final lane's routed views and the base tracker's
+views, reached its final report: setup +14.96 ps and hold -19.13 ps at global route (flow's estimate, no
+overflow), detailed route in 64 minutes at 12.5 GB to no marker, setup +10.73 ps on the final report. Its ECO
+waits for the final lane's ECO result.
 
 A trial of the partitions' ECO with incremental routing, as the top's, ran beside this run on a copy of the
 tracker's routed database (``make eco-run LEVEL=rxa_tracker ECO_ROUTE=incremental ECO_PAD_SITES=1``, 4 threads,

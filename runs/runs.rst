@@ -536,6 +536,15 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 (26.60% of routing resources used)
      - 0 after the flow's detailed route (2 h 55 min, 20.7 GB)
      - 184 cells added by the ECO, every net routed again
+   * - release-4r final top
+     - final top of commit 2b2d6ea's flow on the final lane's routed views, the same run
+     - final report (flow); ECO not run
+     - +14.96 at global route, +10.73 on the flow's report
+     - 0
+     - -19.13 at global route (left to the ECO)
+     - 0 (9.16% of routing resources used)
+     - 0 after the flow's detailed route (64 min, 12.5 GB)
+     - sign-off not run
    * - lane-hb (trial)
      - rxa_lane of commit 2b2d6ea from the clean run's placed database, HB*xp67 delay cells freed for the tree
        stage's hold repair (``lane_hold_cells.patch``)

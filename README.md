@@ -35,7 +35,8 @@ on the `tool:` row alone, so it is not signed off:
 
 The final revision is not signed off. In the same run the final lane is routed to no marker; its ECO, which
 routes every net again (some two hours), was ended in its detailed route since it could not finish within the
-session, and the final top's flow ran on the final lane's routed views. Release 1.0 is not made. The lane's utilization has a change ready, tried to global route only (57.4% with the same
+session, and the final top's flow on the final lane's routed views reached its final report with a clean
+detailed route (setup +10.73 ps on the flow's report; hold is left to its ECO). Release 1.0 is not made. The lane's utilization has a change ready, tried to global route only (57.4% with the same
 timing; `runs/lane_closure.rst`), which is not in the flow, since it restarts every level.
 
 Before the release run, the base top of top-9 (flow and ECO of commit fe718c9, on lane-13's and tracker-8's views) gave SIGNOFF OPEN
