@@ -270,3 +270,10 @@ in a build folder of its own). Its repair matched the release run's ECO (61 cell
 ps after repair), and it padded 62 cells and routed 433 nets again. Its detailed route's first iteration walked
 the whole die and reached 11.4 GB, as much as the tracker's full route, when a guard of ours ended the trial
 with 2.3 GB of the machine's memory left, ten minutes into that iteration. Its time and result are not known.
+
+Make's own run of the base top's sign-off (``signoff-top``, from 22:58, after the partitions' sign-off runs
+again) read every check group that it finished as the run by hand did: ir open on the ``tool:`` row, and
+placement, size, structure, design, grid, equiv, parasitics, electrical, slack, corners, crossings, clocks,
+constrained, exceptions, sdc, coverage, power, gatesim, routing, bench, macros, mutants, rtl and lvs passing. It
+was ended at 00:20 in its drc check (188 of 240 windows done), with the session's end, so make wrote no verdict
+for the top and did not run our checks on it; those are the by-hand runs above, on the same files.

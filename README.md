@@ -31,7 +31,9 @@ on the `tool:` row alone, so it is not signed off:
   Vt, freeze, spread-load drop) pass, and flat timing passes in both modes at SS and FF (setup +7.2 ps, hold
   +5.6 ps at FF). This sign-off ran by hand on the ECO result while make stood stopped: the ECO's Vt trim had
   stopped on OpenROAD's random ORD-2018, and its last steps were run again by hand with make's command lines.
-  Make's own run of the top's sign-off was under way when this was written (`build/signoff/status.txt`).
+  Make's own run of the top's sign-off then read the same on every check group that it finished (ir open,
+  the rest passing, lvs included) and was ended in its drc check at the session's end, before its verdict and
+  before make's own run of our checks on the top.
 
 The final revision is not signed off. In the same run the final lane is routed to no marker; its ECO, which
 routes every net again (some two hours), was ended in its detailed route since it could not finish within the
