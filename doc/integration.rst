@@ -162,16 +162,21 @@ made for the base takes the final without change.
 Revisions
 ---------
 
-The base revision is the one built first. Its lane and tracker give SIGNOFF PASS. Its top (top-9) gives SIGNOFF
-OPEN: it meets setup and hold with the partitions' views, buffers every port, passes flat timing in both modes
-at SS and FF, and only the static drop is open. At both tops the static drop is read by sign-off with each
-partition's current at one node a pin; our own check with the current spread passes.
+Release 1.0 is commit a4fb125 of this repository. Its hand-off views of every level and revision come from its
+release run.
+
+The base revision is the one built first. Its lane and tracker give SIGNOFF PASS and pass the release bars. Its
+top gives SIGNOFF OPEN: it meets setup and hold with the partitions' views (+26.3 ps at SS, +5.6 ps at FF),
+buffers every port, passes drc, lvs and flat timing in both modes at SS and FF, and only the static drop is open.
+At both tops the static drop is read by sign-off with each partition's current at one node a pin (1.85% and
+2.27% against the top's 1.5% share); our own check with the current spread over the partitions' pins passes at
+0.83%. With that row open the tops fail the release bars, so neither revision is signed off as a whole. The
+lane's cell utilization (58.6%) is over our own 58% bound; that bound is ours, not the chip's, and changes no
+view.
 
 The final revision defers each slip to a slip point a quarter of the normal CP into the next symbol of the
 carrier being read (specification, section Final revision). With deferral on, the demodulator's FFT window
 must start more than about 80 NR or 40 LTE samples into the CP, so that a slip never lands in the window. Its
 RTL, models and benches are ``eco/final.patch``, and its lane and top are routed in the base's outline, pins
-and grid. Its lane gives SIGNOFF PASS. Its top (top-final-3) fails sign-off on the clock pin slew of four leaf
-buffers at FF (0.3278 ns against 0.32 ns), which a change to the top's clock tree addresses but which has not been
-signed off again, and flat timing misses hold at FF by 3.7 ps on two paths from the ``scan_in`` ports. The tracker
-is the same in both revisions.
+and grid. Its lane gives SIGNOFF PASS, with its outline, pins and pin order checked against the base lane, and
+passes the release bars. FINALTOP The tracker is the same in both revisions.

@@ -277,3 +277,60 @@ placement, size, structure, design, grid, equiv, parasitics, electrical, slack, 
 constrained, exceptions, sdc, coverage, power, gatesim, routing, bench, macros, mutants, rtl and lvs passing. It
 was ended at 00:20 in its drc check (188 of 240 windows done), with the session's end, so make wrote no verdict
 for the top and did not run our checks on it; those are the by-hand runs above, on the same files.
+
+Fifth run, resumed
+------------------
+
+The machine and its build folder stayed again. The release checkout moved to commit a4fb125, whose changes
+since 0e45209 are records and ``signoff/pending`` only (``Makefile``, ``mk/`` and ``flow/`` unchanged), and
+``make -j 4 signoff`` ran in the same build folder from 00:39. It kept every stage, ECO and view whose inputs'
+content was unchanged (both partitions, the base top's ECO, the final lane's flow and routed views), ran the
+sign-off of every base level and our checks on them, and ran the final lane's ECO from its start.
+
+Make's own verdicts for the base revision (``build/signoff/status.txt``):
+
+.. code-block:: text
+
+   pass  signoff rxa_lane          SIGNOFF PASS rxa_lane-base: 29 passed (setup +7.151 ps SS, hold +2.850 ps FF)
+   pass  scan flush, clocks, vt, freeze rxa_lane
+   FAIL  utilization rxa_lane      utilization 0.586, limit 0.580, target 0.52 (base)   (listed)
+   pass  signoff rxa_tracker       SIGNOFF PASS rxa_tracker-base: 29 passed (setup +5.497 ps SS, hold +3.900 ps FF)
+   pass  scan flush, clocks, vt, utilization rxa_tracker
+   pass  signoff rxa               SIGNOFF OPEN rxa-base: 29 passed, open ir (tool: row)
+                                   setup +26.339 ps SS, hold +5.602 ps FF, drc 0, router violations 0
+   pass  reset-x, uplink-stages, slip-latency
+   pass  scan flush, channels, vt, freeze, ir spread rxa
+   pass  flat timing rxa           func SS setup +7.2 ps, hold +28.7 ps; func FF hold +5.6 ps;
+                                   shift SS and FF pass
+
+Make's top sign-off read the same figures as the by-hand run of the fourth run, resumed, on the same files, and
+its drc finished this time (240 windows, no violation). ``signoff`` counts an OPEN verdict as a pass of the
+run, so ``status.txt`` carries ``pass`` for the top; its report gives SIGNOFF OPEN.
+
+The final lane's ECO, as make runs it on the final lane routed in the fourth run: one pass added 184 cells and
+moved or resized one (hold -1.96 ps before repair, 169 endpoints under its 5 ps floor, +5.70 ps after), and
+routed every net again in 2 h 33 min (peak 21.6 GB; markers 17,009, 1,869, 1,085, 35, 11, 11 and 0 after its
+seven iterations), for setup +3.12 ps and hold +1.41 ps on its own extraction; the Vt trim swapped no cell. It
+ended at 03:37. Its sign-off and our checks:
+
+.. code-block:: text
+
+   pass  signoff rxa_lane_final    SIGNOFF PASS rxa_lane-final: 30 passed (setup +4.434 ps SS, hold +1.415 ps FF)
+   pass  scan flush, clocks, vt, utilization, freeze rxa_lane_final
+         clocks  insertion 310.7 ps SS, 192.8 ps FF from the port; port skew 23.2 ps; pin slew 53.6 ps TT
+         utilization 0.613, limit 0.620, target 0.56 (final); Vt SLVT 0.9%
+
+These are final-2's figures to the last digit.
+
+Release bars
+~~~~~~~~~~~~
+
+Each level's ``signoff run signoff/LEVEL.toml --release`` ran with ``make release``'s command line and output
+folder (``build/release/LEVEL``), started by a script of ours as soon as make had run that level's sign-off and
+our checks, beside make's later levels, rather than by ``make release`` after the whole run:
+
+.. code-block:: text
+
+   rxa_lane: SIGNOFF PASS rxa_lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   rxa_tracker: SIGNOFF PASS rxa_tracker-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   rxa_lane_final: SIGNOFF PASS rxa_lane-final: 30 passed; not applicable: antenna, rebuilt, levels, faults

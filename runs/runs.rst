@@ -545,6 +545,27 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 (9.16% of routing resources used)
      - 0 after the flow's detailed route (64 min, 12.5 GB)
      - sign-off not run
+   * - release-5 base
+     - lane, tracker and base top of the same clean run, resumed at commit a4fb125 (flow of 2b2d6ea); every
+       stage, ECO and view kept
+     - sign-off and our checks by make; release bars
+     - lane +7.151, tracker +5.497, top +26.339 (sign-off, SS)
+     - 0
+     - lane +2.850, tracker +3.900, top +5.602 (sign-off, FF)
+     - 0 at global route
+     - drc 0 at every level
+     - lane and tracker SIGNOFF PASS and release bars pass; top SIGNOFF OPEN (ir, tool: row); our checks pass but
+       the lane's utilization (58.6%); flat timing passes
+   * - release-5 final lane
+     - rxa_lane final, the same run: ECO on the routed final lane of the fourth run
+     - GDS after ECO (one pass; 184 cells added, every net routed again in 2 h 33 min at 21.6 GB peak)
+     - +4.434 (sign-off, SS); +3.12 after the ECO on the flow's extraction
+     - 0
+     - +1.415 (sign-off, FF)
+     - 0
+     - 0 after the ECO's detailed route; drc 0
+     - SIGNOFF PASS (29 checks, [frozen] against the base lane) and release bars pass, the figures of final-2
+       to the last digit; 9,373.9 um2 of cells, 61.3% (our check, PASS against 62%)
    * - lane-hb (trial)
      - rxa_lane of commit 2b2d6ea from the clean run's placed database, HB*xp67 delay cells freed for the tree
        stage's hold repair (``lane_hold_cells.patch``)
