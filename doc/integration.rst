@@ -179,4 +179,5 @@ carrier being read (specification, section Final revision). With deferral on, th
 must start more than about 80 NR or 40 LTE samples into the CP, so that a slip never lands in the window. Its
 RTL, models and benches are ``eco/final.patch``, and its lane and top are routed in the base's outline, pins
 and grid. Its lane gives SIGNOFF PASS, with its outline, pins and pin order checked against the base lane, and
-passes the release bars. FINALTOP The tracker is the same in both revisions.
+passes the release bars. Its top, rebuilt in the release run with the top's current clock tree and ECO, had not
+been judged by sign-off at the time of this record (README). The tracker is the same in both revisions.
