@@ -92,6 +92,12 @@ LEVEL=rxa_tracker`` and ``LEVEL=rxa_lane`` in the release checkout). Worst slack
      - +1.4
      - +4,098.7
      - +1.4
+   * - rxa, final top (release run)
+     - +14.1
+     - +27.2
+     - +7.6
+     - +3,333.6
+     - +7.6
 
 The lane's figures equal lane-13's. The tracker's differ from tracker-8 ECO 2's (+9.1, +13.6, +4.7), since the
 release run's tracker is the clean run's own layout; sign-off reads it at +5.497 ps and +3.900 ps.
@@ -100,4 +106,5 @@ The base top's hand-off was built from the same run's ECO result at commit a4fb1
 in the release checkout, 4 minutes), on the partitions' views that its ECO read. Its setup at SS and hold at FF
 equal the top's sign-off (+26.339 ps and +5.602 ps). The final lane's (``make handoff LEVEL=rxa_lane VARIANT=final``,
 15 minutes) reads hold at FF as its sign-off does (+1.415 ps) and setup at SS 1.5 ps below it (+4.434 ps), on
-the flow's extraction.
+the flow's extraction. The final top's (``make handoff LEVEL=rxa VARIANT=final``, 9 minutes) was built from
+its ECO result as soon as make had written it, before its sign-off.

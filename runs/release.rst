@@ -334,3 +334,20 @@ our checks, beside make's later levels, rather than by ``make release`` after th
    rxa_lane: SIGNOFF PASS rxa_lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    rxa_tracker: SIGNOFF PASS rxa_tracker-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    rxa_lane_final: SIGNOFF PASS rxa_lane-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The final top's ECO, as make runs it on the views of the final lane's ECO result, the first final top built
+with the top's leaf split at 60 ps and its 20 ps hold floor on the pins fed from input ports (commit 2400be7):
+
+.. code-block:: text
+
+   ECO pass 1 on 6_0_eco                          hold before repair -15.50 ps, after +10.02 ps
+   ECO: ingress over the tracker, 25 buffers moved into the channel
+   ECO: 460 cells added, 3 cells moved or resized; 463 padded by one site on each side
+   ECO: 1632 nets routed again                     markers 2389, 237, 194, 17, 2, 2, 0; 58 min
+   worst slack max 14.67  worst slack min -4.83    (pass 1's own extraction)
+   ECO pass 2: 16 cells added, 72 nets routed again; markers 60, 61, 2, 2, 0; 49 min
+   worst slack max 14.11  worst slack min 7.42
+   ECO pass 3: no data pin under 5 ps and no setup miss on the routed extraction, nothing written
+   Vt trim: 0 cells swapped                        setup +14.11 ps, hold +7.65 ps
+
+The trim ran through on its first try this time. The ECO ended at 05:44, the GDS merge with it.
