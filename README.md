@@ -11,9 +11,9 @@ in the base's outline, pins, macro placement and grid.
 <img src="runs/rxa_6_final.png" width="450" alt="rxa routed">
 
 *The base top of the release run after its ECO, with the four lanes along the north edge and the tracker in the
-south band. The release run's other layouts: `runs/rxa_lane_6_final.png` (lane),
-`runs/rxa_lane_final_6_final.png` (final lane) and `runs/rxa_tracker_6_final.png` (tracker);
-`runs/rxa_final_6_final.png` is still the final top of top-final-2.*
+south band. The release run's other layouts: `runs/rxa_final_6_final.png` (final top),
+`runs/rxa_lane_6_final.png` (lane), `runs/rxa_lane_final_6_final.png` (final lane) and
+`runs/rxa_tracker_6_final.png` (tracker).*
 
 ## Release 1.0
 
@@ -23,8 +23,8 @@ resumed at commits 0e45209 and a4fb125, which change no flow file (`Makefile`, `
 `final-report` target, and then `signoff run --release` on every level and revision. It resumed in its build
 folder because a clean build of both revisions takes longer than a session here, and it was steered by hand
 twice, for OpenROAD's random ORD-2018 stop in the base top's Vt trim and for memory (`runs/release.rst`). At
-this commit the run had judged the base revision and the final lane; the final top's ECO was still running,
-and its sign-off, checks and release bars are not yet recorded.
+this commit the run had judged the base revision and the final lane and built the final top; the final top's
+sign-off, checks and release bars are not yet recorded.
 
 **The design is not signed off.** Both partitions and the final lane give SIGNOFF PASS, and pass the release
 bars. The base top gives SIGNOFF OPEN on one row, the static IR drop, which sign-off reads with each partition's
@@ -70,7 +70,7 @@ serves both.
 | Final lane utilization | 56% (plan), within our 62% bound | 61.3% on the final layout, 9,373.9 um2 of cells (our check) |
 | Final lane clocks | as the base | insertion 310.7 ps at SS and 192.8 ps at FF from the port, port skew 23.2 ps at SS, clock pin slew 53.6 ps at TT (our check) |
 | Final lane macros, grid, Vt, drop | the base's; SLVT at most 25%; 0.5% | `make check-freeze` passes; SLVT 0.9%; drop 0.33% and 0.31% (sign-off) |
-| Final top | SIGNOFF PASS | not yet judged at this commit: its ECO was running by make on the final lane's ECO views. Pass 1 added 460 cells and routed 1,632 nets again to no marker (setup +14.67 ps, hold -4.83 ps on the pass's extraction); pass 2 added 16 cells. Its sign-off, our checks, flat timing and release bars follow (`runs/release.rst`) |
+| Final top | SIGNOFF PASS | not yet judged at this commit. Its ECO by make on the final lane's ECO views added 476 cells in two passes and routed them to no marker (setup +14.11 ps, hold +7.65 ps on its own extraction; hand-off reports +14.1 ps and +7.6 ps). Its sign-off, our checks, flat timing and release bars were running (`runs/release.rst`) |
 | Final top [frozen] | outline, pins and pin order of the base top | judged by its sign-off, not yet run |
 
 RTL freeze: the base RTL is that of commit 6027e28 with two later changes, the decimator's oscillator turn for
