@@ -334,6 +334,11 @@ our checks, beside make's later levels, rather than by ``make release`` after th
    rxa_lane: SIGNOFF PASS rxa_lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    rxa_tracker: SIGNOFF PASS rxa_tracker-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    rxa_lane_final: SIGNOFF PASS rxa_lane-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   rxa: SIGNOFF FAIL rxa-base (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars a pending row does not count, so the base top's static drop, the ``tool:`` row (1.8489%
+and 2.2653%, the same figures), fails it; every other check passes, as in its sign-off. The base top's bars ran
+from 03:37 to 06:05, beside the final revision's runs.
 
 The final top's ECO, as make runs it on the views of the final lane's ECO result, the first final top built
 with the top's leaf split at 60 ps and its 20 ps hold floor on the pins fed from input ports (commit 2400be7):

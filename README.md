@@ -42,7 +42,7 @@ Base revision, release run (commit a4fb125), figures from sign-off unless named 
 |---|---|---|
 | Lane | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars pass; setup +7.151 ps at SS, hold +2.850 ps at FF, both modes |
 | Tracker | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars pass; setup +5.497 ps at SS, hold +3.900 ps at FF |
-| Top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (slack, electrical, clocks, routing, drc, lvs, levels), open the drop (`tool:` row); setup +26.339 ps at SS, hold +5.602 ps at FF in both modes; release bars fail on that row alone |
+| Top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (slack, electrical, clocks, routing, drc, lvs, levels), open the drop (`tool:` row); setup +26.339 ps at SS, hold +5.602 ps at FF in both modes; release bars fail on that row alone (SIGNOFF FAIL, 29 passed, failed: ir) |
 | Lane throughput | 614.4 Msps per lane | 615.08 Msps in sign-off's goal, 614.40 Msps in `rxa_tb +test=workload` |
 | Core clock | 904.225 ps | met at every level, as above |
 | Lane size | about 22,000 cells | 54,718 cells at synthesis, 9,106 flops, 8,956 um2 of cells on the final layout |
