@@ -29,7 +29,8 @@ HOOKS_2_1_floorplan = flow/$(LEVEL)/config.mk flow/common/asap7.mk flow/common/s
 HOOKS_2_4_floorplan_pdn = flow/common/pdn_partition.tcl flow/common/check_supply.tcl
 HOOKS_3_1_place_gp_skip_io = flow/common/scan_stitch.tcl
 HOOKS_3_2_place_iop = $(wildcard flow/$(LEVEL)/pins.tcl)
-HOOKS_4_1_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/wire_rc.tcl flow/common/scan_reorder.tcl
+HOOKS_4_1_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/wire_rc.tcl flow/common/scan_reorder.tcl \
+  $(wildcard flow/$(LEVEL)/tree.tcl)
 HOOKS_5_1_grt = flow/common/asap7_route.mk
 HOOKED = 2_1_floorplan 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 4_1_cts 5_1_grt
 

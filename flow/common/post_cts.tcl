@@ -175,7 +175,22 @@ set ::clock_tree_built 1
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 read_sdc $::env(RXA_SDC)
-repair_timing_helper
+# HOLD BUFFERS
+# Hold repair takes the buffer with the most hold delay per area among those free to use, which the platform's
+# list leaves as BUFx2. HOLD_BUFFER_CELLS, where a level's tree.tcl names it, frees those cells (the HB*xp67 cells)
+# for the hold repair alone: setup repair runs first without them, and they are barred again afterwards.
+if {[info exists ::env(HOLD_BUFFER_CELLS)] && $::env(HOLD_BUFFER_CELLS) ne ""} {
+  set hold_cells [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+  if {[llength $hold_cells] == 0} {
+    utl::error FLW 925 "HOLD_BUFFER_CELLS $::env(HOLD_BUFFER_CELLS) names no library cell."
+  }
+  repair_timing_helper -setup
+  unset_dont_use $hold_cells
+  repair_timing_helper -hold
+  set_dont_use $hold_cells
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
