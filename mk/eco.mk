@@ -56,7 +56,9 @@ ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_CLOCK_UPSIZE) $(ECO_SPLIT_LOADS) $(ECO_RO
   $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(NUM_CORES) $(DONT_USE)
 ECO_STAMP = $(ECO_RESULTS)/eco.inputs
 ECO_LOGS = $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)
-# Runs of a pass that stops with DRT-1231 (flow/common/eco_pass.sh)
+# Runs of a pass that stops with DRT-1231 (flow/common/eco_pass.sh). The Vt trim after the passes is run again on
+# OpenROAD's random ORD-2018, as a pass is, up to three runs: it stopped the base top's trim once in the release
+# run, and the same step on the same inputs then ran through.
 ECO_ACCESS_TRIES ?= 3
 
 .PHONY: eco eco-run
@@ -89,7 +91,15 @@ eco-run:
 	    ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
 	    ECO_PAD_SITES=$(ECO_PAD_SITES) || exit 1; \
 	done
-	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)
+	@for try in 1 2 3; do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim \
+	    ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN) && break; \
+	  if [ $$try -lt 3 ] && grep -q "ERROR ORD-2018" $(ECO_LOGS)/6_0_trim.log; then \
+	    echo "ECO trim: OpenROAD stopped with ORD-2018, run again"; \
+	  else \
+	    echo "ECO trim failed on try $$try (log $(ECO_LOGS)/6_0_trim.log)"; exit 1; \
+	  fi; \
+	done
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 	@test -s $(ECO_RESULTS)/6_final.gds
