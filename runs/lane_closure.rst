@@ -162,3 +162,19 @@ is built on commit 2b2d6ea's flow, and a changed tree stage restarts both partit
 some 10 hours here. Routing, the ECO and sign-off on it are not run, and its effect on the tracker (which
 shares the tree stage and passes our bound at 57.2%) is not measured. The lane's utilization stays listed at
 58.6% for the release run.
+
+The change in the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the release run, the change went into the flow for the lane alone: ``flow/rxa_lane/tree.tcl`` sets
+``CTS_ROOT_BUFFER`` to BUFx12 and ``HOLD_BUFFER_CELLS`` to the HB*xp67 cells, ``flow/common/pre_cts.tcl``
+sources a level's ``tree.tcl`` where one exists, and that file is one of the tree stage's hooks, so a change to
+it restarts the lane at its clock tree. The tracker has no ``tree.tcl`` and keeps BUFx24 at its root and
+BUFx2 for hold; its tree stage runs again on its next build only because the common hooks' text changed.
+
+The lane's tree stage and global route, run again with the committed files from the same placed database at 4
+threads (``make global-route LEVEL=rxa_lane``), gave the second trial's figures to the last digit: 1,223 hold
+insertions after the tree and 33 after global routing, setup -1.59 ps (TNS -2.10 ps) on the flow's estimate,
+60,157 cells and 8,826.5 um2 of cells, 57.4% on our utilization check (PASS). Routing, the ECO and sign-off on
+it are not run; its detailed route needs some 20 GB, which the release run's final lane ECO held at the same
+time.
