@@ -175,6 +175,7 @@ BUFx2 for hold; its tree stage runs again on its next build only because the com
 The lane's tree stage and global route, run again with the committed files from the same placed database at 4
 threads (``make global-route LEVEL=rxa_lane``), gave the second trial's figures to the last digit: 1,223 hold
 insertions after the tree and 33 after global routing, setup -1.59 ps (TNS -2.10 ps) on the flow's estimate,
-60,157 cells and 8,826.5 um2 of cells, 57.4% on our utilization check (PASS). Routing, the ECO and sign-off on
-it are not run; its detailed route needs some 20 GB, which the release run's final lane ECO held at the same
-time.
+60,157 cells and 8,826.5 um2 of cells, 57.4% on our utilization check (PASS). Its detailed route, started
+beside the release run at 4 threads and the lowest priority, was ended by our memory guard 22 minutes into its
+first iteration (13.3 GB), when the final top's ECO and three sign-off runs took the machine's free memory down to
+2.4 GB. Routing, the ECO and sign-off on it are not run.
