@@ -31,8 +31,8 @@ bars. The base top gives SIGNOFF OPEN on one row, the static IR drop, which sign
 whole current drawn from one node a supply pin (1.85% on VDD and 2.27% on VSS at u_tracker against 1.5%); that
 row is a `tool:` row, and our own check with the current spread over the partitions' pins stands in and passes
 (0.83%). With that row open, the top fails the release bars. Our own lane utilization check reads 58.6% against
-our 58% bound (listed; a change to the lane's tree stage that reads 57.4% at global route waits until the
-release run is complete, since it restarts both partitions).
+our 58% bound (listed; a change to the lane's tree stage that reads 57.4% at global route is in the flow
+after release 1.0 and not yet built to sign-off).
 
 ## Targets and results
 
@@ -106,9 +106,10 @@ Open (each sign-off item in `signoff/pending` with its figure):
 - Lane utilization 58.6% in release 1.0 against our 58% bound, after five attempts (lane-10 61.0%, lane-12
   58.8%, lane-13 58.6%, two trials to global route at 58.2% and 57.4%; `runs/lane_closure.rst`, sections Delay
   cells): BUFx12 for the tree builder's root and fan-out buffers and the HB*xp67 delay cells for the tree
-  stage's hold repair read 57.4% with the same timing. That change, and a retry of the ECO stage's Vt trim on
-  OpenROAD's random ORD-2018, go into the flow once the release run is complete, since both restart levels
-  that the run keeps.
+  stage's hold repair read 57.4% with the same timing. That change (`flow/rxa_lane/tree.tcl`) and a retry of
+  the ECO stage's Vt trim on OpenROAD's random ORD-2018 are in the flow after release 1.0 (merge commit
+  6fd9a17); they restart both partitions at their trees and every ECO, and no level has been built with them to
+  sign-off. A resumed release run of release 1.0 must therefore use commit a4fb125.
 - The release run was steered by hand twice (`runs/release.rst`): the base top's flow in the fourth run, and
   the last steps of the base top's ECO after its Vt trim stopped on ORD-2018. A clean build of both revisions
   takes longer than a session here, so the run resumed three times in its build folder. Incremental routing of the
