@@ -90,6 +90,24 @@ if {$::env(VIEW_SHARED)} {
   if {![regsub {\n    LAYER M6 ;\n(     RECT [^\n]*\n)+} $text "\n" text]} {
     utl::error FLW 961 "The abstract of $design has no M6 obstruction to leave out."
   }
+  # Each remaining obstruction covers the partition's whole outline. The bloated bound of the occupied shapes
+  # follows the wiring: when the final lane's ECO of the release run routed every net again, it moved 48 nm west
+  # (0.181 to 0.133 um), and the final top, made with the abstract of the routed database before the ECO, failed
+  # sign-off's macros check against the abstract of the ECO's result. The outline does not move.
+  set die [$block getDieArea]
+  set unit [$block getDbUnitsPerMicron]
+  set outline [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $unit}] \
+    [expr {double([$die yMin]) / $unit}] [expr {double([$die xMax]) / $unit}] [expr {double([$die yMax]) / $unit}]]
+  set obs [string first "\n  OBS\n" $text]
+  if {$obs < 0} {
+    utl::error FLW 982 "The abstract of $design has no obstruction section."
+  }
+  set head [string range $text 0 $obs]
+  set tail [string range $text [expr {$obs + 1}] end]
+  set end [string first "\n  END\n" $tail]
+  set section [string range $tail 0 $end]
+  regsub -all {\n     RECT [^\n]*} $section "\n$outline" section
+  set text "$head$section[string range $tail [expr {$end + 1}] end]"
   set channel [open $views/$design.lef w]
   puts -nonewline $channel $text
   close $channel
