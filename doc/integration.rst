@@ -179,5 +179,10 @@ carrier being read (specification, section Final revision). With deferral on, th
 must start more than about 80 NR or 40 LTE samples into the CP, so that a slip never lands in the window. Its
 RTL, models and benches are ``eco/final.patch``, and its lane and top are routed in the base's outline, pins
 and grid. Its lane gives SIGNOFF PASS, with its outline, pins and pin order checked against the base lane, and
-passes the release bars. Its top, rebuilt in the release run with the top's current clock tree and ECO, had not
-been judged by sign-off at the time of this record (README). The tracker is the same in both revisions.
+passes the release bars. Its top meets setup and hold with the partitions' views (+14.1 ps at SS, +7.6 ps at
+FF in its hand-off reports), passes flat timing, clocks, electrical, lvs and the [frozen] outline, pins and pin
+order against the base top, and has the base top's static drop row open. It fails sign-off's macros check: it
+was made with the lane abstract written before the lane's ECO, whose obstructions reach 48 nm less far west
+than those of the ECO's result, so the final top is not signed off. The pins, outline and macro locations are
+the base's, so a chip floorplan made for the base takes the final without change. The tracker is the same in
+both revisions.

@@ -356,3 +356,42 @@ with the top's leaf split at 60 ps and its 20 ps hold floor on the pins fed from
    Vt trim: 0 cells swapped                        setup +14.11 ps, hold +7.65 ps
 
 The trim ran through on its first try this time. The ECO ended at 05:44, the GDS merge with it.
+
+The final top's sign-off by make (``signoff run signoff/rxa_final.toml -j 6``, from 05:46) read every group
+but drc by 06:28:
+
+.. code-block:: text
+
+   PASS  size, structure, equiv, placement, frozen, design, crossings, grid, parasitics, electrical, slack,
+         corners, clocks, exceptions, constrained, sdc, bench, coverage, routing, gatesim, power, mutants, rtl, lvs
+   FAIL  macros   fail lef/rxa_lane: 9 differences from the LEF that the layout was made with: the obstructions
+                  on LVTN, LVTP, SLVTN, SLVTP, M1 and 4 more
+   OPEN  ir       drop/VDD 1.8493 %, drop/VSS 2.2659 % at u_tracker (at most 1.5)   [tool: row]
+
+Electrical, clocks and [frozen] (outline, pins and pin order against the base top) pass: the leaf split at 60 ps
+and the branch buffers moved to their loads cured the clock pin slew that failed top-final-3 and top-final-4.
+The macros miss is new. The top's flow, which starts beside the lane's ECO, reads the abstract of the final
+lane's routed database (``views_routed``); its ECO and sign-off read the views of the ECO's result. Both
+abstracts obstruct every occupied layer over the bound of the occupied shapes, and the ECO, which routed every
+net again, moved that bound's west edge from 0.181 to 0.133 um on all nine layers; the pins are the same. In
+the base, the lane's ECO left the bound where it was, and the base top passes the same check. The abstracts now
+obstruct the partition's whole outline (``flow/common/write_views.tcl``, after this release), which no ECO
+moves; the miss stays listed for release 1.0 (``signoff/pending``), since the final top would have to be built
+again on the new abstract. The drc of the merged layout judges the real shapes in that 48 nm strip.
+
+Our checks and flat timing on the final top ran by hand with the commands of ``make signoff-top-final``, beside
+its sign-off's drc, so that they were read before the session's end (make runs them again after the sign-off):
+
+.. code-block:: text
+
+   pass  reset-x-final, uplink-stages-final, slip-latency-final
+   pass  scan flush, channels (gaps 3.98 to 4.03 um, channel 12.0 um), Vt (SLVT 6.9% of 19,528 cells), freeze
+   pass  ir spread                 VDD 0.88% at u_lane3, VSS 0.84% at u_lane0 (limit 1.5%; point loads 1.98% and 2.43%)
+   FLAT TIMING PASS func SS: setup_wns_ps=13.5 hold_wns_ps=27.2
+   FLAT TIMING PASS func FF: setup_wns_ps=227.3 hold_wns_ps=2.2
+   FLAT TIMING PASS shift SS: setup_wns_ps=3333.6 hold_wns_ps=27.2
+   FLAT TIMING PASS shift FF: setup_wns_ps=3711.1 hold_wns_ps=2.2
+
+Flat timing now passes on the final top too: the hold miss of top-final-3 at FF (-3.7 ps from ``scan_in[3]`` and
+``scan_in[0]`` into the loop filters' scan inputs) is gone with the ECO's 20 ps floor on pins fed from input ports
+(commit 2400be7), and its ``signoff/pending`` row is taken out.

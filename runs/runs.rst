@@ -566,6 +566,16 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 after the ECO's detailed route; drc 0
      - SIGNOFF PASS (29 checks, [frozen] against the base lane) and release bars pass, the figures of final-2
        to the last digit; 9,373.9 um2 of cells, 61.3% (our check, PASS against 62%)
+   * - release-5 final top
+     - final top of the same run, on the views of the final lane's ECO result
+     - GDS after ECO (three passes, 476 cells added); sign-off by make; our checks and flat timing by hand
+     - +14.11 on the ECO's extraction, +14.1 in the hand-off report (SS)
+     - 0
+     - -15.50 before and +10.02 after repair in pass 1, +7.65 after the ECO; +7.6 in the hand-off report (FF)
+     - 0 at global route
+     - 0 after each ECO pass; sign-off drc still running at the time of this record
+     - SIGNOFF FAIL on macros (lane abstract moved 48 nm by the lane's ECO, listed), ir open (tool: row); clocks,
+       electrical, slack and [frozen] pass; our checks and flat timing pass (func FF hold +2.2 ps)
    * - lane-hb (trial)
      - rxa_lane of commit 2b2d6ea from the clean run's placed database, HB*xp67 delay cells freed for the tree
        stage's hold repair (``lane_hold_cells.patch``)

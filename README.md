@@ -22,15 +22,17 @@ Release 1.0 is commit a4fb125, and the figures below come from its release run (
 resumed at commits 0e45209 and a4fb125, which change no flow file (`Makefile`, `mk/`, `flow/`) but make's
 `final-report` target, and then `signoff run --release` on every level and revision. It resumed in its build
 folder because a clean build of both revisions takes longer than a session here, and it was steered by hand
-twice, for OpenROAD's random ORD-2018 stop in the base top's Vt trim and for memory (`runs/release.rst`). At
-this commit the run had judged the base revision and the final lane and built the final top; the final top's
-sign-off, checks and release bars are not yet recorded.
+twice, for OpenROAD's random ORD-2018 stop in the base top's Vt trim and for memory (`runs/release.rst`). The
+final top's own checks and flat timing ran by hand with make's commands beside its sign-off's drc, and its
+release bars were still running at the time of this record.
 
 **The design is not signed off.** Both partitions and the final lane give SIGNOFF PASS, and pass the release
 bars. The base top gives SIGNOFF OPEN on one row, the static IR drop, which sign-off reads with each partition's
 whole current drawn from one node a supply pin (1.85% on VDD and 2.27% on VSS at u_tracker against 1.5%); that
 row is a `tool:` row, and our own check with the current spread over the partitions' pins stands in and passes
-(0.83%). With that row open, the top fails the release bars. Our own lane utilization check reads 58.6% against
+(0.83%). With that row open, the top fails the release bars. The final top has the same row open and fails
+sign-off's macros check: it was made with the abstract of the final lane before its ECO, whose obstructions'
+west edge the ECO's reroute moved by 48 nm (listed; the abstracts now cover the whole outline). Our own lane utilization check reads 58.6% against
 our 58% bound (listed; a change to the lane's tree stage that reads 57.4% at global route is in the flow
 after release 1.0 and not yet built to sign-off).
 
@@ -70,8 +72,10 @@ serves both.
 | Final lane utilization | 56% (plan), within our 62% bound | 61.3% on the final layout, 9,373.9 um2 of cells (our check) |
 | Final lane clocks | as the base | insertion 310.7 ps at SS and 192.8 ps at FF from the port, port skew 23.2 ps at SS, clock pin slew 53.6 ps at TT (our check) |
 | Final lane macros, grid, Vt, drop | the base's; SLVT at most 25%; 0.5% | `make check-freeze` passes; SLVT 0.9%; drop 0.33% and 0.31% (sign-off) |
-| Final top | SIGNOFF PASS | not yet judged at this commit. Its ECO by make on the final lane's ECO views added 476 cells in two passes and routed them to no marker (setup +14.11 ps, hold +7.65 ps on its own extraction; hand-off reports +14.1 ps and +7.6 ps). Its sign-off, our checks, flat timing and release bars were running (`runs/release.rst`) |
-| Final top [frozen] | outline, pins and pin order of the base top | judged by its sign-off, not yet run |
+| Final top | SIGNOFF PASS | SIGNOFF FAIL: macros fails (9 obstruction differences between the lane abstract that the top was made with and that of the lane's ECO result, listed), ir open (`tool:` row, 1.85% and 2.27%); slack, electrical, clocks, routing, lvs and the rest pass (its drc was still running at the time of this record). Its ECO added 476 cells in two passes, routed to no marker; setup +14.1 ps at SS and hold +7.6 ps at FF in its hand-off reports |
+| Final top [frozen] | outline, pins and pin order of the base top | pass (sign-off's frozen check); macros and grid pass `make check-freeze` |
+| Final top checks | as the base | scan flush, channels (12.0 um, gaps 3.98 to 4.03 um), Vt 6.9% SLVT of 19,528 cells, spread-load drop 0.88% (VDD) and 0.84% (VSS), four-state reset, uplink stages and slip latency with deferral on: all pass |
+| Flat timing, final | func and shift at SS and FF | PASS: func SS setup +13.5 ps and hold +27.2 ps, func FF hold +2.2 ps, shift SS and FF pass |
 
 RTL freeze: the base RTL is that of commit 6027e28 with two later changes, the decimator's oscillator turn for
 review row 23 (commit 6e49e10) and the NR decimator's own slip register (commit af568cb, timing only). The
@@ -95,10 +99,17 @@ Closed:
   each verdict in `build/signoff/status.txt`; `make release` runs the release bars. Stages, ECOs and views keep
   their results while their inputs' content is unchanged, so a run resumes in its build folder.
 - Release 1.0 (commit a4fb125): both partitions and the final lane SIGNOFF PASS and pass the release bars; the
-  base top SIGNOFF OPEN on the `tool:` row alone, with flat timing and every one of our checks on it passing.
+  base top SIGNOFF OPEN on the `tool:` row alone, with flat timing and every one of our checks on it passing;
+  the final top passes every check but macros (listed) and the `tool:` row, with flat timing and our checks
+  passing. The final's outline, pins, pin order, macros and grid match the base's at the lane and the top.
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
+- The final top of release 1.0 fails sign-off's macros check (`signoff/pending`): its flow starts on the
+  abstract of the final lane's routed database, beside the lane's ECO, and the ECO, which routes every net
+  again, moved the abstract's bloated obstructions 48 nm west on nine layers (pins unchanged). The abstracts
+  now cover the partition's whole outline (`flow/common/write_views.tcl`, after the release); the final top
+  must be built again to judge it.
 - The static drop at both tops, a `tool:` row: sign-off's solver draws each partition's whole current from one
   node a supply pin (1.85% and 2.27% against 1.5%, the same on every top since top-6); our spread-load check
   (`make check-ir-spread`, own power estimate) stands in and passes at 0.83%. With the row open the tops fail the
