@@ -395,3 +395,13 @@ its sign-off's drc, so that they were read before the session's end (make runs t
 Flat timing now passes on the final top too: the hold miss of top-final-3 at FF (-3.7 ps from ``scan_in[3]`` and
 ``scan_in[0]`` into the loop filters' scan inputs) is gone with the ECO's 20 ps floor on pins fed from input ports
 (commit 2400be7), and its ``signoff/pending`` row is taken out.
+
+Its drc then passed (240 windows, 0 violations), and make wrote the verdict at 07:52:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rxa-final (not signed off): 29 passed; failed: macros; open: ir; not applicable: antenna, rebuilt, faults
+   setup +14.108 ps at SS, hold +7.645 ps at FF, drc 0, router violations 0, port skew 13.2 ps, 19,528 placed cells
+
+Make then ran our checks on the final top again after the verdict; its release bars (``build/release/rxa_final``)
+were still in their drc at the time of this record, and cannot pass with macros failing.

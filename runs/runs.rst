@@ -569,11 +569,11 @@ timing at placement. Cells are the placed instance count without taps and other 
    * - release-5 final top
      - final top of the same run, on the views of the final lane's ECO result
      - GDS after ECO (three passes, 476 cells added); sign-off by make; our checks and flat timing by hand
-     - +14.11 on the ECO's extraction, +14.1 in the hand-off report (SS)
+     - +14.108 (sign-off, SS); +14.11 on the ECO's extraction
      - 0
-     - -15.50 before and +10.02 after repair in pass 1, +7.65 after the ECO; +7.6 in the hand-off report (FF)
+     - +7.645 (sign-off, FF); -15.50 before and +10.02 after repair in pass 1
      - 0 at global route
-     - 0 after each ECO pass; sign-off drc still running at the time of this record
+     - 0 after each ECO pass; drc 0 (sign-off)
      - SIGNOFF FAIL on macros (lane abstract moved 48 nm by the lane's ECO, listed), ir open (tool: row); clocks,
        electrical, slack and [frozen] pass; our checks and flat timing pass (func FF hold +2.2 ps)
    * - lane-hb (trial)

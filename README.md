@@ -72,7 +72,7 @@ serves both.
 | Final lane utilization | 56% (plan), within our 62% bound | 61.3% on the final layout, 9,373.9 um2 of cells (our check) |
 | Final lane clocks | as the base | insertion 310.7 ps at SS and 192.8 ps at FF from the port, port skew 23.2 ps at SS, clock pin slew 53.6 ps at TT (our check) |
 | Final lane macros, grid, Vt, drop | the base's; SLVT at most 25%; 0.5% | `make check-freeze` passes; SLVT 0.9%; drop 0.33% and 0.31% (sign-off) |
-| Final top | SIGNOFF PASS | SIGNOFF FAIL: macros fails (9 obstruction differences between the lane abstract that the top was made with and that of the lane's ECO result, listed), ir open (`tool:` row, 1.85% and 2.27%); slack, electrical, clocks, routing, lvs and the rest pass (its drc was still running at the time of this record). Its ECO added 476 cells in two passes, routed to no marker; setup +14.1 ps at SS and hold +7.6 ps at FF in its hand-off reports |
+| Final top | SIGNOFF PASS | SIGNOFF FAIL (29 passed): macros fails (9 obstruction differences between the lane abstract that the top was made with and that of the lane's ECO result, listed), ir open (`tool:` row, 1.85% and 2.27%); slack, electrical, clocks, routing, lvs and the rest pass (drc 0); setup +14.108 ps at SS, hold +7.645 ps at FF. Its ECO added 476 cells in two passes, routed to no marker; setup +14.1 ps at SS and hold +7.6 ps at FF in its hand-off reports |
 | Final top [frozen] | outline, pins and pin order of the base top | pass (sign-off's frozen check); macros and grid pass `make check-freeze` |
 | Final top checks | as the base | scan flush, channels (12.0 um, gaps 3.98 to 4.03 um), Vt 6.9% SLVT of 19,528 cells, spread-load drop 0.88% (VDD) and 0.84% (VSS), four-state reset, uplink stages and slip latency with deferral on: all pass |
 | Flat timing, final | func and shift at SS and FF | PASS: func SS setup +13.5 ps and hold +27.2 ps, func FF hold +2.2 ps, shift SS and FF pass |
