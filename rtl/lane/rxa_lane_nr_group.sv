@@ -39,6 +39,7 @@ module rxa_lane_nr_group #(
 );
 
   logic                  read_restart;
+  logic                  read_stale;       // the read side still reads the run before a write start
   logic                  write_request;
   logic [7:0]            write_address;
   logic [127:0]          write_data;
@@ -68,6 +69,21 @@ module rxa_lane_nr_group #(
 
   assign read_restart = read_write_start | read_read_start;
 
+  // STALE READ SIDE
+  // From a write start until its delayed copy restarts the read side, the read side still reads
+  // the ring of the run before. Its fetches and its oldest word are not compared with the new
+  // write pointers in those cycles, the delayed copy's cycle included, since a fetch issued in the
+  // cycle before is served then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stale <= 1'b0;
+    end else if (write_start) begin
+      read_stale <= 1'b1;
+    end else if (read_write_start) begin
+      read_stale <= 1'b0;
+    end
+  end
+
   rxa_lane_write_side u_write (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -78,6 +94,7 @@ module rxa_lane_nr_group #(
     .sample_data    (sample_data),
     .write_now      (write_now),
     .read_base      (read_base),
+    .read_stale     (read_stale),
     .write_request  (write_request),
     .write_address  (write_address),
     .write_data     (write_data),
@@ -98,6 +115,7 @@ module rxa_lane_nr_group #(
     .write_address    (write_address),
     .write_data       (write_data),
     .write_pointer    (write_pointer),
+    .read_stale       (read_stale),
     .read_restart     (read_restart),
     .preload          (read_read_start),
     .fetch_valid      (fetch_valid),

@@ -62,6 +62,11 @@ module rxa_lane_nr_read (
   logic [3:0]  slip_applied;
   logic [3:0]  word_change;
   logic        slip_direction;      // retard of the latest request
+  logic        round_steps;         // carrier 0, 1 or 2 forms an output now
+  logic        held;                // request held to the end of the round's steps
+  logic        held_retard;
+  logic        request;             // request as the read positions take it
+  logic        request_retard;
 
   // SLOT DECODE
   // Rounds 0 to 3 output at phases 9r to 9r+3, the inserted round at 32 to 35. A round's phase
@@ -210,6 +215,30 @@ module rxa_lane_nr_read (
     .turn            (step_turn)
   );
 
+  // SLIP REQUEST HOLD
+  // A round's sampling instant is that of its carrier 0, and every carrier of the round takes a
+  // slip in the same round. A request that reaches the read side while carriers 0 to 2 form their
+  // outputs would be pending for the later carriers of the round but not for carrier 0, so it is
+  // held until carrier 3's step, and every carrier takes it in the next round.
+  assign round_steps = step[0] | step[1] | step[2];
+  assign request = (slip_request | held) & ~round_steps;
+  assign request_retard = slip_request ? slip_retard : held_retard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= round_steps & (slip_request | held);
+    end
+  end
+
+  // Read only with the held flag, so it has no reset
+  always_ff @(posedge clk) begin
+    if (slip_request) begin
+      held_retard <= slip_retard;
+    end
+  end
+
   // READ POSITIONS
   for (genvar c = 0; c < 4; c++) begin : g_position
     assign step[c] = in_round & round_active & (carrier == 2'(c));
@@ -218,8 +247,8 @@ module rxa_lane_nr_read (
       .clk           (clk),
       .rst_n         (rst_n),
       .restart       (restart),
-      .slip_request  (slip_request),
-      .slip_retard   (slip_retard),
+      .slip_request  (request),
+      .slip_retard   (request_retard),
       .step          (step[c]),
       .first         (round_first),
       .advance       (round_advance),
@@ -237,8 +266,8 @@ module rxa_lane_nr_read (
   // outside the position loops serves the job. It is read only with an applied slip, so it has
   // no reset.
   always_ff @(posedge clk) begin
-    if (slip_request) begin
-      slip_direction <= slip_retard;
+    if (request) begin
+      slip_direction <= request_retard;
     end
   end
 

@@ -11,6 +11,7 @@ module rxa_lane_ring_port #(
   input  logic [7:0]      write_address,
   input  logic [127:0]    write_data,
   input  logic [3:0][7:0] write_pointer,
+  input  logic            read_stale,        // the fetches are those of the run before a write start
   input  logic            read_restart,
   input  logic            preload,           // with read_restart: load every window from word 0
   input  logic            fetch_valid,
@@ -136,6 +137,6 @@ module rxa_lane_ring_port #(
 
   // UNDERFLOW
   assign ahead = op_word - write_pointer[op_carrier];
-  assign underflow = read_now & ~ahead[7];
+  assign underflow = read_now & ~read_stale & ~ahead[7];
 
 endmodule

@@ -9,6 +9,7 @@ module rxa_lane_write_side (
   input  logic [31:0]     sample_data,
   input  logic            write_now,        // the ring writes the head word in this cycle
   input  logic [3:0][7:0] read_base,        // oldest word held by the read side
+  input  logic            read_stale,       // read_base is that of the run before a write start
   output logic            write_request,
   output logic [7:0]      write_address,
   output logic [127:0]    write_data,
@@ -93,6 +94,6 @@ module rxa_lane_write_side (
 
   // OVERFLOW
   assign lead = head_pointer - read_base[head_carrier];
-  assign overflow = (write_now & ~lead[7] & lead[6]) | (push & queue_full & ~write_now);
+  assign overflow = (write_now & ~read_stale & ~lead[7] & lead[6]) | (push & queue_full & ~write_now);
 
 endmodule
