@@ -153,7 +153,7 @@ ci-scan-flush:
 ci-checks-phys:
 	$(MAKE) test-checks-phys LEVEL=rxa_lane NUM_CORES=1
 	$(MAKE) check-vt LEVEL=rxa_lane NUM_CORES=1 PHYS_STAGE=3_3_place_gp
-	$(MAKE) check-utilization LEVEL=rxa_lane NUM_CORES=1 PHYS_STAGE=3_3_place_gp
+	$(MAKE) check-utilization LEVEL=rxa_lane NUM_CORES=1 PHYS_STAGE=3_3_place_gp UTILIZATION_AT=placement
 	$(MAKE) check-freeze LEVEL=rxa_lane NUM_CORES=1 PHYS_STAGE=3_3_place_gp
 
 # LAYOUT PICTURE

@@ -56,13 +56,17 @@ so the figure means the same on every stage's database.
 - The target is 52% for the lane's base revision, 56% for its final revision and 54% for the tracker
   (specification, section Floorplan). The check reads it, with the halo, from the level's floorplan plan file
   ``flow/LEVEL/plan.tcl`` for the variant in ``VARIANT``.
-- The check fails above the target plus the margin of 6 points in the same file. The margin is there because
-  placement adds port, repair and scan buffers to the netlist that the outline was sized for. The floorplan
-  check uses the same numbers, and it also fails a placed design more than 3 points below the target.
+- On a placed design (``UTILIZATION_AT=placement``, as CI runs it at global placement) the check fails above
+  the target plus 2 points. The floorplan check uses the same bound, and it also fails a placed design more
+  than 3 points below the target.
+- On the final layout (``UTILIZATION_AT=layout``, the default, as ``make signoff`` runs it) the bound is the
+  target plus 6 points, since the clock tree, repair and hold buffers and the ECO's cells come on top of the
+  netlist that the outline was sized for. Both margins are in the plan file.
 - The top has no utilization target and no plan file, so the check fails there.
 - Run it with ``make check-utilization`` (or ``PHYS_STAGE=4_cts`` for a later stage).
 - In the bad case ``tests/cases/check_utilization_bad``, 28 flops fill a core of 5.4 x 2.16 um to 70%, against
-  the lane's limit of 58%.
+  the lane's layout bound of 58%. In ``tests/cases/check_utilization_placement_bad``, 22 of them fill it to 55%,
+  within the layout bound and above the placement bound of 54%.
 
 Channels at the top
 -------------------
@@ -213,7 +217,7 @@ We ran the checks on the lane's trial netlist with four taps, placed (``3_place`
    * - Check
      - Placed
      - After the tree
-   * - utilization (limit 58%)
+   * - utilization (limit 54% placed, 58% after the tree)
      - 52.1%, PASS
      - 61.2%, FAIL
    * - SLVT share (limit 25%)

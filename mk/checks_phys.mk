@@ -7,10 +7,13 @@ PHYS_RUN = $(ORFS) run PHYS_ODB=$(abspath $(PHYS_ODB))
 PHYS_CASES = $(ROOT)/tests/cases
 
 .PHONY: check-utilization check-channels check-vt check-clocks freeze-record check-freeze
+# The bound is the target plus the plan's placement margin on a placed database, or its layout margin on the final
+# layout (UTILIZATION_AT=placement or layout).
+UTILIZATION_AT ?= layout
 check-utilization:
 	@rm -f $(LOGS)/phys_utilization.log
 	$(PHYS_RUN) RUN_SCRIPT=$(ROOT)/flow/common/check_utilization.tcl RUN_LOG_NAME_STEM=phys_utilization \
-	  PHYS_PLAN=$(abspath $(PHYS_PLAN))
+	  PHYS_PLAN=$(abspath $(PHYS_PLAN)) UTILIZATION_AT=$(UTILIZATION_AT)
 	@grep -q "^UTILIZATION CHECK PASS" $(LOGS)/phys_utilization.log
 
 # The top's database, with the partitions as hardened blocks: make check-channels LEVEL=rxa
@@ -72,8 +75,13 @@ test-checks-phys: test-check-utilization test-check-channels test-check-vt test-
 test-check-utilization:
 	@rm -f $(LOGS)/phys_utilization_bad.log
 	-@$(ORFS) run PHYS_DEF=$(PHYS_CASES)/check_utilization_bad/placed.def PHYS_PLAN=$(ROOT)/flow/rxa_lane/plan.tcl \
-	  RUN_SCRIPT=$(ROOT)/flow/common/check_utilization.tcl RUN_LOG_NAME_STEM=phys_utilization_bad >/dev/null 2>&1
+	  UTILIZATION_AT=layout RUN_SCRIPT=$(ROOT)/flow/common/check_utilization.tcl RUN_LOG_NAME_STEM=phys_utilization_bad >/dev/null 2>&1
 	@$(call phys_expect_fail,$(LOGS)/phys_utilization_bad.log,UTILIZATION)
+	@rm -f $(LOGS)/phys_utilization_placement_bad.log
+	-@$(ORFS) run PHYS_DEF=$(PHYS_CASES)/check_utilization_placement_bad/placed.def \
+	  PHYS_PLAN=$(ROOT)/flow/rxa_lane/plan.tcl UTILIZATION_AT=placement RUN_SCRIPT=$(ROOT)/flow/common/check_utilization.tcl \
+	  RUN_LOG_NAME_STEM=phys_utilization_placement_bad >/dev/null 2>&1
+	@$(call phys_expect_fail,$(LOGS)/phys_utilization_placement_bad.log,UTILIZATION)
 
 test-check-channels:
 	@rm -f $(LOGS)/phys_channels_good.log $(LOGS)/phys_channels_bad.log

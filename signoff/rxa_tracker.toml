@@ -63,5 +63,10 @@ reason = "the tracker has no reset synchronizer for test_mode to bypass"
 
 # Bits 12 to 15 of the held timing error are copies of its sign, and synthesis keeps one register for them.
 [[retimed]]
-registers = ["u_lte.held_timing", "u_nr.held_timing", "u_lte.err_timing", "u_nr.err_timing"]
+registers = [
+  "u_lte.held_timing[12]", "u_lte.held_timing[13]", "u_lte.held_timing[14]", "u_lte.held_timing[15]",
+  "u_nr.held_timing[12]", "u_nr.held_timing[13]", "u_nr.held_timing[14]", "u_nr.held_timing[15]",
+  "u_lte.err_timing[12]", "u_lte.err_timing[13]", "u_lte.err_timing[14]", "u_lte.err_timing[15]",
+  "u_nr.err_timing[12]", "u_nr.err_timing[13]", "u_nr.err_timing[14]", "u_nr.err_timing[15]"
+]
 reason = "synthesis merges the equal sign bits of the timing error"

@@ -35,11 +35,20 @@ if {$cells == 0 || $free_area <= 0} {
 # LIMIT
 set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
 set target [dict get $plan_utilization $variant]
-set limit [expr {$target + [lindex $plan_utilization_margin 1]}]
+if {![info exists ::env(UTILIZATION_AT)] || $::env(UTILIZATION_AT) ni {placement layout}} {
+  miss "UTILIZATION_AT must be placement or layout"
+  verdict UTILIZATION "no bound"
+}
+if {$::env(UTILIZATION_AT) eq "placement"} {
+  set limit [expr {$target + [lindex $plan_utilization_margin 1]}]
+} else {
+  set limit [expr {$target + $plan_utilization_layout_margin}]
+}
 set utilization [expr {$cell_area / $free_area}]
 puts [format "cells %d, cell area %.1f um2, free core %.1f um2" $cells [expr {$cell_area / $dbu / $dbu}] \
   [expr {$free_area / $dbu / $dbu}]]
 if {$utilization > $limit} {
   miss [format "utilization %.3f is above %.3f (target %.2f)" $utilization $limit $target]
 }
-verdict UTILIZATION [format "utilization %.3f, limit %.3f, target %.2f (%s)" $utilization $limit $target $variant]
+verdict UTILIZATION [format "utilization %.3f, limit %.3f, target %.2f (%s, %s)" $utilization $limit $target $variant \
+  $::env(UTILIZATION_AT)]

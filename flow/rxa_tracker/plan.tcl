@@ -1,8 +1,10 @@
 # FLOORPLAN AND SCAN PLAN
 set plan_aspect [expr {143.0 / 48.0}]
 set plan_utilization {base 0.54 final 0.54}
-# Placement adds port, repair and scan buffers to the synthesized netlist that the outline was sized for.
-set plan_utilization_margin {0.03 0.06}
+# Global placement holds the scan netlist within two points of the target. The final layout adds the clock tree,
+# repair and hold buffers and the ECO's cells, so it has a wider bound.
+set plan_utilization_margin {0.03 0.02}
+set plan_utilization_layout_margin 0.06
 set plan_halo 1.0
 set plan_top_layer M6
 set plan_supply_pin_layer M6

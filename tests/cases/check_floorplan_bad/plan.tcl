@@ -2,7 +2,8 @@
 set plan_aspect [expr {86.0 / 112.0}]
 set plan_utilization {base 0.52 final 0.56}
 # Placement adds port, repair and scan buffers to the synthesized netlist that the outline was sized for.
-set plan_utilization_margin {0.03 0.06}
+set plan_utilization_margin {0.03 0.02}
+set plan_utilization_layout_margin 0.06
 set plan_halo 1.0
 set plan_top_layer M6
 set plan_supply_pin_layer M6
