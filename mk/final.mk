@@ -1,6 +1,7 @@
 # FINAL REVISION
 # The final revision's changes to the RTL, the models and the benches are one patch, eco/final.patch, which make
-# applies to a copy of the sources under build/final/sources. The base's files stay as they are, so that make
+# applies to a copy of the sources under build/final/sources. To change the final revision, edit a patched copy
+# and write the patch again with tools/write_final_patch.sh. The base's files stay as they are, so that make
 # still rebuilds the base. Only files whose content changed are rewritten, so a new copy restarts nothing.
 FINAL_PATCH = $(ROOT)/eco/final.patch
 FINAL_SOURCES = $(ROOT)/build/final/sources
