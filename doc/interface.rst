@@ -441,8 +441,9 @@ with Q still counting up to the previous period.
 - Otherwise the period has four rounds. The first period after a read start has neither.
 
 ``sts_nr_drift`` shows D of the latest decision, saturated to 4 bits signed. It changes in cycle P - 11, 11
-cycles before the period P whose decision it shows, and holds until the next decision. It is 0 before read
-start.
+cycles before the period P whose decision it shows, and holds until the next decision. A write start, group
+disable or reset sets it to 0, and it stays 0 until the first decision after the next read start. A read start
+while reading also sets it to 0.
 
 Slip deferral
 -------------
@@ -539,8 +540,8 @@ The timers count the same symbols as the tracker only with the values below, whi
 
 With any other value the timers follow the rules above as they stand, and slips are still applied only as the
 deferral rule says, but the slip points need not match the tracker's symbols and can fall outside the CP. A
-``long_cp_period`` of 0 acts as 1 in the timers, so every symbol of the timer has the long CP. The tracker's own
-limits are in section Tracker timing.
+``long_cp_period`` of 0 acts as 1 in the timers and the tracker, so every symbol has the long CP. The tracker's
+own limits are in section Tracker timing.
 
 Deferral events that meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,7 +641,8 @@ AXI4-Lite
   unmapped read returns 0.
 - ``axi_wstrb`` is honoured per byte, and a write-only register acts only on bits in strobed bytes. A write to
   a read-only register is ignored. A read of a write-only register returns 0. Unlisted bits read 0.
-- Reads of configuration registers return the register file's contents, not the shadow values in use.
+- Reads of configuration registers return the register file's contents, not the shadow values in use. A read
+  returns the value after each write accepted in or before the cycle of its AR handshake, and no later write.
 - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 in every cycle in which the synchronized cfg reset
   is asserted, and no response is valid then. The readies are gated by that reset combinationally, so no
   transfer is taken at the edge at which the slave clears.
@@ -810,8 +812,8 @@ order is free, a testbench must accept either outcome.
 
    * - Requests
      - Outcome
-   * - AXI write and read of one address accepted in the same cycle
-     - The write takes effect first, and the read returns the new value.
+   * - AXI write and read of one configuration register
+     - Section AXI4-Lite gives the outcome.
    * - STATUS_CLEAR and an event on the same sticky bit in the same core cycle
      - The event wins and the bit stays set.
    * - Status event and a read within 4 core cycles of each other
@@ -846,13 +848,19 @@ order is free, a testbench must accept either outcome.
        the ring holds them then. The write side is unaffected, and the overflow and underflow rules hold as
        stated.
    * - APPLY during traffic
-     - Every field changes in one cycle in every lane. Gains, NR_INV_CARRIER, NR_RATE_OVERRIDE and
-       LOOP_CONTROL act from the next loop update, and the frequency shift from the decimator's next input. A
-       phase step's turn takes the shift at its round's sampling instant (section Loop inputs). A change of
-       group enable runs or stops the start sequence. A change of numerology leaves the decimated
-       stream and the tracker's errors unspecified until the group is restarted, so software restarts the
-       group after such a change. The tracker's errors are also unspecified after a change of reference
-       carrier until the group is restarted.
+     - Every field changes in one cycle in every lane. Gains act from the next loop update. NR_INV_CARRIER,
+       NR_RATE_OVERRIDE and LOOP_CONTROL act at once. A loop that the APPLY disables clears A, I and F, and the
+       rate at the lanes' pins takes its new value at most 83 cycles after the new fields reach the ``ctl_``
+       pins. The loop's last rate may show first, and other values where the APPLY meets a loop update (next
+       row). The frequency shift acts from the decimator's next input. A phase step's turn takes the shift at
+       its round's sampling instant (section Loop inputs). A change of group enable runs or stops the start
+       sequence. A change of numerology leaves the decimated stream and the tracker's errors unspecified until
+       the group is restarted, so software restarts the group after such a change. The tracker's errors are
+       also unspecified after a change of reference carrier until the group is restarted.
+   * - APPLY during a loop update
+     - The update may take each gain old or new. The order is free. Where the new fields reach the ``ctl_``
+       pins from 19 cycles before ``err_nr_valid`` until the update's rate word reaches the lanes' pins, the
+       rate there is unspecified until it takes that word, at most 83 cycles after ``err_nr_valid``.
    * - APPLY that changes a reference carrier
      - The decimator takes each egress sample of the carrier named at the lane pins as the sample leaves. The
        reference carrier may be changed only by an APPLY while the group's traffic is stopped, or by one whose

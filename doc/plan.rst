@@ -401,8 +401,9 @@ E = 4e (NR) or 2e (LTE) carrier samples, with 16 fraction bits.
 - Frequency estimator. F += (Kf (f - F)) >>> 16 with f = err_freq. F is reported in status.
 - NR rate = sat_24(I + ((F x NR_INV_CARRIER) >>> 16)), or NR_RATE_OVERRIDE when its bit 31 is set, clamped
   to +-2^20 (+-6.25%).
-- With a group's loop disabled (LOOP_CONTROL) there are no slips and no steps, the accumulators are held at 0,
-  and the rate is the override if set, else 0.
+- With a group's loop disabled (LOOP_CONTROL) there are no slips and no steps, the accumulators (A, I and F) are
+  held at 0, and the rate is the override if set, else 0.
+- A group disable leaves its filter's state as it is, and the core reset clears it.
 
 The resampler does not rotate the carrier, so the frequency filter is an estimator and not a loop through the
 resampler. For NR its output, scaled by NR_INV_CARRIER, is the feed-forward part of the rate word, and the
@@ -426,7 +427,9 @@ The per-group symbol-start strobe and its long-CP mark take the same stages. Eve
 slip to the same sample.
 
 The loop filters use serial multipliers, since they update only once per symbol. A slip therefore reaches the
-lanes' ``loop_slip`` pins 25 cycles after the ``err_<g>_valid`` that caused it.
+lanes' ``loop_slip`` pins 25 cycles after the ``err_<g>_valid`` that caused it. The NR phase step leaves with the
+slip, and the update's rate word reaches the lanes' pins 64 cycles after ``err_nr_valid``, unless an APPLY meets
+the update (interface specification, section Requests that meet).
 
 Uplink
 ~~~~~~
