@@ -849,18 +849,15 @@ order is free, a testbench must accept either outcome.
        stated.
    * - APPLY during traffic
      - Every field changes in one cycle in every lane. Gains act from the next loop update. NR_INV_CARRIER,
-       NR_RATE_OVERRIDE and LOOP_CONTROL act at once. A loop that the APPLY disables clears A, I and F, and the
-       rate at the lanes' pins takes its new value at most 83 cycles after the new fields reach the ``ctl_``
-       pins. The loop's last rate may show first, and other values where the APPLY meets a loop update (next
-       row). The frequency shift acts from the decimator's next input. A phase step's turn takes the shift at
+       NR_RATE_OVERRIDE and LOOP_CONTROL act at once: a loop that the APPLY disables clears A, I and F, and the
+       rate at the lanes' pins takes its new value within 83 cycles of the APPLY's fields at the ``ctl_`` pins,
+       where the loop's last rate may show first. The frequency shift acts from the decimator's next input. A phase step's turn takes the shift at
        its round's sampling instant (section Loop inputs). A change of group enable runs or stops the start
        sequence. A change of numerology leaves the decimated stream and the tracker's errors unspecified until
        the group is restarted, so software restarts the group after such a change. The tracker's errors are
        also unspecified after a change of reference carrier until the group is restarted.
    * - APPLY during a loop update
-     - The update may take each gain old or new. The order is free. Where the new fields reach the ``ctl_``
-       pins from 19 cycles before ``err_nr_valid`` until the update's rate word reaches the lanes' pins, the
-       rate there is unspecified until it takes that word, at most 83 cycles after ``err_nr_valid``.
+     - The update may take each gain old or new. The order is free.
    * - APPLY that changes a reference carrier
      - The decimator takes each egress sample of the carrier named at the lane pins as the sample leaves. The
        reference carrier may be changed only by an APPLY while the group's traffic is stopped, or by one whose
