@@ -693,6 +693,7 @@ package rxa_lane_model_pkg;
     function void output_sample(int g, int carrier, int cycle, bit first, int advance);
       int index;
       int instant;
+      int round_instant;
       int move;
       int slip_term;
       int step_turn;
@@ -709,7 +710,11 @@ package rxa_lane_model_pkg;
 
       index = g * 4 + carrier;
       instant = cycle - LOOP_SAMPLE_LEAD;
-      while (slip_next[index] < slips[g].size() && slips[g][slip_next[index]].cycle <= instant) begin
+
+      // Slips are taken at carrier 0's sampling instant for the whole NR round, so that its four
+      // carriers slip in the same round.
+      round_instant = (g == NR) ? instant - carrier : instant;
+      while (slip_next[index] < slips[g].size() && slips[g][slip_next[index]].cycle <= round_instant) begin
         slip_pending[index] = 1'b1;
         slip_retard[index] = slips[g][slip_next[index]].value[0];
         slip_next[index]++;

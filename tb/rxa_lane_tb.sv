@@ -974,7 +974,7 @@ module rxa_lane_tb;
       step(100);
     end
 
-    // exactly at the sampling instant of NR carrier 1 and LTE carrier 2
+    // around the sampling instants of NR rounds and LTE carriers
     base = period_after(cycle + 60);
     at_cycle(base + 9 + 1 - LOOP_SAMPLE_LEAD);
     pulse_slip(NR, 1'b0);

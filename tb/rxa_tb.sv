@@ -1246,18 +1246,20 @@ module rxa_tb;
   endfunction
 
   // A flagged output applies the latest slip request at the pins by its sampling instant, which must be one that
-  // the reference carrier has not applied yet.
-  function automatic int requested_slip(int group, longint at);
+  // the reference carrier has not applied yet. An NR output has its round's instant, that of its carrier 0 output.
+  function automatic int requested_slip(int group, longint at, int carrier);
+    longint instant;
     int latest;
+    instant = at - (group ? carrier : 0) - rxa_pkg::LOOP_SAMPLE_LEAD;
     latest = -1;
     foreach (expected_slip_cycle[group][i]) begin
-      if (loop_pin_cycle(group, expected_slip_cycle[group][i]) <= at - rxa_pkg::LOOP_SAMPLE_LEAD) begin
+      if (loop_pin_cycle(group, expected_slip_cycle[group][i]) <= instant) begin
         latest = i;
       end
     end
     if (latest <= slip_request_taken[group]) begin
       fail($sformatf("%s reference carrier applies a slip at cycle %0d with no new loop request at the pins by cycle %0d",
-                     group ? "NR" : "LTE", at, at - rxa_pkg::LOOP_SAMPLE_LEAD));
+                     group ? "NR" : "LTE", at, instant));
       return 0;
     end
     slip_request_taken[group] = latest;
@@ -1301,7 +1303,7 @@ module rxa_tb;
       end
       return;
     end
-    direction = seen[0].slip ? requested_slip(group, at) : 0;
+    direction = seen[0].slip ? requested_slip(group, at, seen[0].carrier) : 0;
     turn = group ? round_step_turn(at, seen[0].carrier) : 0;
     for (int k = 0; k < LANES; k++) begin
       slip_term[k] = seen[k].slip ? direction : 0;
