@@ -41,7 +41,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=slip_round"
     ]
   },
   "spec": "doc/plan.rst",

@@ -258,6 +258,16 @@ module rxa_lane_tb;
   bit [1:0] ready_sampled = '0;
   int dec_count[2] = '{0, 0};
 
+  // NR rounds under test
+  bit round_watch = 1'b0;
+  logic [31:0] nr_accepted[4][$];            // NR samples since the write start, by carrier
+  bit nr_first[4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  int nr_position[4] = '{0, 0, 0, 0};        // read positions from the bench's own count
+  int round_starts[$];                       // egress cycles of NR carrier 0 outputs
+  int slip_pin_cycle = -1;                   // pin cycle of the slip under test, or -1
+  bit slip_retard = 1'b0;
+  int slip_flagged[4] = '{-1, -1, -1, -1};   // egress cycle of each carrier's flagged output
+
   function automatic void fail(string message);
     string text;
     text = $sformatf("cycle %0d: %s", cycle, message);
@@ -447,17 +457,24 @@ module rxa_lane_tb;
         model.write_start(cycle, g);
         write_start_cycle[g] = cycle;
         stop_cycle[g] = cycle;
+        if (g == NR) begin
+          foreach (nr_accepted[c]) nr_accepted[c].delete();
+        end
         if (verbose) $display("cycle %0d: group %0d write start", cycle, g);
       end
       if (loop_read_start[g] && enable[g]) begin
         model.read_start(cycle, g);
         read_start_cycle[g] = cycle;
+        if (g == NR) nr_first = '{1'b1, 1'b1, 1'b1, 1'b1};
         if (verbose) $display("cycle %0d: group %0d read start", cycle, g);
       end
       if (loop_slip[g]) model.slip(cycle, g, loop_slip_retard[g]);
     end
     if (loop_nr_step_valid) model.nr_step(cycle, int'($signed(loop_nr_step)));
     if (dfe_valid) model.dfe_sample(cycle, dfe_tag, dfe_data);
+    if (round_watch && dfe_valid && dfe_tag[2] && model.write_started(NR) && cycle > write_start_cycle[NR]) begin
+      nr_accepted[dfe_tag[1:0]].push_back(dfe_data);
+    end
     if (verbose && loop_nr_step_valid) $display("cycle %0d: step %0d", cycle, $signed(loop_nr_step));
     if (verbose && loop_slip != 0) $display("cycle %0d: slip %b retard %b", cycle, loop_slip, loop_slip_retard);
     model.advance(cycle);
@@ -499,6 +516,7 @@ module rxa_lane_tb;
     end else if (cycle - reset_cycle > 3 && cycle > 3) begin
       check_egress(LTE, dmd_lte_valid, dmd_lte_carrier, dmd_lte_data, dmd_lte_slip);
       check_egress(NR, dmd_nr_valid, dmd_nr_carrier, dmd_nr_data, dmd_nr_slip);
+      if (round_watch) watch_round(dmd_nr_valid, dmd_nr_carrier, dmd_nr_data, dmd_nr_slip);
       check_decimator(LTE, dec_lte_valid, dec_lte_data);
       check_decimator(NR, dec_nr_valid, dec_nr_data);
       check_status();
@@ -762,6 +780,71 @@ module rxa_lane_tb;
       end
     end
     fail($sformatf("sts_nr_drift did not show D = %0d of period %0d", $signed(value), period));
+  endfunction
+
+  // Each NR output against the bench's own read position. With a rate of 0 and no phase step, every
+  // round advances by 1 at mu = 0, and a flagged output moves by the slip under test as well.
+  function automatic void watch_round(logic valid, logic [1:0] carrier, logic [31:0] data, logic slip);
+    int window_i[8];
+    int window_q[8];
+    int out_i;
+    int out_q;
+    int c;
+    if (valid !== 1'b1) return;
+    c = carrier;
+    if (c == 0) round_starts.push_back(cycle);
+    if (nr_first[c]) begin
+      nr_position[c] = 0;
+      nr_first[c] = 1'b0;
+    end else begin
+      nr_position[c] += 1;
+    end
+    if (slip === 1'b1) begin
+      if (slip_pin_cycle < 0 || slip_flagged[c] >= 0) begin
+        fail($sformatf("NR carrier %0d flags a slip with no request pending", c));
+      end
+      slip_flagged[c] = cycle;
+      nr_position[c] += slip_retard ? -1 : 1;
+    end
+    for (int k = 0; k < 8; k++) begin
+      window_i[k] = 0;
+      window_q[k] = 0;
+      if (k < model.taps) begin
+        if (nr_position[c] + k >= nr_accepted[c].size()) begin
+          fail($sformatf("NR carrier %0d reads position %0d beyond its written samples", c, nr_position[c]));
+          return;
+        end
+        window_i[k] = component_i(nr_accepted[c][nr_position[c] + k]);
+        window_q[k] = component_q(nr_accepted[c][nr_position[c] + k]);
+      end
+    end
+    out_i = farrow_component(window_i, model.taps, 0);
+    out_q = farrow_component(window_q, model.taps, 0);
+    if (data !== {out_i[15:0], out_q[15:0]}) begin
+      fail($sformatf("NR carrier %0d output %h is not the one at position %0d (%h)", c, data, nr_position[c],
+                     {out_i[15:0], out_q[15:0]}));
+    end
+  endfunction
+
+  // The slip under test must be flagged in the first round sampled at or after its pin cycle, by all four
+  // carriers.
+  function automatic bit judge_round_slip(int offset);
+    int expected;
+    bit whole;
+    expected = -1;
+    foreach (round_starts[i]) begin
+      if (expected < 0 && round_starts[i] - LOOP_SAMPLE_LEAD >= slip_pin_cycle) expected = round_starts[i];
+    end
+    whole = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (slip_flagged[c] != expected + c) whole = 1'b0;
+    end
+    if (!whole) begin
+      fail($sformatf("NR %s slip at the pins in cycle %0d, %0d from a round's sampling instant: carriers 0 to 3 flag at %0d %0d %0d %0d, expected from %0d",
+                     slip_retard ? "retard" : "advance", slip_pin_cycle, offset, slip_flagged[0], slip_flagged[1],
+                     slip_flagged[2], slip_flagged[3], expected));
+    end
+    return whole;
   endfunction
 
   // Overflow and underflow totals of both groups against the model's bounds. Expectation per
@@ -1302,6 +1385,44 @@ module rxa_lane_tb;
     check_fault_totals(SOME, SOME, SOME, SOME);
   endtask
 
+  // An NR slip at every offset from 2 cycles before to 5 after the sampling instant s of each round of a
+  // period, in both directions. s is the egress cycle of the round's carrier 0 output less 40.
+  task automatic test_slip_round();
+    int base;
+    int judged;
+    int whole;
+    traffic_order = FIXED;
+    bring_up(2'b11);
+    round_watch = 1'b1;
+    start_both(700, 400);
+    wait_reading(LTE);
+    wait_reading(NR);
+    judged = 0;
+    whole = 0;
+    for (int retard = 0; retard < 2; retard++) begin
+      for (int offset = -2; offset <= 5; offset++) begin
+        for (int r = 0; r < 4; r++) begin
+          base = period_after(cycle + 60);
+          slip_pin_cycle = base + 9 * r - LOOP_SAMPLE_LEAD + offset;
+          at_cycle(slip_pin_cycle);
+          slip_retard = retard[0];
+          slip_flagged = '{-1, -1, -1, -1};
+          pulse_slip(NR, retard[0]);
+          at_cycle(slip_pin_cycle + LOOP_SAMPLE_LEAD + 2 * GRID_PERIOD);
+          whole += judge_round_slip(offset);
+          judged++;
+          slip_pin_cycle = -1;
+
+          // the drift round that undoes the slip passes before the next one
+          step(2 * GRID_PERIOD);
+        end
+      end
+    end
+    step(200);
+    $display("NOTE %0d of %0d NR slips taken by all four carriers in one round", whole, judged);
+    check_fault_totals(NONE, NONE, NONE, NONE);
+  endtask
+
   task automatic test_random();
     int lte_delay;
     int nr_delay;
@@ -1350,6 +1471,7 @@ module rxa_lane_tb;
       "overflow": test_overflow();
       "random": test_random();
       "wrap": test_wrap();
+      "slip_round": test_slip_round();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
