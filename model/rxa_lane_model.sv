@@ -188,12 +188,12 @@ package rxa_lane_model_pkg;
   // specification leaves it open: a word that was completed less than WRITE_LATENCY cycles before
   // a write start may still have been in the write queue that the restart empties, and a word
   // whose address the new run has already written again may have been fetched after that write.
-  // Their fetches, and those still queued at the stop, may be served against the new write
-  // pointers, so they count as possible underflows only. Fetches of a lapped ring count as
-  // possible underflows too, because a wrap-aware compare on the 7-bit pointers cannot tell the
-  // side. After a group disable or a write start while reading, old outputs may still leave for
-  // 60 cycles but need not, so a bench should also accept none in that window, together with the
-  // decimator outputs that depend on them.
+  // The read side stops at a write start, so the old run's fetches are compared with the old
+  // write pointers only, and a fetch that may come after the stop is a possible underflow at most.
+  // Fetches of a lapped ring count as possible underflows, because a wrap-aware compare on the
+  // 7-bit pointers cannot tell the side. After a group disable or a write start while reading, old
+  // outputs may still leave for 60 cycles but need not, so a bench should also accept none in that
+  // window, together with the decimator outputs that depend on them.
   class rxa_lane_model;
 
     int taps;
@@ -544,8 +544,8 @@ package rxa_lane_model_pkg;
       for (int c = 0; c < 4; c++) seen[g * 4 + c] = 1'b0;
     endfunction
 
-    // Fetches that the old run queued and never used. After a write start they may be served
-    // against the new write pointers; before a read restart, against the old ones.
+    // Fetches that the old run queued and never used. Each may have been served before the stop,
+    // against the old write pointers, so an unwritten word is a possible underflow.
     function void close_fetches(int g, int pulse);
       int stale[$];
       foreach (fetch_time[key]) begin
@@ -555,8 +555,7 @@ package rxa_lane_model_pkg;
         word = key & 20'hfffff;
         if (index / 4 != g) continue;
         if (word > used_word[index] &&
-            (run_stop_at[index] != UNSET ||
-             run_word_base[index] + word >= run_word_limit[index] ||
+            (run_word_base[index] + word >= run_word_limit[index] ||
              run_word_base[index] + word >= word_done[index].size() ||
              word_done[index][run_word_base[index] + word] + WRITE_LATENCY >= fetch_time[key] ||
              lapped(index, word, pulse + LOOP_SAMPLE_LEAD))) begin
@@ -806,6 +805,7 @@ package rxa_lane_model_pkg;
       int done;
       int fetched;
       bit possible;
+      bit stopped;
       bit overwritten;
       bit late;                      // may meet write pointers that cannot tell it
       index = g * 4 + carrier;
@@ -815,7 +815,11 @@ package rxa_lane_model_pkg;
              word_done[index][run_word_base[index] + w] : 32'h7fffffff;
       possible = (done == 32'h7fffffff) || (done + WRITE_LATENCY >= fetched);
       if (possible) underflow_possible[g]++;
-      if (done == 32'h7fffffff || done >= cycle - 1) underflow_definite[g]++;
+
+      // A word that the old run first uses after a write start may have been fetched after its read
+      // side stopped, which no compare sees, so it is a possible underflow only.
+      stopped = run_stop_at[index] != UNSET && cycle > run_stop_at[index] + 1;
+      if ((done == 32'h7fffffff || done >= cycle - 1) && !stopped) underflow_definite[g]++;
       overwritten = (run_word_base[index] + w + RING_WORDS < word_done[index].size()) &&
                     (word_done[index][run_word_base[index] + w + RING_WORDS] + 1 < cycle);
       if (run_word_base[index] + w >= run_word_limit[index]) overwritten = 1'b1;
@@ -825,7 +829,6 @@ package rxa_lane_model_pkg;
       // writes the same addresses again from word 0
       if (run_stop_at[index] != UNSET) begin
         int again;
-        if (cycle > run_stop_at[index] + 1) late = 1'b1;
         if (done != 32'h7fffffff && done + WRITE_LATENCY >= run_stop_at[index]) overwritten = 1'b1;
         again = write_word_base[index] + (w % RING_WORDS);
         if (again < word_done[index].size() && word_done[index][again] < cycle) overwritten = 1'b1;

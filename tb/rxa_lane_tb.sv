@@ -1303,8 +1303,7 @@ module rxa_lane_tb;
     wait_reading(LTE);
     step(1200);
     traffic_constant = 1'b0;
-    // fetches of the old run may meet the new write pointers
-    check_fault_totals(NONE, NONE, BOUNDED, BOUNDED);
+    check_fault_totals(NONE, NONE, NONE, NONE);
   endtask
 
   task automatic test_overflow();

@@ -827,8 +827,8 @@ module rxa_tb;
       end
     end
 
-    // Pulses that the model counts after the pulse are possible only, since a fetch queued before the restart
-    // may be served against the new write pointer or not.
+    // Pulses that the model counts after the pulse are possible only, since a fetch that the old run queued
+    // before it is compared only if it is served before the read side stops.
     for (int k = 0; k < LANES; k++) begin
       int counts[4];
       model_bounds(group, k, counts);
@@ -1935,13 +1935,6 @@ module rxa_tb;
     for (int k = 0; k < LANES; k++) begin
       history[group][k].delete();
     end
-    if (!retired_pending[group]) begin
-      sticky_possible |= group ? 16'hF0F0 : 16'h0F0F;
-    end
-
-    // Outputs still due after the pulse keep moving the read pointers, and a word they prefetch is not yet
-    // written by the restarted write side: that is an underflow, which the lane model's bounds do not count.
-    sticky_possible |= group ? 16'hF000 : 16'h0F00;
     write_register(RESTART_ADDRESS, 32'(1 << group));
   endtask
 
