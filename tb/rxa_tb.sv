@@ -1927,15 +1927,25 @@ module rxa_tb;
     end
   endtask
 
-  task automatic restart_group(int group);
-    stopping[group] = 1;
-    stop_issued[group] = cycle;
-    start_low[group] = cycle;
-    retired_pending[group] = model_check[group] && mode[group] == TRACK && lane_model[group][0] != null;
-    for (int k = 0; k < LANES; k++) begin
-      history[group][k].delete();
+  // One RESTART write for every group in the mask.
+  task automatic restart_groups(logic [1:0] groups);
+    for (int g = 0; g < 2; g++) begin
+      if (!groups[g]) begin
+        continue;
+      end
+      stopping[g] = 1;
+      stop_issued[g] = cycle;
+      start_low[g] = cycle;
+      retired_pending[g] = model_check[g] && mode[g] == TRACK && lane_model[g][0] != null;
+      for (int k = 0; k < LANES; k++) begin
+        history[g][k].delete();
+      end
     end
-    write_register(RESTART_ADDRESS, 32'(1 << group));
+    write_register(RESTART_ADDRESS, {30'h0, groups});
+  endtask
+
+  task automatic restart_group(int group);
+    restart_groups(2'(1 << group));
   endtask
 
   task automatic wait_tracking(int group, int limit);
@@ -2707,6 +2717,49 @@ module rxa_tb;
     check_read(STATUS_ADDRESS, data);
   endtask
 
+  // TEST: RESTART STATUS
+  // Both groups are restarted together in traffic, with read delays that leave the rings far from overflow and
+  // underflow, so STATUS must show neither after any RESTART.
+  localparam int RESTARTS = 8;
+  localparam int STATUS_READS = 10;
+  localparam int STATUS_READ_INTERVAL = 200;
+
+  task automatic test_restart_status();
+    logic [31:0] data;
+    int flagged;
+    stream_on = 1;
+    stream_origin = cycle + 3;
+    start_groups(2'b11, 1000, 1524, 0);
+    wait_tracking(1, 4000);
+    wait_tracking(0, 4000);
+    flagged = 0;
+    for (int run = 0; run < RESTARTS; run++) begin
+      bit seen;
+      seen = 0;
+      core_cycles(400 + $urandom % 401);
+      write_register(STATUS_CLEAR_ADDRESS, 32'h0000_FFFF);
+      check_read(STATUS_ADDRESS, data);
+      if (data != 32'h000F_0000) begin
+        fail($sformatf("restart %0d: STATUS reads %08x after the clear, not 000f0000", run, data));
+      end
+      restart_groups(2'b11);
+      $display("restart %0d at cycle %0d", run, cycle);
+      for (int k = 1; k <= STATUS_READS; k++) begin
+        core_cycles(STATUS_READ_INTERVAL);
+        check_read(STATUS_ADDRESS, data);
+        if (data[15:0] != 0) begin
+          fail($sformatf("restart %0d: STATUS reads %08x %0d cycles after the RESTART", run, data,
+                         k * STATUS_READ_INTERVAL));
+          seen = 1;
+        end
+      end
+      flagged += seen;
+      wait_tracking(1, 4000);
+      wait_tracking(0, 4000);
+    end
+    $display("restart_status: %0d of %0d RESTARTs left an overflow or underflow bit", flagged, RESTARTS);
+  endtask
+
   // TEST: LOOPS
   // Both loops closed. NR runs on the shaped carrier, whose carrier and sample clock are 10 ppm fast at 700 MHz,
   // and its reference is shifted onto the sync block 30 MHz above the carrier's centre. LTE runs on the shaped LTE
@@ -3105,6 +3158,7 @@ module rxa_tb;
       "late_start": test_late_start();
       "resets": test_resets();
       "status": test_status();
+      "restart_status": test_restart_status();
       "loops": test_loops();
       "shift_slips": test_shift_slips();
       default: fail($sformatf("unknown test %s", test_name));
