@@ -65,6 +65,7 @@
       "+test=late_start",
       "+test=resets",
       "+test=status",
+      "+test=restart_status",
       "+test=loops"
     ]
   },

@@ -40,6 +40,7 @@
       "+test=overflow",
       "+test=random +seed=1",
       "+test=wrap",
+      "+test=slip_round",
       "+test=defer",
       "+test=defer_rate",
       "+test=defer_numerology"
