@@ -38,7 +38,6 @@
       "+test=enable",
       "+test=decimator",
       "+test=overflow",
-      "+test=random +seed=1",
       "+test=wrap",
       "+test=slip_round",
       "+test=defer",

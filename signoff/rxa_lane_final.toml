@@ -59,11 +59,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the lane has no reset synchronizer for test_mode to bypass"
 
-# A bench holds twelve runs, so two of the base's random seeds run beside it.
+# A bench holds twelve runs, so the base's random seeds run beside it.
 [[extra_bench]]
 top = "rxa_lane_tb"
 files = ["build/final/sources/model/rxa_lane_model.sv", "build/final/sources/tb/rxa_lane_tb.sv"]
-plusargs = ["+test=random +seed=2", "+test=random +seed=3"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
 
 # The final revision keeps the base's outline and pins, in the same order on each edge.
 [frozen]
