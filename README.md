@@ -17,6 +17,11 @@ south band. The release run's other layouts: `runs/rxa_final_6_final.png` (final
 
 ## Release 1.0
 
+Release 1.0 has two lane faults that were mended after it, in both revisions (`runs/lane_faults.rst`): a RESTART
+set false overflow and underflow bits in STATUS, and an NR slip that reached the lanes just after a round's
+sampling instant was taken by that round's later carriers and by carrier 0 a round later. Its figures below are
+those of the RTL with the faults.
+
 Release 1.0 is commit a4fb125, and the figures below come from its release run (`runs/release.rst`): one
 `make -j 4 signoff` in one build folder for both revisions, started from an empty folder at commit 2b2d6ea and
 resumed at commits 0e45209 and a4fb125, which change no flow file (`Makefile`, `mk/`, `flow/`) but make's
@@ -36,6 +41,23 @@ west edge the ECO's reroute moved by 48 nm (listed; the abstracts now cover the 
 our 58% bound (listed; a change to the lane's tree stage that reads 57.4% at global route is in the flow
 after release 1.0 and not yet built to sign-off).
 
+## Rebuild with the lane fixes
+
+Main (commit a6dc388 and later) holds the mended RTL and is being built again in one build folder (rebuild-1,
+`runs/lane_faults.rst`); no commit after release 1.0 is signed off. At this record:
+
+| Level | State |
+|---|---|
+| Tracker | SIGNOFF PASS, 29 checks, with `equiv` and `rtl` proving every bit but the sign copies; figures equal to release 1.0's (setup +5.497 ps, hold +3.900 ps); our checks pass |
+| Lane | routed with no marker (setup +9.29 ps); after its ECO's full reroute setup reads -6.24 ps on the ECO's own extraction (open); utilization 53.4% at global placement, 57.0% after the tree |
+| Final lane | in detailed route (56.0% at global placement, 60.0% after the tree) |
+| Tops | not started |
+
+The benches pass with the fixes on both revisions and fail without them (`+test=slip_round` at the lane,
+`+test=restart_status` at the top). The trial patches `runs/lane_hold_cells.patch` and `runs/lane_tree_trial.patch`
+are records outside the build and CI, and apply at commit a4fb125; the second is in the flow as
+`flow/rxa_lane/tree.tcl`.
+
 ## Targets and results
 
 Base revision, release run (commit a4fb125), figures from sign-off unless named otherwise:
@@ -50,7 +72,7 @@ Base revision, release run (commit a4fb125), figures from sign-off unless named 
 | Lane size | about 22,000 cells | 54,718 cells at synthesis, 9,106 flops, 8,956 um2 of cells on the final layout |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis, 5,383.7 um2 of cells on the final layout |
 | Top size, own logic | about 10,000 cells | 10,921 cells at synthesis, partitions as blocks; 19,020 placed cells, 2,513.3 um2 |
-| Utilization | lanes 52%, tracker 54% at placement; on the final layout our bounds of 58% (lane) and 60% (tracker) | lane 52.1% and tracker 53.2% at placement; final layouts lane 58.6% (FAIL, listed) and tracker 57.2% (our check) |
+| Utilization | lanes 52%, tracker 54% at placement, within 2 points at global placement (our CI bound); on the final layout our bounds of 58% (lane) and 60% (tracker) | lane 53.4% and tracker 53.5% at global placement (rebuild-1, same flow); final layouts lane 58.6% (FAIL, listed) and tracker 57.2% (our check) |
 | Outline | about 2:1 | die 496 x 234 um (2.12:1); lane 120 x 156 um, tracker 182 x 62 um |
 | Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (our check) |
 | Vt mix | SLVT at most 25% of cells | lane 1.2%, tracker 0.8%, top 7.0% of 19,020 cells (our check) |
@@ -86,6 +108,10 @@ level's pins, macros and power grid are recorded in `flow/LEVEL/frozen.txt` (`ma
 
 Closed:
 
+- The two lane faults of release 1.0 (false STATUS bits after a RESTART, an NR slip split across a round's
+  carriers), mended in the RTL of both revisions with a bench test each that fails before the mend; the NR
+  deferral enable of the final revision is taken once a round. The tracker's equivalence waiver lists the
+  timing error's sign copies by bit, and CI holds the placed lane within 2 points of its target.
 - Specification, interface specification, integration notes and the review table (`doc/`), with the final
   revision specified and reviewed (review rows 25 to 31, each fixed in the specification).
 - Bit-exact models (`model/`) and self-checking benches for each level (`tb/`), for both revisions.
@@ -105,6 +131,17 @@ Closed:
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
+- The rebuild with the lane fixes (section Rebuild with the lane fixes): the base lane's ECO leaves setup at
+  -6.24 ps on its own extraction after its full reroute, where the routed database read +9.29 ps; the top's ECO
+  takes a second pass on its routed result for this, and the lane has one pass. The final lane's ECO, both tops,
+  every sign-off run but the tracker's, and the release bars are still to run.
+- A fault of the top found while the interface specification was corrected, not mended (the specification
+  states the intended outcome): where an APPLY's fields reach the `ctl_` pins exactly 19 cycles before
+  `err_nr_valid`, the update's product restarts the NR rate's shared serial multiplier before the APPLY's
+  feed-forward product is read, and the lanes' pins show the integral alone for 59 cycles (14,400 for 14,774
+  in a scratch simulation) before the update's rate word. No bench drives that offset. The top model also clears
+  A, I and F of a disabled loop only at its next update, where the design clears them at once, so a bench that
+  reads NR_FREQ just after a loop disable would need the model changed.
 - The final top of release 1.0 fails sign-off's macros check (`signoff/pending`): its flow starts on the
   abstract of the final lane's routed database, beside the lane's ECO, and the ECO, which routes every net
   again, moved the abstract's bloated obstructions 48 nm west on nine layers (pins unchanged). The abstracts
@@ -150,7 +187,7 @@ static drop with each partition's current spread over its supply pins (`make che
 ## Test command
 
 `make ci` (what `.ci/run` calls). It runs, side by side: the lane flow through global placement with the
-constraint, floorplan, Vt, utilization, freeze and scan flush checks and the physical checks' bad cases, and
+constraint, floorplan, Vt, utilization (at most 54%), freeze and scan flush checks and the physical checks' bad cases, and
 `signoff run --early` on the lane; the four-state reset, uplink and slip latency checks on both revisions, the
 simulation checks' and the flat timing check's bad cases, synthesis of the tracker and the top and `signoff run --early` on both; and `signoff run
 --only lock,design,bench,coverage,mutants` on all three levels and on the final revision's lane and top.
