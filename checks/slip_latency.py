@@ -31,7 +31,9 @@ INDEX_BITS = 29
 # in t + 36 or later, or the first egress period whose LTE carrier 0 slot is in t + 19 or later, and sets
 # T = H - K. Indices are by group, LTE first.
 FINAL_PATCH = rtl_sim.ROOT / "eco" / "final.patch"
-PENDING_LATENCY = (41, 32)
+# An NR request that reaches the read side while carriers 0 to 2 of a round form their outputs is held until
+# carrier 3's step, so NR pending comes in D + 32 to D + 35, in one cycle for every lane and carrier.
+PENDING_LATENCY = ((41, 41), (32, 35))
 LOAD_LEAD = (19, 36)
 LOAD_OUTPUT = (3, 14)
 LOAD_SPAN = (28, 4)                              # cycles from carrier 0 to carrier 3 of one period or round
@@ -544,6 +546,8 @@ def analyse_group(records, group, name, verdict):
                           if held == "1" and bit == str(retard)]
                 seen.append(first_at_or_after(cycles, decided, end))
         figures["read position pending"] = (seen, PENDING_LATENCY[group])
+        figures = {label: (cycles, (latency, latency) if isinstance(latency, int) else latency)
+                   for label, (cycles, latency) in figures.items()}
 
         for label, (cycles, latency) in figures.items():
             if None in cycles:
@@ -551,8 +555,9 @@ def analyse_group(records, group, name, verdict):
                 continue
             offsets = sorted({cycle - decided for cycle in cycles})
             print(f"{title}: {label} " + ", ".join(f"D + {offset}" for offset in offsets), flush=True)
-            if latency is not None and offsets != [latency]:
-                verdict.fail(f"{title}: {label} in D + {offsets}, not in D + {latency} in every lane")
+            if latency is not None and (len(offsets) != 1 or not latency[0] <= offsets[0] <= latency[1]):
+                span = f"{latency[0]}" if latency[0] == latency[1] else f"{latency[0]} to D + {latency[1]}"
+                verdict.fail(f"{title}: {label} in D + {offsets}, not in one cycle of D + {span} in every lane")
 
         # SLIP POINT
         outcome = []

@@ -151,13 +151,15 @@ D is the cycle in which ``rxa_loop_filter`` compares its accumulator (``decide``
    * - read position
      - ``pending`` in ``rxa_lane_read_position``, every carrier
      - D + 41
-     - D + 32
+     - D + 32 to D + 35
    * - egress
      - ``dmd_<g>_slip``, carriers 0 to 3
      - D + 44 to D + 72
      - D + 44 to D + 48
 
-The check fails unless every stage holds the slip in the same cycle in all lanes, with the right direction,
+An NR request that reaches the read side while carriers 0 to 2 of a round form their outputs is held until
+carrier 3's step, so NR pending comes up to 3 cycles after D + 32. The check fails unless every stage holds the
+slip in the same cycle in all lanes, with the right direction,
 the pins in D + 3 at the latest and the input register in D + 4 at the latest (specification, section Slip
 broadcast). Each carrier must flag exactly one slipped output, the first whose sampling instant (its egress
 cycle less 40) is at or after the pins' cycle (interface specification, section Loop inputs). An LTE slip

@@ -508,8 +508,8 @@ Slip latency
 ~~~~~~~~~~~~
 
 A slip that the top's loop filter decides in cycle D is at every lane's ``loop_slip`` pins in D + 3 and in
-every lane's input register in D + 4, and is pending in each carrier's read position from D + 32 (NR) or
-D + 41 (LTE), as in the base. The final meets the rule that a slip reach every lane's read pointer within 4
+every lane's input register in D + 4, and is pending in each carrier's read position from D + 41 (LTE) or
+D + 32 to D + 35 (NR, held to the end of a round's steps), as in the base. The final meets the rule that a slip reach every lane's read pointer within 4
 cycles of the decision in this form. With deferral on, the pending slip is then applied at the carrier's next
 slip point. Every lane loads its timers from the same strobe in the same cycle and counts the same outputs, so
 all four lanes apply the slip to the same output, with the same sample index, in the same cycle.

@@ -422,7 +422,9 @@ Slip broadcast
 A slip decided in cycle D passes the loop output register and one broadcast register per lane in the channel,
 reaches every lane's ``loop_`` pins in cycle D + 3, and is held in the lane's input register (``slip_q``) in
 cycle D + 4. The lane's loop delay then brings it to the read position at the sampling instant that the
-interface's loop input rule names, which is D + 41 for LTE and D + 32 for NR.
+interface's loop input rule names, which is D + 41 for LTE and D + 32 for NR. An NR request that arrives while
+carriers 0 to 2 of a round form their outputs is held until carrier 3's step (up to D + 35), so that every
+carrier takes it in the next round.
 The per-group symbol-start strobe and its long-CP mark take the same stages. Every lane therefore applies a
 slip to the same sample.
 
@@ -1158,7 +1160,7 @@ Slips in the final
 
 The requirement that a slip reach every lane's read pointer within 4 cycles of the loop decision, on the same
 sample in all four lanes, reads as follows in the final. The decision is in every lane's input register in
-cycle D + 4 and in every read position's pending register in D + 41 (LTE) or D + 32 (NR), as in the base
+cycle D + 4 and in every read position's pending register in D + 41 (LTE) or D + 32 to D + 35 (NR), as in the base
 (section Slip broadcast). With deferral on it is then applied at the carrier's next slip point, which is the
 same output in all four lanes, since their timers load from the same strobe in the same cycle and count the
 same outputs. The interface specification states this reading (section Slip deferral). The slip-latency check
