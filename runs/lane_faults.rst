@@ -73,8 +73,10 @@ lane's ECO.
    * - lane, base
      - utilization 53.4% at global placement (CI bound 54%) and 57.0% after the tree; routed with no marker,
        setup +9.29 ps on the flow's final report. Its ECO's repair found no setup miss, but after the ECO's full
-       reroute its own extraction read setup -6.91 ps (-6.24 ps after the Vt trim) with hold +1.92 ps. Not
-       signed off at this record.
+       reroute its own extraction read setup -6.91 ps (-6.24 ps after the Vt trim) with hold +1.92 ps.
+       Sign-off's slack check fails on one of 122 output endpoints, ``sts_overflow[1]`` from its register to
+       the port (-7.461 ps at SS in func); lvs, equiv, electrical, corners, clocks, sdc, constrained,
+       exceptions and crossings had passed at this record, and the rest of the run was still going.
    * - lane, final
      - utilization 56.0% at global placement and 60.0% after the tree; setup -8.9 ps and hold +10.0 ps after
        repair at global route; in detailed route at this record.

@@ -49,7 +49,7 @@ Main (commit a6dc388 and later) holds the mended RTL and is being built again in
 | Level | State |
 |---|---|
 | Tracker | SIGNOFF PASS, 29 checks, with `equiv` and `rtl` proving every bit but the sign copies; figures equal to release 1.0's (setup +5.497 ps, hold +3.900 ps); our checks pass |
-| Lane | routed with no marker (setup +9.29 ps); after its ECO's full reroute setup reads -6.24 ps on the ECO's own extraction (open); utilization 53.4% at global placement, 57.0% after the tree |
+| Lane | routed with no marker (setup +9.29 ps); after its ECO's full reroute setup reads -6.24 ps on the ECO's own extraction, and sign-off's slack check fails on one endpoint, the output path from the `sts_overflow[1]` register to its port (-7.461 ps at SS, func); the run's other groups that had finished at this record passed; utilization 53.4% at global placement, 57.0% after the tree |
 | Final lane | in detailed route (56.0% at global placement, 60.0% after the tree) |
 | Tops | not started |
 
