@@ -15,9 +15,13 @@ ECO_CLOCK_UPSIZE_rxa = BUFx24_ASAP7_75t_L
 ECO_CLOCK_UPSIZE ?= $(ECO_CLOCK_UPSIZE_$(LEVEL))
 # Signal nets with more loads than ECO_SPLIT_LOADS are split in two.
 ECO_SPLIT_LOADS ?= 100
-# The partitions route every net again after their edits, and the top only the changed nets (eco.tcl, section
-# Routing).
+# The tracker routes every net again after its edits, and the top and the lanes only the changed nets (eco.tcl,
+# section Routing). The base lane's ECO in rebuild-1 routed every net again for 65 new cells in some 110 minutes,
+# and its own extraction then read setup -6.24 ps where the routed database had read +9.29 ps and repair had
+# found no setup miss: the new wires, not the edits, took the slack. Routing the changed nets alone keeps the
+# timed wires, and the padding and the DRT-1231 tries that the top's ECO uses keep new cells off kept pins.
 ECO_ROUTE_rxa = incremental
+ECO_ROUTE_rxa_lane = incremental
 ECO_ROUTE ?= $(or $(ECO_ROUTE_$(LEVEL)),full)
 # Data pins under ECO_HOLD_FLOOR after repair get a buffer each while setup keeps ECO_HOLD_SETUP, both in ps.
 ECO_HOLD_FLOOR ?= 5
@@ -28,15 +32,18 @@ ECO_HOLD_PORT_FLOOR ?= $(or $(ECO_HOLD_PORT_FLOOR_$(LEVEL)),$(ECO_HOLD_FLOOR))
 ECO_HOLD_SETUP ?= 15
 # The top takes a second pass on its routed result (eco.tcl, ECO_PASS 2), which repairs setup and hold on that
 # result's extraction: its first pass estimates the nets that it changes, and top-7's second ECO read +10.0 ps
-# of hold after repair and -1.43 ps once routed, on a scan link captured behind a new leaf buffer. The
-# partitions route in full and take one pass.
+# of hold after repair and -1.43 ps once routed, on a scan link captured behind a new leaf buffer. The lanes,
+# which now route incrementally too, take the same second pass; the tracker routes in full and takes one pass.
 # A third pass routes again the nets that the second left at markers, with their cells off the partitions'
 # edges (top-8: repeaters 1.1 um from the tracker); with nothing left it writes nothing.
 ECO_PASSES_rxa = 3
+ECO_PASSES_rxa_lane = 2
 ECO_PASSES ?= $(or $(ECO_PASSES_$(LEVEL)),1)
-# The top's new and changed cells keep ECO_PAD_SITES free sites on each side through legalization, so that none
-# stands against a kept cell's pins (eco.tcl, section Repair). The partitions route every net again and pad none.
+# The new and changed cells of the levels that route incrementally keep ECO_PAD_SITES free sites on each side
+# through legalization, so that none stands against a kept cell's pins (eco.tcl, section Repair). The tracker
+# routes every net again and pads none.
 ECO_PAD_SITES_rxa = 1
+ECO_PAD_SITES_rxa_lane = 1
 ECO_PAD_SITES ?= $(or $(ECO_PAD_SITES_$(LEVEL)),0)
 # After routing, Vt swaps bring failing paths above ECO_TRIM_MARGIN, in ps.
 ECO_TRIM_MARGIN ?= 2

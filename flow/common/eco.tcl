@@ -474,7 +474,9 @@ check_placement -verbose
 # ECO_ROUTE full routes every net again from a new global route, and incremental only the nets of new, moved
 # and resized cells. Routing only the changed nets stopped twice in a lane's detailed routing on a pin whose
 # access the kept wires blocked (DRT-1231), once on a neighbour of a new cell and once on a net whose neighbours
-# were rerouted too, so the partitions route in full. At the top a full route left top-7's clock trunks longer:
+# were rerouted too, so the partitions routed in full until the changed cells were padded and such a pass was
+# tried again with the named pin's neighbours (flow/common/eco_pass.sh); the lanes now route incrementally, the
+# tracker still in full (mk/eco.mk). At the top a full route left top-7's clock trunks longer:
 # clkbuf_1_0_1_core_clk_regs reached its leaves 121 ps late with 365 ps of slew, against 63 ps through a leaf
 # before the ECO, and hold fell to -53 ps. The top keeps its wires and routes the changed nets alone.
 set changed_cells {}
