@@ -31,19 +31,19 @@ rxa-final,timed_endpoints,12079
 rxa-final,wire_length_um,357034
 rxa_lane-base,bench_cycles,18351
 rxa_lane-base,bench_egress_samples_per_cycle,0.556173
-rxa_lane-base,cell_area_um2,8975.93
+rxa_lane-base,cell_area_um2,8733.94
 rxa_lane-base,core_area_um2,18396.3
 rxa_lane-base,die_area_um2,18720
 rxa_lane-base,excepted_endpoints,0
 rxa_lane-base,exceptions,2
-rxa_lane-base,hold_slack_ns,-0.001252
+rxa_lane-base,hold_slack_ns,0.006379
 rxa_lane-base,lane_msps,615.083
 rxa_lane-base,period_ns,0.904225
-rxa_lane-base,power_mw,35.8218
-rxa_lane-base,setup_slack_ns,0.000774
-rxa_lane-base,synth_cells,54500
-rxa_lane-base,timed_endpoints,37324
-rxa_lane-base,wire_length_um,292893
+rxa_lane-base,power_mw,34.2904
+rxa_lane-base,setup_slack_ns,0.011197
+rxa_lane-base,synth_cells,54666
+rxa_lane-base,timed_endpoints,37344
+rxa_lane-base,wire_length_um,287262
 rxa_lane-final,bench_cycles,18351
 rxa_lane-final,bench_egress_samples_per_cycle,0.556173
 rxa_lane-final,cell_area_um2,9373.9
