@@ -33,6 +33,7 @@ if {$::env(ECO_ROUTE) eq "incremental"} {
 }
 
 # The edits up to the section Hold endpoints that repair leaves belong to the first pass alone.
+set moved_clock_nets {}
 if {$pass == 1} {
 
 # SRAM CLOCK BUFFERS OFF THE EDGE
@@ -65,8 +66,20 @@ foreach inst [$block getInsts] {
 # A leaf over the bound that has no such side keeps its sinks, and on a level that names ECO_CLOCK_UPSIZE its
 # driver takes that cell where the cell is wider: top-final-4's leaf of u_broadcast1 was not split and read
 # 67.1 ps at TT on three register clock pins.
+# A side with one or two far sinks moves each to the leaf of the same tree whose driver is nearest to it, where
+# that driver stands within 20 um. Rebuild-2's top left u_broadcast0/nr_rate_out[13] on a leaf whose driver stood
+# 112 um east, at 135.8 ps of slew at TT. The tree builder's dummy loads (clkload*, a buffer whose output is
+# open) stay by their driver and do not make a leaf a branch: that leaf had one, and was passed over.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
+set leaf_drivers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
+    lassign [$driver getAvgXY] -> x y
+    dict lappend leaf_drivers $tree [list $net $x $y]
+  }
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -84,8 +97,16 @@ foreach net [$block getNets] {
       continue
     }
     set sink [[$iterm getInst] getMaster]
-    if {[$sink isBlock] || [regexp {^(BUF|HB)} [$sink getName]]} {
+    if {[$sink isBlock]} {
       set leaf 0
+    }
+    if {[regexp {^(BUF|HB)} [$sink getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set leaf 0
+        }
+      }
+      continue
     }
     set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
     lassign [$iterm getAvgXY] -> x y
@@ -100,6 +121,30 @@ foreach net [$block getNets] {
   foreach side {west east} {
     set group [dict get $far $side]
     if {[llength $group] < 3 * 3} {
+      if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree] || ![dict exists $leaf_drivers $tree]} {
+        continue
+      }
+      foreach {iterm x y} $group {
+        set nearest NULL
+        set nearest_distance [expr {20 * $dbu}]
+        foreach candidate [dict get $leaf_drivers $tree] {
+          lassign $candidate other other_x other_y
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other ne $net && $distance <= $nearest_distance} {
+            set nearest $other
+            set nearest_distance $distance
+          }
+        }
+        if {$nearest eq "NULL"} {
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $nearest
+        lappend moved_clock_nets $net $nearest
+        puts [format "clock leaf %s at %.1f ps: %s/%s moved to %s, %.1f um from its driver" [$net getName] $worst \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+        incr split
+      }
       continue
     }
     set sum_x 0
@@ -579,6 +624,18 @@ if {$::env(ECO_ROUTE) eq "incremental"} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  # The clock leaves that gave or took a sink (section Long clock leaves) are routed again whole.
+  foreach net $moved_clock_nets {
+    if {![dict exists $rerouted [$net getName]]} {
+      dict set rerouted [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] 0]
       $iterm disconnect
       $iterm connect $net
     }
