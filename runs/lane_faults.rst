@@ -53,8 +53,8 @@ The final's slip latency check required NR pending in exactly D + 32, and failed
 three of five NR slips reached the read side during a round's steps and were pending in D + 33 or D + 34. It now
 accepts D + 32 to D + 35 in one cycle for every lane and carrier, and passes (commit ff520aa).
 
-Rebuild
--------
+Rebuild-1
+---------
 
 The tracker's build started from an empty build folder at commit 5e6ca82 and the lanes' at 6eb9fd2; the later
 commits up to a6dc388 change no RTL and no flow stage's input, only benches, models, documents and our checks.
@@ -83,10 +83,101 @@ lane's ECO.
    * - tops
      - not started at this record.
 
+Rebuild-2
+---------
+
+The machine was replaced and the build folder lost, so rebuild-2 started from an empty folder at commit 6d1d8dc,
+which routes the lane's ECO incrementally, as the top's, with its new and changed cells padded by one site, and
+gives it a second pass on its routed extraction (``mk/eco.mk``). The reason was rebuild-1's lane: its full reroute
+of every net turned the routed database's +9.29 ps into -6.24 ps. Commit 83ad61b records the
+lane's new figures in ``runs/signoff.csv`` and changes no stage's input. The stages were started by hand in make's
+order, each as make runs it (``make finish``, ``views-routed``, ``eco``, ``signoff-tracker``, ``signoff-lane``,
+``final-report LEVEL=rxa``, ``power-sources``, ``eco LEVEL=rxa``, ``finish LEVEL=rxa``).
+
+The tracker and the base lane's flow gave rebuild-1's figures to the last digit (tracker setup +5.497 ps and
+hold +3.900 ps at sign-off, lane +9.29 ps on the flow's final report). The lane's ECO added 60 cells and resized
+one. Its incremental route stopped twice with DRT-1231 on kept scan flops' SE pins:
+
+.. code-block:: text
+
+   ECO pass 1: DRT-1231 on u_lte.u_write.u_queue.g_entry\[2\].entry_word\[76\]$_DFF_P_/SE, run again
+   ECO pass 1: DRT-1231 on u_lte.u_read.g_carrier\[1\].g_slot\[1\].slot_word\[59\]$_DFF_P_/SE, run again with every signal net routed again
+   ECO: wires taken off all 55375 signal nets, routed again in their guides
+
+The third try routed every signal net again in the guides of the routed database, with the clock nets' wires
+kept, and ended with no marker. It read setup +10.87 ps and hold +5.17 ps on its own extraction, so the second
+pass had nothing to do. The ECO took 2 h 18 min (three detailed routes of some 20 GB), longer than rebuild-1's
+full reroute. Keeping the guides and the clock wires, not the incremental route, kept the slack.
+
+The lane's sign-off run then failed one check, ``record``, on the figures of release 1.0:
+
+.. code-block:: text
+
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 8733.9, recorded as 8975.9 (within 180)
+           fail power_mw: 34.29, recorded as 35.822 (within 0.716)
+
+The tree stage (``flow/rxa_lane/tree.tcl``) and the mended RTL account for the smaller lane. With the run's
+figures recorded (commit 83ad61b), the same layout gives SIGNOFF PASS (``signoff run signoff/rxa_lane.toml``,
+own folder).
+
+The base top's flow ran on the lane's routed views and the tracker's views and ended with setup -18.27 ps on
+its final report, on the reset path from ``u_lane1_reset`` into lane 1, whose launch clock runs through a
+long branch behind a repair buffer (``wire3345``, 208 ps of slew at the leaf buffer). Its ECO, on the views of
+the lanes' ECO result, took it from -15.71 ps setup and -39.88 ps hold on its own extraction to +0.90 ps and
++3.16 ps in its first pass (286 cells added, one DRT-1231 retry), and to +18.19 ps and +7.14 ps in its second,
+which moved the reset synchronizer's cells off the tracker's edge and routed 19 nets again. The third pass
+found nothing to do.
+
+Sign-off's clocks check then failed on one pin:
+
+.. code-block:: text
+
+   fail slew/func/TT: 135.83 ps (at most 60), u_broadcast0/nr_rate_out[13]$_SDFF_PN0_/CLK; 1 of 2143 pins over
+
+The register stands at x = 82 um on ``clknet_leaf_11_core_clk_regs``, whose driver and other 26 registers stand
+at x = 191 to 201 um. The ECO's long-leaf repair skips a net that feeds a buffer, as a branch of the tree, and
+this leaf feeds ``clkload10``, the tree builder's dummy load (BUFx4f with its output open), so it was never
+looked at. Commit b457c28 no longer counts a buffer with an open output as a branch, and moves one or two far
+sinks of a leaf to the nearest leaf of the same tree whose driver stands within 20 um. Run alone on this ECO
+result (the section's text in a scratch session, nothing written), it gives:
+
+.. code-block:: text
+
+   clock leaf clknet_leaf_11_core_clk_regs at 140.8 ps: u_broadcast0/nr_rate_out\[13\]$_SDFF_PN0_/CLK moved to clknet_leaf_10_core_clk_regs, 2.1 um from its driver
+
+The top's ECO has not been run with it. The record check also failed on the top's power, which the smaller
+lanes lowered by 2.1%; commit RECORD_COMMIT records rebuild-2's top figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rebuild-1 (full reroute in the lane's ECO)
+     - Rebuild-2
+   * - tracker
+     - SIGNOFF PASS, +5.497 ps, +3.900 ps
+     - SIGNOFF PASS, +5.497 ps, +3.900 ps; our checks pass (utilization 57.2%, SLVT 0.8%)
+   * - lane, base
+     - ECO -6.24 ps setup; sign-off slack fails on ``sts_overflow[1]`` (-7.461 ps)
+     - SIGNOFF PASS, 29 checks: setup +11.197 ps at SS, hold +6.379 ps at FF, 8,733.9 um2 of cells; our checks
+       pass (utilization 57.2% against 58%, SLVT 1.0%, insertion 305.9 ps at SS, port skew 17.7 ps, clock pin
+       slew 39.0 ps at TT, scan flush, freeze)
+   * - top, base
+     - not started
+     - sign-off without drc (``--only`` every other group, own folder): 26 checks pass, setup +18.193 ps at SS
+       and hold +7.144 ps at FF in both modes; ``clocks`` fails on one clock pin and ``record`` on power
+       (169.01 mW against release 1.0's 172.65); ``ir`` open on its ``tool:`` row (1.85% and 2.27%, retried);
+       drc started beside it and unfinished at this record. Our checks: channels, SLVT 7.0%, freeze, scan
+       flush and the spread-load drop (0.76% and 0.83%) pass
+   * - lane and top, final
+     - final lane in detailed route
+     - final lane routed and its routed views written; its ECO was stopped by our memory guard beside the
+       base lane's, and the final top's flow finished on the routed views; not judged
+
 Open
 ----
 
-- The base lane's ECO leaves setup -6.2 ps on its routed extraction. The top's ECO takes a second pass on its
-  routed result for the same reason (``ECO_PASSES_rxa``); the lane has one pass. A second lane pass reruns its
-  ECO stage.
-- Every top and the final lane's ECO are still to be built and signed off, and the release bars to be run.
+- The top's ECO with commit b457c28, its sign-off with drc, and flat timing on it. The commit changes every
+  level's ECO stamp, so the partitions' ECOs run again too.
+- The final lane's ECO, the final top's ECO, their sign-off runs and our checks, and the release bars.

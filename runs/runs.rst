@@ -597,6 +597,45 @@ timing at placement. Cells are the placed instance count without taps and other 
      - not routed
      - 60,157 cells, 8,826.5 um2 of cells, 57.4% on our utilization check (PASS); clock tree 367.9 um2 against
        481.8, insertion 329.5 ps at SS from the port, port skew 13.1 ps, clock pin slew 40.9 ps at TT
+   * - rebuild-1 lane
+     - rxa_lane with the lane fixes (commit 6eb9fd2), clean build folder
+     - ECO (full reroute), sign-off's slack group
+     - +9.29 (flow's final report); -6.24 after the ECO (own extraction); -7.461 at sign-off on ``sts_overflow[1]``
+       to its port
+     - not read
+     - +1.92 after the ECO (own extraction)
+     - 0 at global route
+     - 0
+     - 53.4% at global placement, 57.0% after the tree
+   * - rebuild-2 tracker
+     - rxa_tracker of commit 6d1d8dc, clean build folder on a new machine
+     - GDS after ECO, sign-off and our checks
+     - +5.497 (sign-off, SS)
+     - 0
+     - +3.900 (sign-off, FF)
+     - 0 at global route
+     - 0; drc passes (sign-off)
+     - SIGNOFF PASS, 29 checks; 5,383.7 um2 of cells; utilization 57.2%, SLVT 0.8%
+   * - rebuild-2 lane
+     - rxa_lane of commit 6d1d8dc (ECO routes the changed nets alone, a second pass), same folder
+     - GDS after ECO, sign-off and our checks
+     - +9.29 (flow's final report); +10.87 after the ECO (own extraction); +11.197 (sign-off, SS)
+     - 0
+     - +5.17 after the ECO (own extraction); +6.379 (sign-off, FF)
+     - 0 at global route
+     - 0 after the ECO's third try (two DRT-1231 stops, then every signal net in its guides)
+     - SIGNOFF PASS, 29 checks, after the record of commit 83ad61b (the first run failed ``record`` alone);
+       57,639 cells, 8,733.9 um2; utilization 57.2%, SLVT 1.0%
+   * - rebuild-2 top
+     - rxa of commit 6d1d8dc on the views of rebuild-2's partitions, same folder
+     - GDS after ECO (three passes), sign-off without drc, our checks
+     - -18.27 (flow's final report); -15.71 before and +18.19 after the ECO (own extraction); +18.193 (sign-off, SS)
+     - not read
+     - -39.88 before and +7.14 after the ECO (own extraction); +7.144 (sign-off, FF)
+     - 0 at global route
+     - 1 marker after the flow (M6 spacing at the tracker's edge), 0 after each ECO pass; sign-off's drc unfinished
+     - SIGNOFF FAIL without drc: clocks (135.83 ps of clock pin slew at TT on one pin), record (power), ir open
+       (tool: row); ECO: 287 cells added and 11 moved or resized in two passes; SLVT 7.0% of 18,971 cells
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
@@ -605,5 +644,5 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `top-2 to top-5 <top_route.rst>`_, `the partitions' clock trees <partition_clock.rst>`_, `the top's grid <top_grid.rst>`_,
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
 `lane-13 and the hold cells trial <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
-<top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_ and `the release
-run <release.rst>`_.
+<top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_, `the release
+run <release.rst>`_ and `rebuild-1 and rebuild-2 <lane_faults.rst>`_.

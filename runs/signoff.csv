@@ -1,19 +1,19 @@
 name,figure,value
 rxa-base,bench_egress_samples_per_cycle,0.555556
-rxa-base,cell_area_um2,2535.2
+rxa-base,cell_area_um2,2508.56
 rxa-base,core_area_um2,115185
 rxa-base,die_area_um2,116064
 rxa-base,excepted_endpoints,1922
 rxa-base,exceptions,10
-rxa-base,hold_slack_ns,0.007685
+rxa-base,hold_slack_ns,0.007144
 rxa-base,lane_msps,614.4
 rxa-base,max_delays_ns,8.72993
 rxa-base,period_ns,0.904225
-rxa-base,power_mw,172.653
-rxa-base,setup_slack_ns,0.026686
+rxa-base,power_mw,169.014
+rxa-base,setup_slack_ns,0.018193
 rxa-base,synth_cells,10921
 rxa-base,timed_endpoints,11167
-rxa-base,wire_length_um,347497
+rxa-base,wire_length_um,347444
 rxa-final,bench_egress_samples_per_cycle,0.555556
 rxa-final,cell_area_um2,2606.23
 rxa-final,core_area_um2,115185

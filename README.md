@@ -10,10 +10,9 @@ in the base's outline, pins, macro placement and grid.
 
 <img src="runs/rxa_6_final.png" width="450" alt="rxa routed">
 
-*The base top of the release run after its ECO, with the four lanes along the north edge and the tracker in the
-south band. The release run's other layouts: `runs/rxa_final_6_final.png` (final top),
-`runs/rxa_lane_6_final.png` (lane), `runs/rxa_lane_final_6_final.png` (final lane) and
-`runs/rxa_tracker_6_final.png` (tracker).*
+*The base top of rebuild-2 (commit 6d1d8dc) after its ECO, with the four lanes along the north edge and the
+tracker in the south band. Rebuild-2's partitions: `runs/rxa_lane_6_final.png` and `runs/rxa_tracker_6_final.png`;
+the release run's final revision: `runs/rxa_final_6_final.png` and `runs/rxa_lane_final_6_final.png`.*
 
 ## Release 1.0
 
@@ -37,21 +36,23 @@ whole current drawn from one node a supply pin (1.85% on VDD and 2.27% on VSS at
 row is a `tool:` row, and our own check with the current spread over the partitions' pins stands in and passes
 (0.83%). With that row open, the top fails the release bars. The final top has the same row open and fails
 sign-off's macros check: it was made with the abstract of the final lane before its ECO, whose obstructions'
-west edge the ECO's reroute moved by 48 nm (listed; the abstracts now cover the whole outline). Our own lane utilization check reads 58.6% against
-our 58% bound (listed; a change to the lane's tree stage that reads 57.4% at global route is in the flow
-after release 1.0 and not yet built to sign-off).
+west edge the ECO's reroute moved by 48 nm (listed; the abstracts now cover the whole outline). Our own lane
+utilization check read 58.6% against our 58% bound; the lane's tree stage since then reads 57.2% on rebuild-2's
+final layout.
 
 ## Rebuild with the lane fixes
 
-Main (commit a6dc388 and later) holds the mended RTL and is being built again in one build folder (rebuild-1,
-`runs/lane_faults.rst`); no commit after release 1.0 is signed off. At this record:
+Main holds the mended RTL. Rebuild-2 (`runs/lane_faults.rst`) built it from an empty build folder at commit
+6d1d8dc, whose lane ECO routes the changed nets in the guides of the routed database and keeps the clock wires;
+commit 83ad61b records the lane's new figures for sign-off's record check. No commit after release 1.0 is
+signed off at every level. At this record:
 
-| Level | State |
+| Level | State (rebuild-2) |
 |---|---|
-| Tracker | SIGNOFF PASS, 29 checks, with `equiv` and `rtl` proving every bit but the sign copies; figures equal to release 1.0's (setup +5.497 ps, hold +3.900 ps); our checks pass |
-| Lane | routed with no marker (setup +9.29 ps); after its ECO's full reroute setup reads -6.24 ps on the ECO's own extraction, and sign-off's slack check fails on one endpoint, the output path from the `sts_overflow[1]` register to its port (-7.461 ps at SS, func); the run's other groups that had finished at this record passed; utilization 53.4% at global placement, 57.0% after the tree |
-| Final lane | in detailed route (56.0% at global placement, 60.0% after the tree) |
-| Tops | not started |
+| Tracker | SIGNOFF PASS, 29 checks; setup +5.497 ps at SS, hold +3.900 ps at FF, as release 1.0; our checks pass |
+| Lane | SIGNOFF PASS, 29 checks; setup +11.197 ps at SS, hold +6.379 ps at FF, 8,733.9 um2 of cells; our checks pass (utilization 57.2% against 58%, SLVT 1.0%, port skew 17.7 ps, clock pin slew 39.0 ps at TT, scan flush, freeze) |
+| Top | sign-off without drc: 26 checks pass, setup +18.193 ps at SS, hold +7.144 ps at FF; fails `clocks` on one clock pin (135.83 ps of slew at TT, listed); `ir` open on its `tool:` row (1.85% and 2.27%, retried); drc unfinished at this record; our channels, Vt, freeze, scan flush and spread-load drop checks pass |
+| Final lane, final top | the final lane routed and its routed views written, its ECO stopped by our memory guard; the final top's flow done on those views; neither judged |
 
 The benches pass with the fixes on both revisions and fail without them (`+test=slip_round` at the lane,
 `+test=restart_status` at the top). The trial patches `runs/lane_hold_cells.patch` and `runs/lane_tree_trial.patch`
@@ -72,7 +73,7 @@ Base revision, release run (commit a4fb125), figures from sign-off unless named 
 | Lane size | about 22,000 cells | 54,718 cells at synthesis, 9,106 flops, 8,956 um2 of cells on the final layout |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis, 5,383.7 um2 of cells on the final layout |
 | Top size, own logic | about 10,000 cells | 10,921 cells at synthesis, partitions as blocks; 19,020 placed cells, 2,513.3 um2 |
-| Utilization | lanes 52%, tracker 54% at placement, within 2 points at global placement (our CI bound); on the final layout our bounds of 58% (lane) and 60% (tracker) | lane 53.4% and tracker 53.5% at global placement (rebuild-1, same flow); final layouts lane 58.6% (FAIL, listed) and tracker 57.2% (our check) |
+| Utilization | lanes 52%, tracker 54% at placement, within 2 points at global placement (our CI bound); on the final layout our bounds of 58% (lane) and 60% (tracker) | lane 53.4% and tracker 53.5% at global placement (rebuild-1, same flow); final layouts lane 58.6% (FAIL) and tracker 57.2% (our check); rebuild-2 lane 57.2% (PASS) |
 | Outline | about 2:1 | die 496 x 234 um (2.12:1); lane 120 x 156 um, tracker 182 x 62 um |
 | Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (our check) |
 | Vt mix | SLVT at most 25% of cells | lane 1.2%, tracker 0.8%, top 7.0% of 19,020 cells (our check) |
@@ -124,6 +125,8 @@ Closed:
 - `make -j 4 signoff` builds both revisions side by side in their order and runs every sign-off and our checks,
   each verdict in `build/signoff/status.txt`; `make release` runs the release bars. Stages, ECOs and views keep
   their results while their inputs' content is unchanged, so a run resumes in its build folder.
+- Rebuild-2 (commit 6d1d8dc, the lane's record from 83ad61b): the tracker and the base lane SIGNOFF PASS with
+  the lane fixes, and our checks on them pass.
 - Release 1.0 (commit a4fb125): both partitions and the final lane SIGNOFF PASS and pass the release bars; the
   base top SIGNOFF OPEN on the `tool:` row alone, with flat timing and every one of our checks on it passing;
   the final top passes every check but macros (listed) and the `tool:` row, with flat timing and our checks
@@ -131,10 +134,13 @@ Closed:
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
-- The rebuild with the lane fixes (section Rebuild with the lane fixes): the base lane's ECO leaves setup at
-  -6.24 ps on its own extraction after its full reroute, where the routed database read +9.29 ps; the top's ECO
-  takes a second pass on its routed result for this, and the lane has one pass. The final lane's ECO, both tops,
-  every sign-off run but the tracker's, and the release bars are still to run.
+- The rebuild with the lane fixes (section Rebuild with the lane fixes): rebuild-2's base top fails sign-off's
+  clocks check on one clock pin, `u_broadcast0/nr_rate_out[13]` at 135.8 ps of slew at TT against 60 ps. The
+  tree builder left that register on a leaf whose driver stands 112 um east, and the ECO's long-leaf repair
+  passed the leaf over because of the tree builder's dummy load on it. Commit b457c28 moves such a sink to the
+  nearest leaf (2.1 um from its driver, when run on that ECO result alone); it changes every level's ECO stamp,
+  so every ECO stage runs again, and the top's ECO has not been run with it. The top's drc, the final lane's
+  ECO, the final top's ECO, all sign-off runs of the final revision and the release bars are still to run.
 - A fault of the top found while the interface specification was corrected, not mended (the specification
   states the intended outcome): where an APPLY's fields reach the `ctl_` pins exactly 19 cycles before
   `err_nr_valid`, the update's product restarts the NR rate's shared serial multiplier before the APPLY's
@@ -151,17 +157,14 @@ Open (each sign-off item in `signoff/pending` with its figure):
   node a supply pin (1.85% and 2.27% against 1.5%, the same on every top since top-6); our spread-load check
   (`make check-ir-spread`, own power estimate) stands in and passes at 0.83%. With the row open the tops fail the
   release bars, so the design is not signed off.
-- Lane utilization 58.6% in release 1.0 against our 58% bound, after five attempts (lane-10 61.0%, lane-12
-  58.8%, lane-13 58.6%, two trials to global route at 58.2% and 57.4%; `runs/lane_closure.rst`, sections Delay
-  cells): BUFx12 for the tree builder's root and fan-out buffers and the HB*xp67 delay cells for the tree
-  stage's hold repair read 57.4% with the same timing. That change (`flow/rxa_lane/tree.tcl`) and a retry of
-  the ECO stage's Vt trim on OpenROAD's random ORD-2018 are in the flow after release 1.0 (merge commit
-  6fd9a17); they restart both partitions at their trees and every ECO, and no level has been built with them to
-  sign-off. A resumed release run of release 1.0 must therefore use commit a4fb125.
+- Lane utilization read 58.6% in release 1.0 against our 58% bound. The tree stage since then
+  (`flow/rxa_lane/tree.tcl`, BUFx12 fan-out buffers and HB*xp67 delay cells for hold) reads 57.2% on rebuild-2's
+  final lane (PASS). A resumed release run of release 1.0 must use commit a4fb125.
 - The release run was steered by hand twice (`runs/release.rst`): the base top's flow in the fourth run, and
   the last steps of the base top's ECO after its Vt trim stopped on ORD-2018. A clean build of both revisions
-  takes longer than a session here, so the run resumed three times in its build folder. Incremental routing of the
-  partitions' ECOs, which would shorten it, is untried beyond one tracker trial that our memory guard ended.
+  takes longer than a session here, so the run resumed three times in its build folder. The lane's ECO now routes
+  incrementally, but in rebuild-2 it stopped twice with DRT-1231 and its last try routed every signal net in
+  its guides, in 2 h 18 min; it kept the slack that a full reroute had lost, not the time.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
   to 1,331 against 655 because the 4-tap resampler's phase at the shifted band follows the fractional position;
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
