@@ -147,7 +147,7 @@ result (the section's text in a scratch session, nothing written), it gives:
    clock leaf clknet_leaf_11_core_clk_regs at 140.8 ps: u_broadcast0/nr_rate_out\[13\]$_SDFF_PN0_/CLK moved to clknet_leaf_10_core_clk_regs, 2.1 um from its driver
 
 The top's ECO has not been run with it. The record check also failed on the top's power, which the smaller
-lanes lowered by 2.1%; commit RECORD_COMMIT records rebuild-2's top figures.
+lanes lowered by 2.1%; commit 098394b records rebuild-2's top figures.
 
 .. list-table::
    :header-rows: 1
