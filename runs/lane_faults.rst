@@ -169,7 +169,8 @@ lanes lowered by 2.1%; commit 098394b records rebuild-2's top figures.
        and hold +7.144 ps at FF in both modes; ``clocks`` fails on one clock pin and ``record`` on power
        (169.01 mW against release 1.0's 172.65); ``ir`` open on its ``tool:`` row (1.85% and 2.27%, retried);
        drc started beside it and unfinished at this record. Our checks: channels, SLVT 7.0%, freeze, scan
-       flush and the spread-load drop (0.76% and 0.83%) pass
+       flush and the spread-load drop (0.76% and 0.83%) pass, and flat timing passes (``make flat-timing`` on
+       that run: func SS setup +13.7 ps and hold +23.4 ps, func FF hold +7.1 ps, shift SS and FF pass)
    * - lane and top, final
      - final lane in detailed route
      - final lane routed and its routed views written; its ECO was stopped by our memory guard beside the
@@ -178,6 +179,6 @@ lanes lowered by 2.1%; commit 098394b records rebuild-2's top figures.
 Open
 ----
 
-- The top's ECO with commit b457c28, its sign-off with drc, and flat timing on it. The commit changes every
+- The top's ECO with commit b457c28, its sign-off with drc, our checks and flat timing on it. The commit changes every
   level's ECO stamp, so the partitions' ECOs run again too.
 - The final lane's ECO, the final top's ECO, their sign-off runs and our checks, and the release bars.

@@ -635,7 +635,7 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0 at global route
      - 1 marker after the flow (M6 spacing at the tracker's edge), 0 after each ECO pass; sign-off's drc unfinished
      - SIGNOFF FAIL without drc: clocks (135.83 ps of clock pin slew at TT on one pin), record (power), ir open
-       (tool: row); ECO: 287 cells added and 11 moved or resized in two passes; SLVT 7.0% of 18,971 cells
+       (tool: row); flat timing passes (func SS +13.7 ps, FF hold +7.1 ps); ECO: 287 cells added and 11 moved or resized in two passes; SLVT 7.0% of 18,971 cells
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
