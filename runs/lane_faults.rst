@@ -173,7 +173,7 @@ lanes lowered by 2.1%; commit 098394b records rebuild-2's top figures.
        that run: func SS setup +13.7 ps and hold +23.4 ps, func FF hold +7.1 ps, shift SS and FF pass)
    * - lane and top, final
      - final lane in detailed route
-     - final lane routed and its routed views written; its ECO was stopped by our memory guard beside the
+     - final lane routed and its routed views written; its ECO was stopped to free memory beside the
        base lane's, and the final top's flow finished on the routed views; not judged
 
 Open

@@ -45,14 +45,15 @@ final layout.
 Main holds the mended RTL. Rebuild-2 (`runs/lane_faults.rst`) built it from an empty build folder at commit
 6d1d8dc, whose lane ECO routes the changed nets in the guides of the routed database and keeps the clock wires;
 commit 83ad61b records the lane's new figures for sign-off's record check. No commit after release 1.0 is
-signed off at every level. At this record:
+signed off at every level. Commit b457c28 changes the ECO's long-leaf repair, which every level's ECO stage
+reads, so main's layouts differ from rebuild-2's at the top and are not yet built. At this record:
 
 | Level | State (rebuild-2) |
 |---|---|
 | Tracker | SIGNOFF PASS, 29 checks; setup +5.497 ps at SS, hold +3.900 ps at FF, as release 1.0; our checks pass |
 | Lane | SIGNOFF PASS, 29 checks; setup +11.197 ps at SS, hold +6.379 ps at FF, 8,733.9 um2 of cells; our checks pass (utilization 57.2% against 58%, SLVT 1.0%, port skew 17.7 ps, clock pin slew 39.0 ps at TT, scan flush, freeze) |
 | Top | sign-off without drc: 26 checks pass, setup +18.193 ps at SS, hold +7.144 ps at FF; fails `clocks` on one clock pin (135.83 ps of slew at TT, listed); `ir` open on its `tool:` row (1.85% and 2.27%, retried); drc unfinished at this record; our channels, Vt, freeze, scan flush and spread-load drop checks and flat timing (func SS setup +13.7 ps, hold +23.4 ps; func FF hold +7.1 ps) pass |
-| Final lane, final top | the final lane routed and its routed views written, its ECO stopped by our memory guard; the final top's flow done on those views; neither judged |
+| Final lane, final top | the final lane routed and its routed views written, its ECO stopped to free memory beside the base lane's; the final top's flow done on those views; neither judged |
 
 The benches pass with the fixes on both revisions and fail without them (`+test=slip_round` at the lane,
 `+test=restart_status` at the top). The trial patches `runs/lane_hold_cells.patch` and `runs/lane_tree_trial.patch`
