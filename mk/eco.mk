@@ -23,6 +23,11 @@ ECO_SPLIT_LOADS ?= 100
 ECO_ROUTE_rxa = incremental
 ECO_ROUTE_rxa_lane = incremental
 ECO_ROUTE ?= $(or $(ECO_ROUTE_$(LEVEL)),full)
+# The lanes' first pass takes the wires off every signal net and routes them again in their guides at its first
+# try, as the last try after DRT-1231 does (flow/common/eco_pass.sh). Rebuild-2's base lane reached that try only
+# after two detailed routes had stopped on kept scan flops' SE pins, and its ECO took 2 h 18 min for the three.
+ECO_ALL_NETS_rxa_lane = 1
+ECO_ALL_NETS ?= $(or $(ECO_ALL_NETS_$(LEVEL)),0)
 # Data pins under ECO_HOLD_FLOOR after repair get a buffer each while setup keeps ECO_HOLD_SETUP, both in ps.
 ECO_HOLD_FLOOR ?= 5
 # The top's registers fed from its input ports are held to ECO_HOLD_PORT_FLOOR, for flat timing's reference
@@ -60,7 +65,7 @@ ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.sp
   $(if $(filter rxa,$(LEVEL)),$(sort $(wildcard $(LANE_VIEWS)/*.lib $(TRACKER_VIEWS)/*.lib)))
 ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_CLOCK_UPSIZE) $(ECO_SPLIT_LOADS) $(ECO_ROUTE) $(ECO_HOLD_FLOOR) \
   $(ECO_HOLD_PORT_FLOOR) $(ECO_HOLD_SETUP) $(ECO_ACCESS_TRIES) $(ECO_PAD_SITES) \
-  $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(NUM_CORES) $(DONT_USE)
+  $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(ECO_ALL_NETS) $(NUM_CORES) $(DONT_USE)
 ECO_STAMP = $(ECO_RESULTS)/eco.inputs
 ECO_LOGS = $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)
 # Runs of a pass that stops with DRT-1231 (flow/common/eco_pass.sh). The Vt trim after the passes is run again on
@@ -85,7 +90,7 @@ eco-run:
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
-	$(ROOT)/flow/common/eco_pass.sh 1 $(ECO_LOGS)/6_0_eco.log $(ECO_RESULTS)/eco_access_pins_1.txt $(ECO_ACCESS_TRIES) \
+	ECO_ALL_FIRST=$(ECO_ALL_NETS) $(ROOT)/flow/common/eco_pass.sh 1 $(ECO_LOGS)/6_0_eco.log $(ECO_RESULTS)/eco_access_pins_1.txt $(ECO_ACCESS_TRIES) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_ROUTE=$(ECO_ROUTE) ECO_CLOCK_UPSIZE=$(ECO_CLOCK_UPSIZE) \
 	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \

@@ -4,7 +4,7 @@
 # runs again with the named pins listed in PINS, whose cells and their neighbours then have their nets routed
 # again (eco.tcl, section Routing), up to TRIES runs; the last of them takes the wires off every signal net and
 # routes them again in their guides (ECO_ACCESS_ALL), which routed clean where the named pins' nets alone did
-# not. OpenROAD's ORD-2018 ("Pin is not ITerm or BTerm or
+# not. With ECO_ALL_FIRST=1 the first try does so already. OpenROAD's ORD-2018 ("Pin is not ITerm or BTerm or
 # modITerm"), thrown at random in its multi-threaded arrival search, stopped the final top's second pass once and
 # the base top's first pass once, and the same pass on the same inputs ran through both times, so such a run is
 # tried again as it was. Any other failure, or the last try's, fails the pass.
@@ -12,7 +12,7 @@ set -u
 pass=$1 log=$2 pins_file=$3 tries=$4
 shift 4
 rm -f "$pins_file"
-all=0
+all=${ECO_ALL_FIRST:-0}
 for try in $(seq 1 "$tries"); do
   if "$@" ECO_ACCESS_PINS_FILE="$pins_file" ECO_ACCESS_ALL=$all && grep -q "^ECO PASS $pass DONE" "$log"; then
     exit 0
