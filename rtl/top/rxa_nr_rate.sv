@@ -26,6 +26,7 @@ module rxa_nr_rate (
   logic               enable_previous;
   logic               configured;
   logic               feed_request;
+  logic               update_pending;
   logic               feed_phase;
   logic signed [35:0] integral_wide;        // I, 2^-24 rate, wide for one cycle after the sum
   logic signed [31:0] integral;
@@ -50,7 +51,12 @@ module rxa_nr_rate (
   // SEQUENCE
   // The integral product starts with the update. The feed-forward product follows each new
   // frequency estimate and each apply, so that a new inverse carrier takes effect without an update.
-  assign start_feed = feed_request & ~multiplier_busy & ~product_done & ~combine & ~timing_valid;
+  // From an update's timing error to its new frequency estimate no feed-forward product starts: an
+  // apply that meets the update is served by the update's own feed-forward product, so that the rate
+  // word never combines the update's new integral with the old frequency. A feed-forward product that
+  // completes in the cycle in which an update restarts the multiplier is not combined, since the
+  // restart replaces the product before the combine reads it; the update's feed serves that apply too.
+  assign start_feed = feed_request & ~update_pending & ~multiplier_busy & ~product_done & ~combine & ~timing_valid;
   assign integral_ready = product_done & ~feed_phase;
   assign feed_ready = product_done & feed_phase;
 
@@ -59,13 +65,15 @@ module rxa_nr_rate (
       enable_previous <= 1'b0;
       configured <= 1'b0;
       feed_request <= 1'b0;
+      update_pending <= 1'b0;
       saturate <= 1'b0;
       combine <= 1'b0;
     end else begin
       enable_previous <= loop_enable;
       configured <= apply;
       saturate <= integral_ready;
-      combine <= feed_ready;
+      combine <= feed_ready & ~timing_valid;
+      update_pending <= loop_enable & (timing_valid | (update_pending & ~frequency_valid));
       feed_request <= frequency_valid | configured | (feed_request & ~start_feed);
     end
   end
