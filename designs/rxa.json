@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=status",
       "+test=restart_status",
-      "+test=loops"
+      "+test=loops",
+      "+test=apply_update"
     ]
   },
   "spec": "doc/plan.rst",

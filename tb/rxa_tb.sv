@@ -1033,7 +1033,9 @@ module rxa_tb;
       end
       slip_count[1][seen[0].carrier]++;
     end
-    if (model_check[group]) begin
+    if (model_check[group] && group == 1 && follow_nr_loop) begin
+      follow_rate(at, seen);
+    end else if (model_check[group]) begin
       feed_cycle(group, at, write_start_cycle[group] - 1, read_start_cycle[group]);
       for (int k = 0; k < LANES; k++) begin
         compare(group, k, seen[k], lane_model[group][k].egress(group, int'(at)));
@@ -1347,6 +1349,16 @@ module rxa_tb;
     if (decision.step_valid) begin
       step_requests.push_back('{cycle: int'(loop_pin_cycle(1, at)), value: decision.step});
     end
+    if (group == 1 && follow_nr_loop) begin
+      foreach (sequences[i]) begin
+        if (decision.slip) begin
+          sequences[i].slip(int'(loop_pin_cycle(1, at)), 1, decision.retard);
+        end
+        if (decision.step_valid) begin
+          sequences[i].nr_step(int'(loop_pin_cycle(1, at)), decision.step);
+        end
+      end
+    end
     updates[group].push_back('{at, int'(tracker[group].timing), filter[group].frequency,
                               (group == 1) ? filter[1].rate(shadow) : 0, int'(filter[group].slips),
                               int'(tracker[group].freq), feed_forward(filter[group].frequency),
@@ -1356,6 +1368,231 @@ module rxa_tb;
 
   function automatic int feed_forward(int frequency);
     return int'((longint'(frequency) * longint'(sign_extend_24(shadow.inverse_carrier))) >>> 16);
+  endfunction
+
+  // NR RATE AT THE LANES
+  // The apply_update test keeps the NR lane models on with the loop closed. They take each update's slip and step
+  // at the lanes' pins 87 cycles after the reference carrier's output that ended the symbol, and its rate word 126
+  // cycles after it, which is 64 after err_nr_valid. While an APPLY meets an update, a round may take the rate
+  // before the update or the update's rate, so a set of lane models runs for every sequence of the two that the
+  // outputs so far allow.
+  localparam int NR_ERROR_LATENCY = 62;      // reference carrier output to err_nr_valid
+  localparam int NR_RATE_LATENCY = 64;       // err_nr_valid to the update's rate word at the lanes' pins
+  localparam int APPLY_PIN_LATENCY = 4;      // APPLY accepted to its fields at the ctl_ pins, at most
+  localparam int APPLY_RATE_LIMIT = 83;      // APPLY's fields at the ctl_ pins to its rate at the lanes' pins
+
+  typedef struct {
+    int update;
+    longint error_cycle;                     // err_nr_valid of the update
+    int pins[$];                             // cycles of the APPLYs' fields at the ctl_ pins
+    longint open_from;                       // first lane pin cycle that may show the update's rate
+    longint settled_from;                    // first lane pin cycle that must show it
+    int old_rate;
+    int new_rate;
+    longint switched;                        // lane pin cycle from which the rounds take the update's rate
+    int reads;                               // NR_RATE reads judged
+  } meeting_t;
+
+  bit follow_nr_loop = 0;
+  int loop_base_rate = 0;                    // rate at the lanes' pins before the first update
+  meeting_t meetings[$];
+  rxa_lane_model sequences[$];               // LANES lane models for each rate sequence
+  int sequence_rate[$];                      // rate of each sequence at its last round instant
+  longint sequence_switch[$];
+  longint outputs_followed = 0;
+  int longest_sequences = 1;
+
+  function automatic void begin_following();
+    sequences.delete();
+    for (int k = 0; k < LANES; k++) begin
+      sequences.push_back(lane_model[1][k]);
+    end
+    loop_base_rate = nr_rate;
+    sequence_rate = '{nr_rate};
+    sequence_switch = '{-1};
+    follow_nr_loop = 1;
+  endfunction
+
+  // Rates that the lanes' pins may show in a cycle: the latest update's, or that and the one before while an APPLY
+  // meets the update. meeting gives the meeting, else -1.
+  function automatic void pin_rates(longint pin, output int rates[$], output int meeting);
+    int rate;
+    rate = loop_base_rate;
+    meeting = -1;
+    foreach (updates[1][i]) begin
+      longint open_from;
+      longint settled_from;
+      int met;
+      open_from = updates[1][i].cycle + NR_ERROR_LATENCY + NR_RATE_LATENCY;
+      settled_from = open_from;
+      met = -1;
+      foreach (meetings[m]) begin
+        if (meetings[m].update == i) begin
+          open_from = meetings[m].open_from;
+          settled_from = meetings[m].settled_from;
+          met = m;
+        end
+      end
+      if (pin < open_from) begin
+        break;
+      end
+      if (pin < settled_from && updates[1][i].rate != rate) begin
+        rates = '{rate, updates[1][i].rate};
+        meeting = met;
+        return;
+      end
+      rate = updates[1][i].rate;
+    end
+    rates = '{rate};
+  endfunction
+
+  function automatic void set_sequence_rate(int index, int rate, longint instant);
+    if (sequence_rate[index] == rate) begin
+      return;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      sequences[index * LANES + k].set_nr_rate(int'(instant), rate);
+    end
+    sequence_rate[index] = rate;
+    if (sequence_switch[index] < 0) begin
+      sequence_switch[index] = instant;
+    end
+  endfunction
+
+  function automatic bit egress_fits(egress_sample_t seen, egress_sample_t expected);
+    if (seen.valid != expected.valid) begin
+      return 0;
+    end
+    if (seen.valid && (seen.carrier != expected.carrier || seen.slip != expected.slip)) begin
+      return 0;
+    end
+    return !(seen.valid && expected.known && seen.data != expected.data);
+  endfunction
+
+  // Two sequences whose lane 0 has the same phase and positions give the same outputs from here on.
+  function automatic bit same_sequence(int first, int second);
+    rxa_lane_model a;
+    rxa_lane_model b;
+    a = sequences[first * LANES];
+    b = sequences[second * LANES];
+    if (a.frac != b.frac || a.round_advance != b.round_advance) begin
+      return 0;
+    end
+    for (int c = 4; c < 8; c++) begin
+      if (a.position[c] != b.position[c] || a.slip_pending[c] != b.slip_pending[c]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A cycle against err_nr_valid (v) of a meeting's update.
+  function automatic string after_error(longint at, longint error_cycle);
+    return (at >= error_cycle) ? $sformatf("v + %0d", at - error_cycle) : $sformatf("v - %0d", error_cycle - at);
+  endfunction
+
+  function automatic string meeting_text(int meeting, longint instant);
+    string text;
+    if (meeting < 0) begin
+      return $sformatf("the round instant %0d", instant);
+    end
+    text = $sformatf("the round instant %s of NR update %0d, APPLY at the ctl_ pins in",
+                     after_error(instant, meetings[meeting].error_cycle), meetings[meeting].update);
+    foreach (meetings[meeting].pins[i]) begin
+      if (i > 0) begin
+        text = {text, ","};
+      end
+      text = {text, " ", after_error(meetings[meeting].pins[i], meetings[meeting].error_cycle)};
+    end
+    return text;
+  endfunction
+
+  // Every sequence takes the cycle in the lane models that feed_cycle drives, and a sequence ends at an output that
+  // its models do not give. A round that may take either rate first splits each sequence in two.
+  function automatic void follow_rate(longint at, egress_sample_t seen[LANES]);
+    int rates[$];
+    int meeting;
+    int count;
+    int offset;
+    longint instant;
+    int kept[$];
+    instant = at - rxa_pkg::LOOP_SAMPLE_LEAD;
+    pin_rates(instant, rates, meeting);
+    count = sequence_rate.size();
+    offset = int'((at - grid_origin) % PERIOD);
+    if (rates.size() > 1 && (offset == 32 || (offset < 32 && offset % 9 == 0))) begin
+      for (int s = 0; s < count; s++) begin
+        for (int k = 0; k < LANES; k++) begin
+          rxa_lane_model copy;
+          copy = new sequences[s * LANES + k];
+          sequences.push_back(copy);
+        end
+        sequence_rate.push_back(sequence_rate[s]);
+        sequence_switch.push_back(sequence_switch[s]);
+      end
+      for (int s = 0; s < 2 * count; s++) begin
+        set_sequence_rate(s, rates[s / count], instant);
+      end
+      count = 2 * count;
+    end else if (rates.size() == 1) begin
+      for (int s = 0; s < count; s++) begin
+        set_sequence_rate(s, rates[0], instant);
+      end
+    end
+    longest_sequences = (count > longest_sequences) ? count : longest_sequences;
+
+    for (int s = 0; s < count; s++) begin
+      bit fits;
+      fits = 1;
+      for (int k = 0; k < LANES; k++) begin
+        lane_model[1][k] = sequences[s * LANES + k];
+      end
+      feed_cycle(1, at, write_start_cycle[1] - 1, read_start_cycle[1]);
+      for (int k = 0; k < LANES; k++) begin
+        fits &= egress_fits(seen[k], lane_model[1][k].egress(1, int'(at)));
+      end
+      foreach (kept[i]) begin
+        fits &= !same_sequence(kept[i], s);
+      end
+      if (fits) begin
+        kept.push_back(s);
+      end
+    end
+
+    if (kept.size() == 0) begin
+      string text;
+      text = $sformatf("%0d", rates[0]);
+      if (rates.size() > 1) begin
+        text = $sformatf("%0d or %0d", rates[0], rates[1]);
+      end
+      fail($sformatf("NR rate at the lanes' pins: lane 0 output %08x at cycle %0d (carrier %0d) fits no lane model with the rate %s at %s",
+                     seen[0].data, at, seen[0].carrier, text, meeting_text(meeting, instant)));
+      for (int k = 0; k < LANES; k++) begin
+        lane_model[1][k] = sequences[k];
+      end
+      follow_nr_loop = 0;
+      open_to_closed(1);
+      return;
+    end
+    begin
+      rxa_lane_model models[$];
+      int rates_kept[$];
+      longint switches[$];
+      foreach (kept[i]) begin
+        for (int k = 0; k < LANES; k++) begin
+          models.push_back(sequences[kept[i] * LANES + k]);
+        end
+        rates_kept.push_back(sequence_rate[kept[i]]);
+        switches.push_back(sequence_switch[kept[i]]);
+      end
+      sequences = models;
+      sequence_rate = rates_kept;
+      sequence_switch = switches;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      lane_model[1][k] = sequences[k];
+    end
+    outputs_followed += seen[0].valid;
   endfunction
 
   // FRAME TIMING
@@ -3131,6 +3368,227 @@ module rxa_tb;
     end
   endtask
 
+  // TEST: APPLY UPDATE
+  // The NR loop alone on random samples, with APPLYs that change no NR field placed around its updates. While an
+  // APPLY meets an update, the lanes' pins may show the rate before the update or the update's rate and no other
+  // value, so every NR output is judged against lane models with either rate in each round, and NR_RATE is read
+  // back to back meanwhile. The cfg clock takes a write only in every second core cycle, so each update gets the
+  // first case still open that its err_nr_valid cycle allows.
+  //
+  // In case A the APPLY's fields reach the ctl_ pins 19 cycles before err_nr_valid, so that the feed-forward
+  // product that the APPLY starts ends in the cycle in which the update restarts the loop's shared multiplier. The
+  // spread case puts four APPLYs from 0 to 38 cycles after err_nr_valid, the first while the update's integral
+  // product runs and the last while its feed-forward product runs.
+  localparam int MEETING_CASES = 2;
+  localparam int MEETING_LIMIT = 6;
+  localparam int NR_SYMBOL_CYCLES = 9 * (4096 + 352);    // the longest NR symbol at the reset values
+
+  longint cfg_origin = 0;                    // core cycle of cfg edge 0
+
+  function automatic longint cfg_edge_cycle(longint count);
+    return cfg_origin + 2 * count;
+  endfunction
+
+  // ctl_ pin offsets from err_nr_valid, even or odd as the cfg edges allow
+  function automatic void case_offsets(int which, bit odd, output int offsets[$]);
+    offsets.delete();
+    if (which == 0 && odd) begin
+      offsets = '{-19};
+    end
+    if (which == 1 && odd) begin
+      offsets = '{1, 9, 21, 37};
+    end
+    if (which == 1 && !odd) begin
+      offsets = '{0, 8, 20, 38};
+    end
+  endfunction
+
+  // The write is presented after the cfg edge two core cycles ahead, so that an idle slave takes it in the cycle.
+  task automatic place_apply(int meeting, int index, longint accept);
+    logic [1:0] response;
+    longint taken;
+    do begin
+      @(posedge cfg_clk);
+    end while (cycle < accept - 2);
+    axi_write(APPLY_ADDRESS, 32'h1, 4'hF, response, 0, 0);
+    taken = cfg_edge_cycle(write_accept_cycle);
+    take_shadow();
+    if (response !== RESPONSE_OKAY) begin
+      fail($sformatf("apply_update: APPLY answered %b", response));
+    end
+    if (taken == accept) begin
+      return;
+    end
+
+    // A write held up by a stalled response moves its pins and the meeting's end.
+    meetings[meeting].pins[index] = int'(taken) + APPLY_PIN_LATENCY;
+    if (meetings[meeting].pins[index] + APPLY_RATE_LIMIT > meetings[meeting].settled_from) begin
+      meetings[meeting].settled_from = meetings[meeting].pins[index] + APPLY_RATE_LIMIT;
+    end
+    if (meetings[meeting].pins.size() == 1) begin
+      fail($sformatf("apply_update: APPLY for %s taken in cycle %0d", after_error(accept, meetings[meeting].error_cycle),
+                     taken));
+    end
+  endtask
+
+  // Each read returns the rate of one of the last 4 cycles, which the lanes' pins show one cycle later.
+  task automatic poll_rate(int meeting, longint stop);
+    int outside;
+    outside = 0;
+    while (cycle < stop) begin
+      logic [31:0] data;
+      logic [1:0] response;
+      longint taken;
+      bit fits;
+      int rates[$];
+      int met;
+      axi_read(NR_RATE_ADDRESS, data, response);
+      taken = cfg_edge_cycle(read_accept_cycle);
+      fits = 0;
+      for (longint pin = taken - 3; pin <= taken + 1; pin++) begin
+        pin_rates(pin, rates, met);
+        foreach (rates[i]) begin
+          fits |= (data[23:0] == 24'(rates[i]));
+        end
+      end
+      meetings[meeting].reads++;
+      if (response === RESPONSE_OKAY && fits) begin
+        continue;
+      end
+      outside++;
+      if (outside == 1) begin
+        string text;
+        pin_rates(taken, rates, met);
+        text = (rates.size() > 1) ? $sformatf("%0d or %0d", rates[0], rates[1]) : $sformatf("%0d", rates[0]);
+        fail($sformatf("NR_RATE reads %0d at cycle %0d (%s of NR update %0d), the lanes' pins may show only %s then",
+                       $signed(data[23:0]), taken, after_error(taken, meetings[meeting].error_cycle),
+                       meetings[meeting].update, text));
+      end
+    end
+    if (outside > 0) begin
+      $display("apply_update: %0d of %0d NR_RATE reads around NR update %0d outside the allowed rates", outside,
+               meetings[meeting].reads, meetings[meeting].update);
+    end
+  endtask
+
+  task automatic meet_update(int update, longint error_cycle, int offsets[$]);
+    meeting_t meeting;
+    int index;
+    int rates[$];
+    int met;
+    meeting.update = update;
+    meeting.error_cycle = error_cycle;
+    foreach (offsets[i]) begin
+      meeting.pins.push_back(int'(error_cycle) + offsets[i]);
+    end
+    meeting.open_from = (meeting.pins[0] < error_cycle) ? meeting.pins[0] : error_cycle;
+    meeting.settled_from = error_cycle + NR_RATE_LATENCY;
+    if (meeting.pins[meeting.pins.size() - 1] + APPLY_RATE_LIMIT > meeting.settled_from) begin
+      meeting.settled_from = meeting.pins[meeting.pins.size() - 1] + APPLY_RATE_LIMIT;
+    end
+    pin_rates(meeting.open_from - 1, rates, met);
+    meeting.old_rate = rates[0];
+    meeting.new_rate = updates[1][update].rate;
+    meeting.switched = -1;
+    meeting.reads = 0;
+    meetings.push_back(meeting);
+    index = meetings.size() - 1;
+    foreach (sequence_switch[s]) begin
+      sequence_switch[s] = -1;
+    end
+
+    fork
+      foreach (offsets[i]) begin
+        place_apply(index, i, error_cycle + offsets[i] - APPLY_PIN_LATENCY);
+      end
+      poll_rate(index, meetings[index].settled_from + 8);
+    join
+    while (follow_nr_loop && cycle < meetings[index].settled_from + rxa_pkg::LOOP_SAMPLE_LEAD + PERIOD) begin
+      core_cycles(1);
+    end
+    meetings[index].switched = follow_nr_loop ? sequence_switch[0] : -1;
+    begin
+      string text;
+      text = after_error(meetings[index].pins[0], error_cycle);
+      for (int i = 1; i < meetings[index].pins.size(); i++) begin
+        text = {text, ", ", after_error(meetings[index].pins[i], error_cycle)};
+      end
+      $display("apply_update: NR update %0d, err_nr_valid in cycle %0d (v), APPLY at the ctl_ pins in %s: rate %0d before, %0d after, rounds take it from %s; %0d NR_RATE reads",
+               update, error_cycle, text, meetings[index].old_rate, meetings[index].new_rate,
+               (meetings[index].switched < 0) ? "unknown" : after_error(meetings[index].switched, error_cycle),
+               meetings[index].reads);
+    end
+  endtask
+
+  task automatic test_apply_update();
+    int proportional;
+    int integral;
+    int frequency;
+    int inverse_carrier;
+    bit done[MEETING_CASES];
+    int update;
+    stream_on = 1;
+    stream_origin = cycle + 3;
+    start_groups(2'b10, 700, 300, 0);
+    wait_tracking(1, 4000);
+
+    // close the NR loop with random gains, keeping the lane models on
+    proportional = 'h1000 + $urandom % 'h4001;
+    integral = 10 + $urandom % 51;
+    frequency = 'h4000 + $urandom % 'hC000;
+    inverse_carrier = 'h8000 + $urandom % 'h38001;
+    inverse_carrier = ($urandom % 2) ? -inverse_carrier : inverse_carrier;
+    $display("apply_update: Kp 0x%04x, Ki %0d, NR Kf 0x%04x, NR_INV_CARRIER %0d", proportional, integral, frequency,
+             inverse_carrier);
+    intend(NR_TIMING_GAIN_ADDRESS, {16'(integral), 16'(proportional)});
+    intend(FREQ_GAIN_ADDRESS, {16'(frequency), 16'h0});
+    intend(NR_INV_CARRIER_ADDRESS, {8'h0, 24'(inverse_carrier)});
+    write_register(NR_RATE_OVERRIDE_ADDRESS, 32'h0);
+    write_register(LOOP_CONTROL_ADDRESS, 32'h2);
+    apply();
+    begin_following();
+    @(posedge cfg_clk);
+    cfg_origin = cycle - 2 * cfg_cycle;
+
+    // from the second update on, the first open case that the update allows
+    done = '{0, 0};
+    update = 1;
+    while (update <= MEETING_LIMIT && !(done[0] && done[1])) begin
+      longint deadline;
+      longint error_cycle;
+      int which;
+      int offsets[$];
+      intend(LTE_TIMING_GAIN_ADDRESS, $urandom);
+      deadline = cycle + 3 * NR_SYMBOL_CYCLES;
+      while (updates[1].size() <= update && cycle < deadline) begin
+        core_cycles(1);
+      end
+      if (updates[1].size() <= update) begin
+        fail($sformatf("apply_update: NR update %0d not predicted by cycle %0d", update, cycle));
+        return;
+      end
+      error_cycle = updates[1][update].cycle + NR_ERROR_LATENCY;
+      which = -1;
+      for (int c = 0; c < MEETING_CASES && which < 0; c++) begin
+        if (!done[c]) begin
+          case_offsets(c, ((cfg_origin - error_cycle) % 2) != 0, offsets);
+          which = (offsets.size() > 0) ? c : -1;
+        end
+      end
+      if (which >= 0) begin
+        done[which] = 1;
+        meet_update(update, error_cycle, offsets);
+      end
+      update++;
+    end
+    if (!(done[0] && done[1])) begin
+      fail($sformatf("apply_update: case A placed %0d, spread case %0d, by NR update %0d", done[0], done[1],
+                     MEETING_LIMIT));
+    end
+    $display("apply_update: %0d NR outputs per lane followed, at most %0d rate sequences at once", outputs_followed,
+             longest_sequences);
+  endtask
+
   // WATCHDOG AND SEQUENCE
   initial begin
     int limit_cycles;
@@ -3161,6 +3619,7 @@ module rxa_tb;
       "restart_status": test_restart_status();
       "loops": test_loops();
       "shift_slips": test_shift_slips();
+      "apply_update": test_apply_update();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(UPDATE_LATENCY + 200);
