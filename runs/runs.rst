@@ -645,4 +645,5 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
 `lane-13 and the hold cells trial <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
 <top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_, `the release
-run <release.rst>`_ and `rebuild-1 and rebuild-2 <lane_faults.rst>`_.
+run <release.rst>`_, `rebuild-1 to rebuild-3 <lane_faults.rst>`_ and `the NR rate word at an APPLY during an update
+<nr_rate_apply.rst>`_.

@@ -114,6 +114,11 @@ Closed:
   carriers), mended in the RTL of both revisions with a bench test each that fails before the mend; the NR
   deferral enable of the final revision is taken once a round. The tracker's equivalence waiver lists the
   timing error's sign copies by bit, and CI holds the placed lane within 2 points of its target.
+- The top's NR rate word while an APPLY meets an NR loop update: an APPLY whose feed-forward product finished as
+  the update restarted the shared multiplier put the integral alone on the lanes' pins, and one served between
+  the update's integral product and its frequency estimate put the new integral with the old frequency's term
+  there. The update's own feed-forward product now serves such an APPLY, in both revisions, and
+  `+test=apply_update` at the top fails before the mend and passes after it.
 - Specification, interface specification, integration notes and the review table (`doc/`), with the final
   revision specified and reviewed (review rows 25 to 31, each fixed in the specification).
 - Bit-exact models (`model/`) and self-checking benches for each level (`tb/`), for both revisions.
@@ -142,13 +147,8 @@ Open (each sign-off item in `signoff/pending` with its figure):
   nearest leaf (2.1 um from its driver, when run on that ECO result alone); it changes every level's ECO stamp,
   so every ECO stage runs again, and the top's ECO has not been run with it. The top's drc, the final lane's
   ECO, the final top's ECO, all sign-off runs of the final revision and the release bars are still to run.
-- A fault of the top found while the interface specification was corrected, not mended (the specification
-  states the intended outcome): where an APPLY's fields reach the `ctl_` pins exactly 19 cycles before
-  `err_nr_valid`, the update's product restarts the NR rate's shared serial multiplier before the APPLY's
-  feed-forward product is read, and the lanes' pins show the integral alone for 59 cycles (14,400 for 14,774
-  in a scratch simulation) before the update's rate word. No bench drives that offset. The top model also clears
-  A, I and F of a disabled loop only at its next update, where the design clears them at once, so a bench that
-  reads NR_FREQ just after a loop disable would need the model changed.
+- The top model clears A, I and F of a disabled loop only at its next update, where the design clears them at
+  once, so a bench that reads NR_FREQ just after a loop disable would need the model changed.
 - The final top of release 1.0 fails sign-off's macros check (`signoff/pending`): its flow starts on the
   abstract of the final lane's routed database, beside the lane's ECO, and the ECO, which routes every net
   again, moved the abstract's bloated obstructions 48 nm west on nine layers (pins unchanged). The abstracts
