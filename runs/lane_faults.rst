@@ -176,9 +176,53 @@ lanes lowered by 2.1%; commit 098394b records rebuild-2's top figures.
      - final lane routed and its routed views written; its ECO was stopped to free memory beside the
        base lane's, and the final top's flow finished on the routed views; not judged
 
+Rebuild-3
+---------
+
+The machine was replaced again and the build folder lost, so rebuild-3 started from an empty folder at commit
+ee6040d. The ECO stages ran at commit 854f653, whose lanes' ECO routes every signal net again in its guides at
+its first try, and the top's stages at a3e5b5a and later, with the NR rate mended (``nr_rate_apply.rst``). The
+commits after 854f653 change no partition stage's input. The stages were started by hand in make's order, each as make runs it, with the final
+lane's detailed route and ECO beside the base lane's ECO and the base top's stages.
+
+The tracker and the base lane's flow gave rebuild-2's figures to the last digit (tracker setup +5.497 ps and
+hold +3.900 ps at sign-off, lane +9.29 ps on the flow's final report). The base lane's ECO again added 60 cells
+and resized one, and its first pass routed every signal net (55,525) in its guides with no DRT-1231 stop. Its
+own extraction read setup +1.78 ps and hold +5.62 ps, against rebuild-2's +10.87 ps, so the second pass resized
+one cell and routed 10 nets again; that route stopped once with DRT-1231 on a kept scan flop's SE pin
+(``u_nr.u_write.g_packer[0]...slot_sample[7]``), and the second try routed clean at +16.24 ps. The ECO took
+2 h 14 min beside the other runs (80 minutes for the first pass, 50 for the second), so the change saved the
+first pass's stopped tries but not the time:
+
+.. code-block:: text
+
+   ECO: wires taken off all 55525 signal nets, routed again in their guides
+   ECO pass 2: DRT-1231 on u_nr.u_write.g_packer\[0\].u_packer.g_slot\[2\].slot_sample\[7\]$_DFF_P_/SE, run again
+
+The base top's flow on the lanes' routed views ended at -3.82 ps on its final report (rebuild-2: -18.27 ps).
+Its ECO started from -4.56 ps setup and -23.44 ps hold on its own extraction. The long-leaf repair of commit
+b457c28 split ``clknet_leaf_13_core_clk_regs`` (136.4 ps at SS), and the first pass added 540 cells and read
++12.24 ps and -2.67 ps once routed; the second pass added 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rebuild-3
+   * - tracker
+     - SIGNOFF PASS, 29 checks, +5.497 ps at SS, +3.900 ps at FF, 5,383.7 um2, 27.68 mW; our checks pass
+       (utilization 57.2%, clocks, scan flush, Vt)
+   * - lane, base
+     - SIGNOFF PASS, 29 checks: setup +16.245 ps at SS, hold +5.532 ps at FF, 8,733.9 um2 of cells, 34.29 mW;
+       our checks pass (utilization 57.2% against 58%, SLVT 1.0%, insertion 305.8 ps at SS, port skew 17.9 ps,
+       clock pin slew 37.9 ps at TT, scan flush, freeze)
+   * - top, base
+     - ECO in its second pass at this record
+   * - lane and top, final
+     - final lane routed, its ECO running at this record; final top not started
+
 Open
 ----
 
-- The top's ECO with commit b457c28, its sign-off with drc, our checks and flat timing on it. The commit changes every
-  level's ECO stamp, so the partitions' ECOs run again too.
-- The final lane's ECO, the final top's ECO, their sign-off runs and our checks, and the release bars.
+- The base top's ECO, its sign-off with drc, our checks and flat timing on it.
+- The final lane's ECO and sign-off, the final top's flow, ECO and sign-off, and the release bars.

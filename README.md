@@ -16,10 +16,11 @@ the release run's final revision: `runs/rxa_final_6_final.png` and `runs/rxa_lan
 
 ## Release 1.0
 
-Release 1.0 has two lane faults that were mended after it, in both revisions (`runs/lane_faults.rst`): a RESTART
-set false overflow and underflow bits in STATUS, and an NR slip that reached the lanes just after a round's
-sampling instant was taken by that round's later carriers and by carrier 0 a round later. Its figures below are
-those of the RTL with the faults.
+Release 1.0 has two lane faults and a top fault that were mended after it, in both revisions: a RESTART set false
+overflow and underflow bits in STATUS, an NR slip that reached the lanes just after a round's sampling instant
+was taken by that round's later carriers and by carrier 0 a round later (`runs/lane_faults.rst`), and an APPLY
+that met an NR loop update put a wrong rate word on the lanes' pins for 20 to 60 cycles
+(`runs/nr_rate_apply.rst`). Its figures below are those of the RTL with the faults.
 
 Release 1.0 is commit a4fb125, and the figures below come from its release run (`runs/release.rst`): one
 `make -j 4 signoff` in one build folder for both revisions, started from an empty folder at commit 2b2d6ea and
@@ -40,23 +41,23 @@ west edge the ECO's reroute moved by 48 nm (listed; the abstracts now cover the 
 utilization check read 58.6% against our 58% bound; the lane's tree stage since then reads 57.2% on rebuild-2's
 final layout.
 
-## Rebuild with the lane fixes
+## Rebuild with the fixes
 
-Main holds the mended RTL. Rebuild-2 (`runs/lane_faults.rst`) built it from an empty build folder at commit
-6d1d8dc, whose lane ECO routes the changed nets in the guides of the routed database and keeps the clock wires;
-commit 83ad61b records the lane's new figures for sign-off's record check. No commit after release 1.0 is
-signed off at every level. Commit b457c28 changes the ECO's long-leaf repair, which every level's ECO stage
-reads, so main's layouts differ from rebuild-2's at the top and are not yet built. At this record:
+Main holds the mended RTL: the two lane faults and the top's NR rate word when an APPLY meets a loop update
+(`runs/nr_rate_apply.rst`). Rebuild-3 (`runs/lane_faults.rst`) builds it from an empty build folder: the flows
+from commit ee6040d, the ECO stages from 854f653 (the lanes' ECO routes every signal net again in its guides at
+its first try), and the tops from a3e5b5a, with the NR rate mended. No commit after release 1.0 is signed off at
+every level. At this record (figures from rebuild-3):
 
-| Level | State (rebuild-2) |
+| Level | State (rebuild-3) |
 |---|---|
 | Tracker | SIGNOFF PASS, 29 checks; setup +5.497 ps at SS, hold +3.900 ps at FF, as release 1.0; our checks pass |
-| Lane | SIGNOFF PASS, 29 checks; setup +11.197 ps at SS, hold +6.379 ps at FF, 8,733.9 um2 of cells; our checks pass (utilization 57.2% against 58%, SLVT 1.0%, port skew 17.7 ps, clock pin slew 39.0 ps at TT, scan flush, freeze) |
-| Top | sign-off without drc: 26 checks pass, setup +18.193 ps at SS, hold +7.144 ps at FF; fails `clocks` on one clock pin (135.83 ps of slew at TT, listed); `ir` open on its `tool:` row (1.85% and 2.27%, retried); drc unfinished at this record; our channels, Vt, freeze, scan flush and spread-load drop checks and flat timing (func SS setup +13.7 ps, hold +23.4 ps; func FF hold +7.1 ps) pass |
-| Final lane, final top | the final lane routed and its routed views written, its ECO stopped to free memory beside the base lane's; the final top's flow done on those views; neither judged |
+| Lane | SIGNOFF PASS, 29 checks; setup +16.245 ps at SS, hold +5.532 ps at FF, 8,733.9 um2 of cells; our checks pass (utilization 57.2% against 58%, SLVT 1.0%, port skew 17.9 ps, clock pin slew 37.9 ps at TT, scan flush, freeze) |
+| Top | flow at -3.82 ps on its final report; ECO first pass +12.24 ps setup and -2.67 ps hold once routed, second pass running at this record; not judged |
+| Final lane, final top | final lane routed, its ECO running at this record; final top not started |
 
 The benches pass with the fixes on both revisions and fail without them (`+test=slip_round` at the lane,
-`+test=restart_status` at the top). The trial patches `runs/lane_hold_cells.patch` and `runs/lane_tree_trial.patch`
+`+test=restart_status` and `+test=apply_update` at the top). The trial patches `runs/lane_hold_cells.patch` and `runs/lane_tree_trial.patch`
 are records outside the build and CI, and apply at commit a4fb125; the second is in the flow as
 `flow/rxa_lane/tree.tcl`.
 
@@ -131,8 +132,8 @@ Closed:
 - `make -j 4 signoff` builds both revisions side by side in their order and runs every sign-off and our checks,
   each verdict in `build/signoff/status.txt`; `make release` runs the release bars. Stages, ECOs and views keep
   their results while their inputs' content is unchanged, so a run resumes in its build folder.
-- Rebuild-2 (commit 6d1d8dc, the lane's record from 83ad61b): the tracker and the base lane SIGNOFF PASS with
-  the lane fixes, and our checks on them pass.
+- Rebuild-3 (section Rebuild with the fixes): the tracker and the base lane SIGNOFF PASS with the lane fixes,
+  and our checks on them pass.
 - Release 1.0 (commit a4fb125): both partitions and the final lane SIGNOFF PASS and pass the release bars; the
   base top SIGNOFF OPEN on the `tool:` row alone, with flat timing and every one of our checks on it passing;
   the final top passes every check but macros (listed) and the `tool:` row, with flat timing and our checks
@@ -140,13 +141,11 @@ Closed:
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
-- The rebuild with the lane fixes (section Rebuild with the lane fixes): rebuild-2's base top fails sign-off's
-  clocks check on one clock pin, `u_broadcast0/nr_rate_out[13]` at 135.8 ps of slew at TT against 60 ps. The
-  tree builder left that register on a leaf whose driver stands 112 um east, and the ECO's long-leaf repair
-  passed the leaf over because of the tree builder's dummy load on it. Commit b457c28 moves such a sink to the
-  nearest leaf (2.1 um from its driver, when run on that ECO result alone); it changes every level's ECO stamp,
-  so every ECO stage runs again, and the top's ECO has not been run with it. The top's drc, the final lane's
-  ECO, the final top's ECO, all sign-off runs of the final revision and the release bars are still to run.
+- The rebuild with the fixes (section Rebuild with the fixes): the base top's ECO, its sign-off, our checks and
+  flat timing; the final lane's ECO and sign-off; the final top's flow, ECO and sign-off; the release bars.
+  Rebuild-2's base top failed sign-off's clocks check on one clock pin (`u_broadcast0/nr_rate_out[13]`, 135.8 ps
+  at TT against 60 ps) on a leaf whose driver stood 112 um away; commit b457c28 moves such a sink to the nearest
+  leaf of its tree, and rebuild-3's top ECO runs with it (`signoff/pending`, rxa:clocks, until the top is judged).
 - The top model clears A, I and F of a disabled loop only at its next update, where the design clears them at
   once, so a bench that reads NR_FREQ just after a loop disable would need the model changed.
 - The final top of release 1.0 fails sign-off's macros check (`signoff/pending`): its flow starts on the
@@ -159,13 +158,15 @@ Open (each sign-off item in `signoff/pending` with its figure):
   (`make check-ir-spread`, own power estimate) stands in and passes at 0.83%. With the row open the tops fail the
   release bars, so the design is not signed off.
 - Lane utilization read 58.6% in release 1.0 against our 58% bound. The tree stage since then
-  (`flow/rxa_lane/tree.tcl`, BUFx12 fan-out buffers and HB*xp67 delay cells for hold) reads 57.2% on rebuild-2's
-  final lane (PASS). A resumed release run of release 1.0 must use commit a4fb125.
+  (`flow/rxa_lane/tree.tcl`, BUFx12 fan-out buffers and HB*xp67 delay cells for hold) reads 57.2% on rebuild-3's base
+  lane layout (PASS). A resumed release run of release 1.0 must use commit a4fb125.
 - The release run was steered by hand twice (`runs/release.rst`): the base top's flow in the fourth run, and
   the last steps of the base top's ECO after its Vt trim stopped on ORD-2018. A clean build of both revisions
-  takes longer than a session here, so the run resumed three times in its build folder. The lane's ECO now routes
-  incrementally, but in rebuild-2 it stopped twice with DRT-1231 and its last try routed every signal net in
-  its guides, in 2 h 18 min; it kept the slack that a full reroute had lost, not the time.
+  takes longer than a session here, so the run resumed three times in its build folder. The lane's ECO routes
+  every signal net again in its guides at its first try, which kept the slack that a full reroute had lost, but
+  not the time: rebuild-3's took 2 h 14 min beside other runs, as its second pass, which routes the changed nets
+  alone, stopped once with DRT-1231 on a kept scan flop's SE pin. The base top's ECO in rebuild-3 stopped twice
+  with OpenROAD's ORD-2018 at the start of its second pass and ran through at the third try.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
   to 1,331 against 655 because the 4-tap resampler's phase at the shifted band follows the fractional position;
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
