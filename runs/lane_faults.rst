@@ -202,7 +202,9 @@ first pass's stopped tries but not the time:
 The base top's flow on the lanes' routed views ended at -3.82 ps on its final report (rebuild-2: -18.27 ps).
 Its ECO started from -4.56 ps setup and -23.44 ps hold on its own extraction. The long-leaf repair of commit
 b457c28 split ``clknet_leaf_13_core_clk_regs`` (136.4 ps at SS), and the first pass added 540 cells and read
-+12.24 ps and -2.67 ps once routed; the second pass added 5.
++12.24 ps and -2.67 ps once routed. The second pass stopped twice with OpenROAD's ORD-2018 in its first arrival
+search and ran through at its third try; it added 5 cells and read +12.35 ps and +6.25 ps, and the third pass
+found nothing to do. After the Vt trim the ECO's own extraction reads setup +12.35 ps and hold +5.97 ps.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +219,8 @@ b457c28 split ``clknet_leaf_13_core_clk_regs`` (136.4 ps at SS), and the first p
        our checks pass (utilization 57.2% against 58%, SLVT 1.0%, insertion 305.8 ps at SS, port skew 17.9 ps,
        clock pin slew 37.9 ps at TT, scan flush, freeze)
    * - top, base
-     - ECO in its second pass at this record
+     - ECO done (545 cells added in three passes, +12.35 ps and +5.97 ps on its own extraction); sign-off with
+       drc running at this record
    * - lane and top, final
      - final lane routed, its ECO running at this record; final top not started
 

@@ -10,8 +10,9 @@ in the base's outline, pins, macro placement and grid.
 
 <img src="runs/rxa_6_final.png" width="450" alt="rxa routed">
 
-*The base top of rebuild-2 (commit 6d1d8dc) after its ECO, with the four lanes along the north edge and the
-tracker in the south band. Rebuild-2's partitions: `runs/rxa_lane_6_final.png` and `runs/rxa_tracker_6_final.png`;
+*The base top of rebuild-3 (flow at commit a3e5b5a, ECO of commit 854f653) after its ECO, with the four lanes
+along the north edge and the tracker in the south band. Rebuild-3's partitions: `runs/rxa_lane_6_final.png` and
+`runs/rxa_tracker_6_final.png`;
 the release run's final revision: `runs/rxa_final_6_final.png` and `runs/rxa_lane_final_6_final.png`.*
 
 ## Release 1.0
@@ -53,7 +54,7 @@ every level. At this record (figures from rebuild-3):
 |---|---|
 | Tracker | SIGNOFF PASS, 29 checks; setup +5.497 ps at SS, hold +3.900 ps at FF, as release 1.0; our checks pass |
 | Lane | SIGNOFF PASS, 29 checks; setup +16.245 ps at SS, hold +5.532 ps at FF, 8,733.9 um2 of cells; our checks pass (utilization 57.2% against 58%, SLVT 1.0%, port skew 17.9 ps, clock pin slew 37.9 ps at TT, scan flush, freeze) |
-| Top | flow at -3.82 ps on its final report; ECO first pass +12.24 ps setup and -2.67 ps hold once routed, second pass running at this record; not judged |
+| Top | flow at -3.82 ps on its final report; ECO in three passes (545 cells added) to setup +12.35 ps and hold +5.97 ps on its own extraction; sign-off with drc running at this record |
 | Final lane, final top | final lane routed, its ECO running at this record; final top not started |
 
 The benches pass with the fixes on both revisions and fail without them (`+test=slip_round` at the lane,
