@@ -636,6 +636,35 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 1 marker after the flow (M6 spacing at the tracker's edge), 0 after each ECO pass; sign-off's drc unfinished
      - SIGNOFF FAIL without drc: clocks (135.83 ps of clock pin slew at TT on one pin), record (power), ir open
        (tool: row); flat timing passes (func SS +13.7 ps, FF hold +7.1 ps); ECO: 287 cells added and 11 moved or resized in two passes; SLVT 7.0% of 18,971 cells
+   * - rebuild-3 tracker
+     - rxa_tracker of commit ee6040d (ECO at 854f653), clean build folder on a new machine
+     - GDS after ECO, sign-off and our checks
+     - +5.497 (sign-off, SS)
+     - 0
+     - +3.900 (sign-off, FF)
+     - 0 at global route
+     - 0; drc passes (sign-off)
+     - SIGNOFF PASS, 29 checks, rebuild-2's figures; utilization 57.2%, scan flush, clocks, Vt pass
+   * - rebuild-3 lane
+     - rxa_lane of commit ee6040d, ECO of 854f653 (every signal net in its guides at the first try), same folder
+     - GDS after ECO, sign-off and our checks
+     - +9.29 (flow's final report); +1.78 after the first ECO pass, +16.24 after the second (own extraction);
+       +16.245 (sign-off, SS)
+     - 0
+     - +5.62 after the first pass, +4.52 after the Vt trim (own extraction); +5.532 (sign-off, FF)
+     - 0 at global route
+     - 0 after the ECO (second pass: one DRT-1231 stop, routed at its second try)
+     - SIGNOFF PASS, 29 checks; 8,733.9 um2, 34.29 mW; utilization 57.2%, SLVT 1.0%, clocks, scan flush, freeze
+   * - rebuild-3 top
+     - rxa of commit a3e5b5a (NR rate mended) on the views of rebuild-3's partitions, ECO of 854f653, same folder
+     - GDS after ECO (three passes), sign-off with drc
+     - -3.82 (flow's final report); -4.56 before and +12.35 after the ECO (own extraction)
+     - not read
+     - -23.44 before and +5.97 after the ECO (own extraction)
+     - 0 at global route
+     - 2 markers after the flow, 0 after each ECO pass
+     - ECO: 545 cells added in two passes, leaf clknet_leaf_13_core_clk_regs (136.4 ps at SS) split; pass 2
+       stopped twice on ORD-2018 and ran at its third try; sign-off running at this record
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
