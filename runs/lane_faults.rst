@@ -219,13 +219,16 @@ found nothing to do. After the Vt trim the ECO's own extraction reads setup +12.
        our checks pass (utilization 57.2% against 58%, SLVT 1.0%, insertion 305.8 ps at SS, port skew 17.9 ps,
        clock pin slew 37.9 ps at TT, scan flush, freeze)
    * - top, base
-     - ECO done (545 cells added in three passes, +12.35 ps and +5.97 ps on its own extraction); sign-off with
-       drc running at this record
+     - SIGNOFF FAIL, 28 checks pass; ``clocks`` failed only on its stale pending row (the one clock pin of
+       rebuild-2 is mended), and passes 22 of 22 with the row removed (``--only clocks``, own folder); ``ir`` open
+       on its ``tool:`` row (1.85% and 2.27%). Our checks pass (reset-x, uplink, slip latency, scan flush,
+       channels, SLVT 7.0%, freeze, spread-load drop 0.76% and 0.83%); flat timing not run
    * - lane and top, final
-     - final lane routed, its ECO running at this record; final top not started
+     - final lane routed; its ECO's second pass failed at its first try (not a DRT-1231 or ORD-2018 stop, so
+       not retried; log not read at this record); final top not started
 
 Open
 ----
 
-- The base top's ECO, its sign-off with drc, our checks and flat timing on it.
+- A full sign-off run of the base top with the rxa:clocks row removed, and flat timing on it.
 - The final lane's ECO and sign-off, the final top's flow, ECO and sign-off, and the release bars.

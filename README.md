@@ -54,8 +54,8 @@ every level. At this record (figures from rebuild-3):
 |---|---|
 | Tracker | SIGNOFF PASS, 29 checks; setup +5.497 ps at SS, hold +3.900 ps at FF, as release 1.0; our checks pass |
 | Lane | SIGNOFF PASS, 29 checks; setup +16.245 ps at SS, hold +5.532 ps at FF, 8,733.9 um2 of cells; our checks pass (utilization 57.2% against 58%, SLVT 1.0%, port skew 17.9 ps, clock pin slew 37.9 ps at TT, scan flush, freeze) |
-| Top | flow at -3.82 ps on its final report; ECO in three passes (545 cells added) to setup +12.35 ps and hold +5.97 ps on its own extraction; sign-off with drc running at this record |
-| Final lane, final top | final lane routed, its ECO running at this record; final top not started |
+| Top | SIGNOFF FAIL, 28 checks pass (slack, electrical, drc, lvs, levels and the rest); `clocks` failed only because its pending row named a miss that no longer occurs ("nothing fails under the pending row rxa:clocks: remove the row"), the row is removed and `signoff run --only clocks` (own folder) then passes 22 of 22; `ir` open on its `tool:` row (1.85% and 2.27%, retried). Our checks pass: reset-x, uplink stages, slip latency, scan flush, channels, SLVT 7.0%, freeze, spread-load drop 0.76% and 0.83%. Flat timing was not run on it. A full sign-off run with the row removed was not run |
+| Final lane, final top | final lane routed; its ECO failed (see `runs/lane_faults.rst`), so the final top was not started |
 
 The benches pass with the fixes on both revisions and fail without them (`+test=slip_round` at the lane,
 `+test=restart_status` and `+test=apply_update` at the top). The trial patches `runs/lane_hold_cells.patch` and `runs/lane_tree_trial.patch`
