@@ -140,7 +140,9 @@ Closed:
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
-- Rebuild-3's final revision (section State at this record). Our own checks did not see the first final lane's
+- Rebuild-3's final revision (section State at this record). The final lane's clock pin
+  `u_nr.u_read.u_phase.u_turn.turn[13]` at 60.971 ps at TT is a listed miss (`signoff/pending`), and
+  `make signoff` fails on it through our clock check. Our own checks did not see the first final lane's
   undriven buffer input (the scan flush drives the shift path alone); sign-off's structure, equivalence and
   gate-level checks did.
 - The ECO scripts changed after rebuild-3's base levels ran their ECOs (commits 8b2055d and 3971d27), so a run
