@@ -9,14 +9,19 @@ ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
 # under 60 ps at TT. The top's are long wires, whose slew changes little between corners: top-final-4's leaf of
 # u_broadcast1 stayed under 75 ps at SS and read 67.1 ps at TT, so the top splits at the limit itself, and a leaf
 # that has no side to split gets a BUFx24 driver (eco.tcl, section Long clock leaves). The lanes split at the
-# limit too: rebuild-3's first final lane left a leaf at 66.3 ps at SS, which read 60.8 ps at TT on
-# u_nr.u_read.u_phase.u_turn.turn[13]. The base lane's worst clock pin reads 44.1 ps at SS (37.9 ps at TT), so it has no leaf
-# near either bound.
+# limit too: in the final lane's routed database the leaf of u_nr.u_read.u_phase.u_turn.turn[13] reads 64.8 ps
+# at SS and that of u_nr.u_decimator.u_mixer.held_clk 90.8 ps. The base lane's worst clock pin reads 44.1 ps at SS (37.9 ps at TT), so it has
+# no leaf near either bound.
 ECO_CLOCK_SLEW_rxa = 60
 ECO_CLOCK_SLEW_rxa_lane = 60
 ECO_CLOCK_SLEW ?= $(or $(ECO_CLOCK_SLEW_$(LEVEL)),75)
 ECO_CLOCK_UPSIZE_rxa = BUFx24_ASAP7_75t_L
 ECO_CLOCK_UPSIZE ?= $(ECO_CLOCK_UPSIZE_$(LEVEL))
+# A far clock sink over the bound that no leaf of its tree within 20 um takes gets a buffer of its own halfway from
+# its leaf's driver, in the lanes (eco.tcl, section Long clock leaves): the final lane's turn[13] register stands
+# 80 um from the driver of its gated clock's leaf.
+ECO_CLOCK_SINK_BUFFER_rxa_lane = 1
+ECO_CLOCK_SINK_BUFFER ?= $(or $(ECO_CLOCK_SINK_BUFFER_$(LEVEL)),0)
 # Signal nets with more loads than ECO_SPLIT_LOADS are split in two.
 ECO_SPLIT_LOADS ?= 100
 # The tracker routes every net again after its edits, and the top and the lanes only the changed nets (eco.tcl,
@@ -67,7 +72,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
   flow/common/eco.tcl flow/common/eco_pass.sh flow/common/eco_trim.tcl mk/eco.mk flow/$(LEVEL)/config.mk flow/common/asap7.mk \
   $(if $(filter rxa,$(LEVEL)),$(sort $(wildcard $(LANE_VIEWS)/*.lib $(TRACKER_VIEWS)/*.lib)))
-ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_CLOCK_UPSIZE) $(ECO_SPLIT_LOADS) $(ECO_ROUTE) $(ECO_HOLD_FLOOR) \
+ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_CLOCK_UPSIZE) $(ECO_CLOCK_SINK_BUFFER) $(ECO_SPLIT_LOADS) $(ECO_ROUTE) $(ECO_HOLD_FLOOR) \
   $(ECO_HOLD_PORT_FLOOR) $(ECO_HOLD_SETUP) $(ECO_ACCESS_TRIES) $(ECO_PAD_SITES) \
   $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(ECO_ALL_NETS) $(NUM_CORES) $(DONT_USE)
 ECO_STAMP = $(ECO_RESULTS)/eco.inputs
@@ -97,6 +102,7 @@ eco-run:
 	ECO_ALL_FIRST=$(ECO_ALL_NETS) $(ROOT)/flow/common/eco_pass.sh 1 $(ECO_LOGS)/6_0_eco.log $(ECO_RESULTS)/eco_access_pins_1.txt $(ECO_ACCESS_TRIES) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) ECO_ROUTE=$(ECO_ROUTE) ECO_CLOCK_UPSIZE=$(ECO_CLOCK_UPSIZE) \
+	  ECO_CLOCK_SINK_BUFFER=$(ECO_CLOCK_SINK_BUFFER) \
 	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PORT_FLOOR=$(ECO_HOLD_PORT_FLOOR) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
 	  ECO_PAD_SITES=$(ECO_PAD_SITES) ECO_DRC_REPORT=$(WORK)/reports/asap7/$(LEVEL)/$(VARIANT)/5_route_drc.rpt
 	@test -s $(ECO_RESULTS)/6_1_fill.odb

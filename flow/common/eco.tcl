@@ -70,6 +70,16 @@ foreach inst [$block getInsts] {
 # that driver stands within 20 um. Rebuild-2's top left u_broadcast0/nr_rate_out[13] on a leaf whose driver stood
 # 112 um east, at 135.8 ps of slew at TT. The tree builder's dummy loads (clkload*, a buffer whose output is
 # open) stay by their driver and do not make a leaf a branch: that leaf had one, and was passed over.
+# On a level that sets ECO_CLOCK_SINK_BUFFER, such a far sink that no leaf takes and whose own slew is over the
+# bound gets a buffer of its own, halfway from the leaf's driver to it, so that neither the buffer's input nor the
+# sink is at the end of the whole wire. In the final lane's routed database the register
+# u_nr.u_read.u_phase.u_turn.turn[13] stands 80 um from the driver of its leaf, whose seven other registers stand
+# within 24 um of that driver, on a gated clock's tree of two leaves, so no other leaf of the tree stands within
+# 20 um of it; its clock pin reads 64.8 ps at SS on the routed database, against the kit's 60 ps at TT, and
+# about 12 ps on the placement estimate with the buffer. The tree builder names the leaves of such small trees
+# clknet_N_N__leaf_*, which the move above does not take as leaves of a tree. The top upsizes instead
+# (ECO_CLOCK_UPSIZE), and the tracker does neither.
+# Every far sink over the bound that stays as it is is printed, with its slew.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
 set leaf_drivers {}
@@ -90,6 +100,7 @@ foreach net [$block getNets] {
   }
   lassign [$driver getAvgXY] -> driver_x driver_y
   set far {west {} east {}}
+  set sink_slews {}
   set worst 0.0
   set leaf 1
   foreach iterm [$net getITerms] {
@@ -108,7 +119,9 @@ foreach net [$block getNets] {
       }
       continue
     }
-    set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    set sink_slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    dict set sink_slews $iterm $sink_slew
+    set worst [expr {max($worst, $sink_slew)}]
     lassign [$iterm getAvgXY] -> x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * $dbu} {
       dict lappend far [expr {$x < $driver_x ? "west" : "east"}] $iterm $x $y
@@ -121,18 +134,41 @@ foreach net [$block getNets] {
   foreach side {west east} {
     set group [dict get $far $side]
     if {[llength $group] < 3 * 3} {
-      if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree] || ![dict exists $leaf_drivers $tree]} {
-        continue
+      set candidates {}
+      if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree] && [dict exists $leaf_drivers $tree]} {
+        set candidates [dict get $leaf_drivers $tree]
       }
       foreach {iterm x y} $group {
         set nearest NULL
         set nearest_distance [expr {20 * $dbu}]
-        foreach candidate [dict get $leaf_drivers $tree] {
+        foreach candidate $candidates {
           lassign $candidate other other_x other_y
           set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
           if {$other ne $net && $distance <= $nearest_distance} {
             set nearest $other
             set nearest_distance $distance
+          }
+        }
+        set sink_slew [dict get $sink_slews $iterm]
+        if {$nearest eq "NULL" && $sink_slew > $::env(ECO_CLOCK_SLEW)} {
+          if {[info exists ::env(ECO_CLOCK_SINK_BUFFER)] && $::env(ECO_CLOCK_SINK_BUFFER) == 1} {
+            set name eco_clkbuf[incr count]
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set far_net [odb::dbNet_create $block ${name}_clk]
+            $far_net setSigType CLOCK
+            $iterm connect $far_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $far_net
+            $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+            $buffer setPlacementStatus PLACED
+            puts [format "clock leaf %s at %.1f ps: %s/%s at %.1f ps, %.1f um from the driver, given %s halfway" \
+              [$net getName] $worst [[$iterm getInst] getName] [[$iterm getMTerm] getName] $sink_slew \
+              [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] $name]
+            incr split
+          } else {
+            puts [format "clock leaf %s at %.1f ps: %s/%s at %.1f ps, %.1f um from the driver, kept" \
+              [$net getName] $worst [[$iterm getInst] getName] [[$iterm getMTerm] getName] $sink_slew \
+              [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
           }
         }
         if {$nearest eq "NULL"} {
