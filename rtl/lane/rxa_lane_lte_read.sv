@@ -19,8 +19,8 @@ module rxa_lane_lte_read (
   output logic [31:0]     job_sample,
   output logic            fetch_valid,
   output logic [1:0]      fetch_carrier,
-  output logic [7:0]      fetch_word,
-  output logic [3:0][7:0] read_base
+  output logic [11:0]     fetch_word,
+  output logic [3:0][11:0] read_base
 );
 
   import rxa_pkg::*;
@@ -38,12 +38,12 @@ module rxa_lane_lte_read (
   logic [5:0]   wait_count;
   logic         first_period;
   logic [3:0]   step;
-  logic [9:0]   position [4];
-  logic [9:0]   position_next [4];
+  logic [13:0]  position [4];
+  logic [13:0]  position_next [4];
   logic [3:0]   slip_applied;
   logic [3:0]   word_change;
   logic         slip_direction;      // retard of the latest request
-  logic [9:0]   job_position;
+  logic [13:0]  job_position;
   logic [127:0] window [4][2];
   logic [127:0] word;
 
@@ -105,7 +105,7 @@ module rxa_lane_lte_read (
       .word_change         (word_change[c])
     );
 
-    assign read_base[c] = position[c][9:2];
+    assign read_base[c] = position[c][13:2];
   end
 
   // SLIP DIRECTION
@@ -142,7 +142,7 @@ module rxa_lane_lte_read (
   end
 
   assign fetch_carrier = job_carrier;
-  assign fetch_word = job_position[9:2] + 8'd1;
+  assign fetch_word = job_position[13:2] + 12'd1;
 
   // WINDOWS
   for (genvar c = 0; c < 4; c++) begin : g_carrier

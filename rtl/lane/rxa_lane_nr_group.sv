@@ -43,19 +43,19 @@ module rxa_lane_nr_group #(
   logic                  write_request;
   logic [7:0]            write_address;
   logic [127:0]          write_data;
-  logic [3:0][7:0]       write_pointer;
+  logic [3:0][11:0]      write_pointer;
   logic                  write_now;
-  logic [3:0][7:0]       read_base;
+  logic [3:0][11:0]      read_base;
   logic                  read_valid;
   logic [1:0]            read_carrier;
   logic [7:0]            read_word;
   logic [127:0]          read_data;
   logic                  fetch_valid;
   logic [1:0]            fetch_carrier;
-  logic [7:0]            fetch_word;
+  logic [11:0]           fetch_word;
   logic                  job_valid;
   logic [1:0]            job_carrier;
-  logic [9:0]            job_position;
+  logic [13:0]           job_position;
   logic [15:0]           job_mu;
   logic                  job_slip;
   logic                  job_slip_retard;
@@ -168,7 +168,7 @@ module rxa_lane_nr_group #(
     .read_data        (read_data),
     .job_valid        (job_valid),
     .job_carrier      (job_carrier),
-    .job_position     (job_position),
+    .job_position     (job_position[9:0]),
     .job_mu           (job_mu),
     .job_slip         (job_slip),
     .job_slip_retard  (job_slip_retard),

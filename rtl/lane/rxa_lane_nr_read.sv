@@ -14,15 +14,15 @@ module rxa_lane_nr_read (
   input  logic [15:0]     frequency_shift,
   output logic            job_valid,
   output logic [1:0]      job_carrier,
-  output logic [9:0]      job_position,
+  output logic [13:0]     job_position,
   output logic [15:0]     job_mu,
   output logic            job_slip,
   output logic            job_slip_retard,
   output logic [15:0]     step_turn,        // oscillator turn of a round's step, at its egress
   output logic            fetch_valid,
   output logic [1:0]      fetch_carrier,
-  output logic [7:0]      fetch_word,
-  output logic [3:0][7:0] read_base,
+  output logic [11:0]     fetch_word,
+  output logic [3:0][11:0] read_base,
   output logic [3:0]      drift
 );
 
@@ -57,8 +57,8 @@ module rxa_lane_nr_read (
   logic [8:0]  expected;            // 4Q - 1
   logic [8:0]  difference;          // drift D, 9-bit wrap-aware
   logic [3:0]  step;
-  logic [9:0]  position [4];
-  logic [9:0]  position_next [4];
+  logic [13:0] position [4];
+  logic [13:0] position_next [4];
   logic [3:0]  slip_applied;
   logic [3:0]  word_change;
   logic        slip_direction;      // retard of the latest request
@@ -258,7 +258,7 @@ module rxa_lane_nr_read (
       .word_change         (word_change[c])
     );
 
-    assign read_base[c] = position[c][9:2];
+    assign read_base[c] = position[c][13:2];
   end
 
   // SLIP DIRECTION
@@ -298,6 +298,6 @@ module rxa_lane_nr_read (
 
   // Word three ahead of the window base replaces the one just left
   assign fetch_carrier = job_carrier;
-  assign fetch_word = job_position[9:2] + 8'd3;
+  assign fetch_word = job_position[13:2] + 12'd3;
 
 endmodule

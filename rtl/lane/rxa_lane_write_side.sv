@@ -8,12 +8,12 @@ module rxa_lane_write_side (
   input  logic [1:0]      sample_carrier,
   input  logic [31:0]     sample_data,
   input  logic            write_now,        // the ring writes the head word in this cycle
-  input  logic [3:0][7:0] read_base,        // oldest word held by the read side
+  input  logic [3:0][11:0] read_base,       // oldest word held by the read side, 12-bit count
   input  logic            read_stale,       // read_base is that of the run before a write start
   output logic            write_request,
   output logic [7:0]      write_address,
   output logic [127:0]    write_data,
-  output logic [3:0][7:0] write_pointer,
+  output logic [3:0][11:0] write_pointer,  // words written per carrier, 12-bit count
   output logic            overflow,
   output logic            first_word
 );
@@ -25,8 +25,8 @@ module rxa_lane_write_side (
   logic               push;
   logic               queue_full;
   logic [1:0]         head_carrier;
-  logic [7:0]         head_pointer;     // write pointer of the head word's carrier
-  logic [7:0]         lead;             // words between the write and the oldest word still needed
+  logic [11:0]        head_pointer;     // write pointer of the head word's carrier
+  logic [11:0]        lead;             // words between the write and the oldest word still needed
 
   // START
   always_ff @(posedge clk) begin
@@ -79,7 +79,7 @@ module rxa_lane_write_side (
     if (!rst_n || restart) begin
       write_pointer <= '0;
     end else if (write_now) begin
-      write_pointer[head_carrier] <= head_pointer + 8'd1;
+      write_pointer[head_carrier] <= head_pointer + 12'd1;
     end
   end
 
@@ -93,7 +93,9 @@ module rxa_lane_write_side (
   end
 
   // OVERFLOW
+  // A lead of 64 words or more overflows. Word counts are 12 bits, so the sign of the lead holds up to
+  // 2,047 words, more than the 1,820 NR words that a READ_DELAY of 65,535 cycles gives.
   assign lead = head_pointer - read_base[head_carrier];
-  assign overflow = (write_now & ~read_stale & ~lead[7] & lead[6]) | (push & queue_full & ~write_now);
+  assign overflow = (write_now & ~read_stale & ~lead[11] & (|lead[10:6])) | (push & queue_full & ~write_now);
 
 endmodule
