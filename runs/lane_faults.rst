@@ -276,10 +276,58 @@ pin as before, ``u_nr.u_read.u_phase.u_turn.turn[13]``, at 60.97 ps at TT (66.8 
 reads 61.0 ps there. The ECO did not split that pin's leaf, and why (no side with three far sinks, or a net that
 feeds a buffer) was not read before this record.
 
+Rebuild-4: the final lane's clock pin
+-------------------------------------
+
+The leaf of ``turn[13]`` is ``clknet_1_1__leaf_u_nr.u_read.u_phase.u_turn.turn_clk``, one of the two leaves of the
+gated clock ``turn_clk``. Seven of its eight registers stand within about 24 um of its driver and ``turn[13]``
+stands 80 um away. The ECO's long-leaf rule moves the far sinks of one side behind a new buffer only when that
+side has three or more, and this side had two. Its second remedy, moving a far sink to the nearest other leaf,
+looked only at nets named ``clknet_leaf_N_*``, so it passed over the gated tree without a word, and no other leaf
+of that tree lies within 20 um of the pin anyway. Since commit 7b603d0 the lanes' ECO
+(``ECO_CLOCK_SINK_BUFFER_rxa_lane = 1``) gives a far sink that no leaf takes a BUFx12 of its own halfway from the
+leaf's driver, and prints any far sink over the bound that it keeps. On the routed final lane of rebuild-3 the pin
+read 64.8 ps at SS before and 12.0 ps after (estimate, scratch run).
+
+The machine had been replaced, so rebuild-4 built the lanes of both revisions again from an empty build folder,
+the flows at commit 8015683 (RTL of commit 917703e) and the ECOs at 7b603d0. The final lane routed with no
+violation. Its ECO's first pass gave ``turn[13]`` its buffer (80.1 um from the driver) and split the leaf
+``clknet_2_1_0_u_nr.u_decimator.u_mixer.held_clk`` (90.8 ps at SS, seven sinks east), added 51 cells and
+routed all 58,846 signal nets again in their guides. The second pass added one hold cell and resized three.
+
+The base lane's ECO ran its first pass to the end, but the last command of that pass failed (``invalid command
+name check_types``) because ``flow/common/eco.tcl`` was edited while the pass was reading it, so the passes after
+the first ran by make's own commands by hand. Its result matches rebuild-3's (setup +16.24 ps, hold +5.61 ps in
+the ECO's reports, the held_clk leaf split at 75.1 ps), and it served only as the final lane's frozen reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final lane
+     - Rebuild-3 (ECO at 3971d27)
+     - Rebuild-4 (ECO at 7b603d0)
+   * - Worst clock pin slew at TT (sign-off)
+     - 60.971 ps, ``turn[13]``
+     - 42.581 ps, ``queued_turn[13]``
+   * - Setup at SS, hold at FF (sign-off)
+     - +12.0 ps, +5.1 ps
+     - +11.741 ps, +5.126 ps
+   * - Cells, cell area
+     - 60,990, 9,193.2 um2
+     - 60,991, 9,193.4 um2
+   * - Sign-off (signoff 1.6d)
+     - SIGNOFF FAIL, clocks fails on ``turn[13]``
+     - SIGNOFF FAIL, 29 checks pass, clocks fails on the pending row for ``turn[13]`` alone
+
+Sign-off at rebuild-4 judged every clock pin within 60 ps at TT, in func and shift, and failed ``clocks`` only
+because the pending row for ``turn[13]`` had nothing left under it, so the row is removed. Sign-off was not run
+again without the row. Our checks on the same layout pass: clock pin slew 42.6 ps at TT and 48.7 ps at SS,
+insertion 303.5 ps at SS and 183.3 ps at FF from the port, port skew 15.6 ps at SS, scan flush (4 chains, 2,727
+shift cycles), SLVT 904 of 60,991 cells (1.5%), utilization 60.2% against 62%, and freeze (0 differences).
+
 Open
 ----
 
-- The final lane's clock pin at 60.97 ps at TT: read the leaf of ``turn[13]`` and mend the ECO's leaf rule, then
-  its ECO and sign-off again.
-- The final top's ECO (running at this record) and sign-off, on the final lane's new views; the final
-  revision's release bars.
+- The RTL of both lanes changed after rebuild-4 (commit 0ee375b, 12-bit word counts for the overflow and
+  underflow compares), so both lanes must be laid out and signed off again, then both tops' ECOs and sign-off on
+  the new lane views, and the release bars of both revisions.

@@ -687,6 +687,16 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0
      - 0
      - lane and tracker SIGNOFF PASS; top SIGNOFF FAIL, 29 passed, failed: ir (the ``tool:`` row)
+   * - rebuild-4 lane, final
+     - rxa_lane final revision, RTL of 917703e, flow at 8015683 from an empty build folder, ECO at 7b603d0
+     - GDS after ECO, sign-off and our checks
+     - +11.741 (sign-off, SS)
+     - 0
+     - +5.126 (sign-off, FF)
+     - 0 at global route
+     - 0; drc passes (sign-off)
+     - SIGNOFF FAIL, 29 checks pass, clocks fails only on the pending row for ``turn[13]`` (every clock pin
+       within 60 ps at TT, worst 42.581 ps); 60,991 cells, 9,193.4 um2, utilization 60.2%, SLVT 1.5%
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
@@ -696,5 +706,5 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
 `lane-13 and the hold cells trial <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
 <top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_, `the release
-run <release.rst>`_, `rebuild-1 to rebuild-3 <lane_faults.rst>`_ and `the NR rate word at an APPLY during an update
+run <release.rst>`_, `rebuild-1 to rebuild-4 <lane_faults.rst>`_ and `the NR rate word at an APPLY during an update
 <nr_rate_apply.rst>`_.

@@ -13,29 +13,31 @@ in the base's outline, pins, macro placement and grid.
 *The base top of rebuild-3 (flow at commit a3e5b5a, ECO of commit 854f653) after its ECO, with the four lanes
 along the north edge and the tracker in the south band. Rebuild-3's partitions: `runs/rxa_lane_6_final.png` and
 `runs/rxa_tracker_6_final.png`;
-the release run's final revision: `runs/rxa_final_6_final.png` and `runs/rxa_lane_final_6_final.png`.*
+rebuild-4's final lane after its ECO: `runs/rxa_lane_final_6_final.png`; the release run's final top:
+`runs/rxa_final_6_final.png`.*
 
 ## State at this record
 
-**The design is not signed off.** Main holds the RTL with three faults of release 1.0 mended in both revisions: a
+**The design is not signed off.** Main holds the RTL with four faults of release 1.0 mended in both revisions: a
 RESTART set false overflow and underflow bits in STATUS, an NR slip that reached the lanes just after a round's
-sampling instant was split across the round's carriers (`runs/lane_faults.rst`), and an APPLY that met an NR loop
-update put a wrong rate word on the lanes' pins for 20 to 60 cycles (`runs/nr_rate_apply.rst`). Rebuild-3 lays
-out that RTL from an empty build folder (`runs/lane_faults.rst`, `runs/runs.rst`).
+sampling instant was split across the round's carriers (`runs/lane_faults.rst`), an APPLY that met an NR loop
+update put a wrong rate word on the lanes' pins for 20 to 60 cycles (`runs/nr_rate_apply.rst`), and a write side
+128 words or more ahead of its read side, which a long READ_DELAY gives, set underflow instead of overflow
+(commit 0ee375b). The layouts below have the RTL of commit 917703e, without the last mend: rebuild-3 laid out
+the base revision and rebuild-4 the final lane (`runs/lane_faults.rst`, `runs/runs.rst`). The lanes of both
+revisions are to be laid out again with the mend, and the tops' ECOs and sign-off run on their new views.
 
 - Base revision, complete: the lane and the tracker give SIGNOFF PASS and pass the release bars; the top gives
   SIGNOFF OPEN on one row, the static drop, a `tool:` row where sign-off draws each partition's whole current from
   one node a supply pin (1.85% on VDD and 2.27% on VSS at u_tracker against 1.5%). Our own check with that current
   spread over the partitions' pins stands in and passes (0.83%). With that row open the top fails the release bars
   (SIGNOFF FAIL, 29 passed, failed: ir). Flat timing and all our checks pass.
-- Final revision, not signed off: rebuild-3's first final lane failed sign-off on two flow faults, both mended
-  (section What is closed and what is open). Laid out again from its tree stage (commit 28270c3, ECO at 3971d27),
-  the final lane gives SIGNOFF FAIL with 29 checks passing and `clocks` failing on one clock pin,
-  `u_nr.u_read.u_phase.u_turn.turn[13]`, at 60.97 ps of slew at TT against 60 ps (66.8 ps at SS), which the
-  ECO's 60 ps leaf split did not reach; our clock check fails on the same pin. Its setup is +12.0 ps at SS and
-  hold +5.1 ps at FF; utilization 60.2% (our 62% bound), SLVT 1.5%, scan flush and freeze pass. The final
-  top's flow ran again on the lane's new routed views; its ECO was running when this record was written, and it,
-  the final top's sign-off and the final revision's release bars are not done. Until they are judged, the final
+- Final revision, not signed off: rebuild-4 laid out the final lane from an empty build folder (flow at commit
+  8015683, ECO at 7b603d0). Sign-off judged every clock pin within 60 ps at TT (worst 42.581 ps) and 29 checks
+  passing, with setup +11.741 ps at SS and hold +5.126 ps at FF. Its verdict was SIGNOFF FAIL only because the
+  pending row for the clock pin that the ECO now mends had nothing left under it, and the row is removed.
+  Utilization 60.2% (our 62% bound), SLVT 1.5%, and our scan flush, clock and freeze checks pass. The final top's
+  ECO and sign-off on the lane's new views and the final revision's release bars were not run, so the final
   revision's figures below are release 1.0's.
 
 The benches pass with the mends on both revisions and fail without them (`+test=slip_round` at the lane,
@@ -131,7 +133,8 @@ Closed:
   passing.
 - Two flow faults that rebuild-3's final lane showed, mended: the tree stage's scan reorder removed a repair
   buffer whose one load was a buffer with functional loads (commit 28270c3), and the lanes' ECO left a clock leaf
-  at 60.8 ps at TT under its old split bound (commit 3971d27); an ECO pass that stops with RSZ-0074 runs again
+  at 60.8 ps at TT under its old split bound (commit 3971d27) and a far clock sink that no leaf took at 60.97 ps
+  (commit 7b603d0, rebuild-4); an ECO pass that stops with RSZ-0074 runs again
   with no buffer added or removed (commit 8b2055d). `runs/lane_faults.rst` has the runs.
 - Release 1.0 (commit a4fb125), with the three faults: both partitions and the final lane SIGNOFF PASS and pass
   the release bars; the base top SIGNOFF OPEN on the `tool:` row alone; the final top passes every check but
@@ -140,9 +143,8 @@ Closed:
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
-- Rebuild-3's final revision (section State at this record). The final lane's clock pin
-  `u_nr.u_read.u_phase.u_turn.turn[13]` at 60.971 ps at TT is a listed miss (`signoff/pending`), and
-  `make signoff` fails on it through our clock check. Our own checks did not see the first final lane's
+- The final revision (section State at this record): the final top's ECO and sign-off on the final lane's new
+  views, and the final revision's release bars. Our own checks did not see the first final lane's
   undriven buffer input (the scan flush drives the shift path alone); sign-off's structure, equivalence and
   gate-level checks did.
 - The ECO scripts changed after rebuild-3's base levels ran their ECOs (commits 8b2055d and 3971d27), so a run
