@@ -66,6 +66,7 @@
       "+test=resets",
       "+test=status",
       "+test=restart_status",
+      "+test=read_delay_lead",
       "+test=loops",
       "+test=apply_update"
     ]

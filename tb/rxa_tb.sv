@@ -499,6 +499,7 @@ module rxa_tb;
   bit group_on[2] = '{0, 0};        // the bench expects the group to run
   bit model_check[2] = '{1, 1};     // open loop: every sample against the lane model
   bit stopping[2] = '{0, 0};        // a restart or reset is on its way; outputs unchecked
+  bit unchecked[2] = '{0, 0};       // a lapped ring: egress left to the status reads
   longint stop_issued[2] = '{0, 0};
   longint last_output[2] = '{0, 0};
   longint start_low[2] = '{0, 0};   // earliest cycle of the write start
@@ -999,6 +1000,11 @@ module rxa_tb;
         stopping[group] = 0;
         mode[group] = IDLE;
       end
+      return;
+    end
+
+    // The first outputs of a ring lapped before the read start show no write start, so the search is skipped.
+    if (unchecked[group]) begin
       return;
     end
 
@@ -2997,6 +3003,85 @@ module rxa_tb;
     $display("restart_status: %0d of %0d RESTARTs left an overflow or underflow bit", flagged, RESTARTS);
   endtask
 
+  // TEST: READ DELAY LEAD
+  // A READ_DELAY longer than the ring holds makes the write side lap the ring before the read start. The lead
+  // stays at the delay's length from then on, so every write overflows and no fetch underflows.
+  localparam int LEAD_NR_DELAY = 5029;
+  localparam int LEAD_LTE_DELAY = 20000;
+  localparam int LEAD_FIRST_READ = 1500;
+  localparam int LEAD_READS = 5;
+  localparam int LEAD_READ_INTERVAL = 1000;
+
+  // Skips most of the delay from the start request, then polls STATUS until the group's reading bit rises.
+  task automatic wait_reading(int group, longint requested, int delay);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint deadline;
+    deadline = requested + delay + 2000;
+    core_cycles(int'(requested + delay - 200 - cycle));
+    do begin
+      axi_read(STATUS_ADDRESS, data, response);
+    end while (!data[18 + group] && cycle < deadline);
+    if (!data[18 + group]) begin
+      fail($sformatf("%s read start not seen in STATUS within %0d cycles of the start request", group ? "NR" : "LTE",
+                     delay + 2000));
+    end
+  endtask
+
+  // One read of STATUS, LEAD_FIRST_READ cycles after the read start, that must show the overflow of the group
+  // in every lane, then a clear and LEAD_READS reads of the whole word.
+  task automatic lead_reads(int group, logic [31:0] expected, output string seen);
+    logic [31:0] data;
+    logic [1:0] response;
+    string name;
+    name = group ? "NR" : "LTE";
+    core_cycles(LEAD_FIRST_READ);
+    axi_read(STATUS_ADDRESS, data, response);
+    seen = $sformatf("%08x, then", data);
+    if (response != 2'b00 || data[4 * group +: 4] != 4'hF) begin
+      fail($sformatf("%s lead: STATUS reads %08x (response %b) %0d cycles after the read start, not every %s overflow",
+                     name, data, response, LEAD_FIRST_READ, name));
+    end
+
+    write_register(STATUS_CLEAR_ADDRESS, 32'h0000_FFFF);
+    for (int k = 1; k <= LEAD_READS; k++) begin
+      core_cycles(LEAD_READ_INTERVAL);
+      axi_read(STATUS_ADDRESS, data, response);
+      seen = {seen, $sformatf(" %08x", data)};
+      if (response != 2'b00 || data != expected) begin
+        fail($sformatf("%s lead: STATUS reads %08x (response %b) %0d cycles after the clear, not %08x", name, data,
+                       response, k * LEAD_READ_INTERVAL, expected));
+      end
+    end
+  endtask
+
+  task automatic test_read_delay_lead();
+    string nr_seen;
+    string lte_seen;
+    longint requested;
+    stream_on = 1;
+    stream_origin = cycle + 3;
+
+    // NR lead of about 140 words, LTE at its reset delay
+    unchecked[1] = 1;
+    requested = cycle;
+    start_groups(2'b11, 4608, LEAD_NR_DELAY, 0);
+    wait_reading(1, requested, LEAD_NR_DELAY);
+    wait_tracking(0, 2000);
+    lead_reads(1, 32'h000F_00F0, nr_seen);
+
+    // LTE lead of about 139 words after a new start, NR at its reset delay
+    start_groups(2'b11, LEAD_LTE_DELAY, 1152, 0);
+    requested = cycle;
+    restart_groups(2'b11);
+    unchecked = '{1, 0};
+    wait_tracking(1, 4000);
+    wait_reading(0, requested, LEAD_LTE_DELAY);
+    lead_reads(0, 32'h000F_000F, lte_seen);
+
+    $display("read_delay_lead: STATUS with an NR lead %s; with an LTE lead %s", nr_seen, lte_seen);
+  endtask
+
   // TEST: LOOPS
   // Both loops closed. NR runs on the shaped carrier, whose carrier and sample clock are 10 ppm fast at 700 MHz,
   // and its reference is shifted onto the sync block 30 MHz above the carrier's centre. LTE runs on the shaped LTE
@@ -3617,6 +3702,7 @@ module rxa_tb;
       "resets": test_resets();
       "status": test_status();
       "restart_status": test_restart_status();
+      "read_delay_lead": test_read_delay_lead();
       "loops": test_loops();
       "shift_slips": test_shift_slips();
       "apply_update": test_apply_update();
