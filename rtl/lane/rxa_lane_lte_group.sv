@@ -37,16 +37,17 @@ module rxa_lane_lte_group (
   logic            write_request;
   logic [7:0]      write_address;
   logic [127:0]    write_data;
-  logic [3:0][11:0]write_pointer;
+  logic [3:0][11:0] write_pointer;
+  logic [3:0]      write_far;
   logic            write_now;
-  logic [3:0][11:0]read_base;
+  logic [3:0][11:0] read_base;
   logic            read_valid;
   logic [1:0]      read_carrier;
   logic [7:0]      read_word;
   logic [127:0]    read_data;
   logic            fetch_valid;
   logic [1:0]      fetch_carrier;
-  logic [11:0]     fetch_word;
+  logic [7:0]      fetch_word;
 
   assign read_restart = read_write_start | read_read_start;
 
@@ -76,10 +77,12 @@ module rxa_lane_lte_group (
     .write_now      (write_now),
     .read_base      (read_base),
     .read_stale     (read_stale),
+    .read_restart   (read_restart),
     .write_request  (write_request),
     .write_address  (write_address),
     .write_data     (write_data),
     .write_pointer  (write_pointer),
+    .write_far      (write_far),
     .overflow       (overflow),
     .first_word     (first_word)
   );
@@ -96,6 +99,7 @@ module rxa_lane_lte_group (
     .write_address    (write_address),
     .write_data       (write_data),
     .write_pointer    (write_pointer),
+    .write_far        (write_far),
     .read_stale       (read_stale),
     .read_restart     (read_restart),
     .preload          (read_read_start),

@@ -19,7 +19,7 @@ module rxa_lane_lte_read (
   output logic [31:0]     job_sample,
   output logic            fetch_valid,
   output logic [1:0]      fetch_carrier,
-  output logic [11:0]     fetch_word,
+  output logic [7:0]      fetch_word,
   output logic [3:0][11:0] read_base
 );
 
@@ -43,7 +43,7 @@ module rxa_lane_lte_read (
   logic [3:0]   slip_applied;
   logic [3:0]   word_change;
   logic         slip_direction;      // retard of the latest request
-  logic [13:0]  job_position;
+  logic [9:0]   job_position;
   logic [127:0] window [4][2];
   logic [127:0] word;
 
@@ -135,14 +135,14 @@ module rxa_lane_lte_read (
     end else begin
       job_valid <= |step;
       job_carrier <= carrier;
-      job_position <= position_next[carrier];
+      job_position <= position_next[carrier][9:0];
       job_slip <= |slip_applied;
       fetch_valid <= |word_change & ~restart;
     end
   end
 
   assign fetch_carrier = job_carrier;
-  assign fetch_word = job_position[13:2] + 12'd1;
+  assign fetch_word = job_position[9:2] + 8'd1;
 
   // WINDOWS
   for (genvar c = 0; c < 4; c++) begin : g_carrier

@@ -44,6 +44,7 @@ module rxa_lane_nr_group #(
   logic [7:0]            write_address;
   logic [127:0]          write_data;
   logic [3:0][11:0]      write_pointer;
+  logic [3:0]            write_far;
   logic                  write_now;
   logic [3:0][11:0]      read_base;
   logic                  read_valid;
@@ -52,10 +53,10 @@ module rxa_lane_nr_group #(
   logic [127:0]          read_data;
   logic                  fetch_valid;
   logic [1:0]            fetch_carrier;
-  logic [11:0]           fetch_word;
+  logic [7:0]            fetch_word;
   logic                  job_valid;
   logic [1:0]            job_carrier;
-  logic [13:0]           job_position;
+  logic [9:0]            job_position;
   logic [15:0]           job_mu;
   logic                  job_slip;
   logic                  job_slip_retard;
@@ -95,10 +96,12 @@ module rxa_lane_nr_group #(
     .write_now      (write_now),
     .read_base      (read_base),
     .read_stale     (read_stale),
+    .read_restart   (read_restart),
     .write_request  (write_request),
     .write_address  (write_address),
     .write_data     (write_data),
     .write_pointer  (write_pointer),
+    .write_far      (write_far),
     .overflow       (overflow),
     .first_word     (first_word)
   );
@@ -115,6 +118,7 @@ module rxa_lane_nr_group #(
     .write_address    (write_address),
     .write_data       (write_data),
     .write_pointer    (write_pointer),
+    .write_far        (write_far),
     .read_stale       (read_stale),
     .read_restart     (read_restart),
     .preload          (read_read_start),
@@ -168,7 +172,7 @@ module rxa_lane_nr_group #(
     .read_data        (read_data),
     .job_valid        (job_valid),
     .job_carrier      (job_carrier),
-    .job_position     (job_position[9:0]),
+    .job_position     (job_position),
     .job_mu           (job_mu),
     .job_slip         (job_slip),
     .job_slip_retard  (job_slip_retard),

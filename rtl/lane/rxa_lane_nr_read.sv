@@ -14,14 +14,14 @@ module rxa_lane_nr_read (
   input  logic [15:0]     frequency_shift,
   output logic            job_valid,
   output logic [1:0]      job_carrier,
-  output logic [13:0]     job_position,
+  output logic [9:0]      job_position,
   output logic [15:0]     job_mu,
   output logic            job_slip,
   output logic            job_slip_retard,
   output logic [15:0]     step_turn,        // oscillator turn of a round's step, at its egress
   output logic            fetch_valid,
   output logic [1:0]      fetch_carrier,
-  output logic [11:0]     fetch_word,
+  output logic [7:0]      fetch_word,
   output logic [3:0][11:0] read_base,
   output logic [3:0]      drift
 );
@@ -289,7 +289,7 @@ module rxa_lane_nr_read (
     end else begin
       job_valid <= |step;
       job_carrier <= carrier;
-      job_position <= position_next[carrier];
+      job_position <= position_next[carrier][9:0];
       job_mu <= round_mu;
       job_slip <= |slip_applied;
       fetch_valid <= |word_change & ~restart;
@@ -298,6 +298,6 @@ module rxa_lane_nr_read (
 
   // Word three ahead of the window base replaces the one just left
   assign fetch_carrier = job_carrier;
-  assign fetch_word = job_position[13:2] + 12'd3;
+  assign fetch_word = job_position[9:2] + 8'd3;
 
 endmodule

@@ -8,7 +8,7 @@ module rxa_lane_read_position (
   input  logic       step,             // this carrier forms an output now
   input  logic       first,            // first output after read start
   input  logic [1:0] advance,
-  output logic [13:0] position,        // sample count since read start; bits 13:2 count words
+  output logic [13:0] position,     // bits 13:2 count words
   output logic [13:0] position_next,
   output logic       slip_applied,
   output logic       word_change       // the output enters a new word

@@ -10,13 +10,14 @@ module rxa_lane_ring_port #(
   input  logic            write_restart,
   input  logic [7:0]      write_address,
   input  logic [127:0]    write_data,
-  input  logic [3:0][11:0] write_pointer,  // words written per carrier, 12-bit count
+  input  logic [3:0][11:0] write_pointer,
+  input  logic [3:0]      write_far,         // the write side leads by 64 words or more
   input  logic            read_stale,        // the fetches are those of the run before a write start
   input  logic            read_restart,
   input  logic            preload,           // with read_restart: load every window from word 0
   input  logic            fetch_valid,
   input  logic [1:0]      fetch_carrier,
-  input  logic [11:0]     fetch_word,
+  input  logic [7:0]      fetch_word,
   output logic            write_now,
   output logic            read_valid,
   output logic [1:0]      read_carrier,
@@ -32,23 +33,23 @@ module rxa_lane_ring_port #(
   logic [PRELOAD_BITS-1:0] preload_index;
   logic                    fetch_pending;
   logic                    fetch_full;
-  logic [13:0]             fetch_head;
+  logic [9:0]              fetch_head;
   logic                    schedule_write;
   logic                    schedule_read;
   logic                    take_fetch;
   logic [1:0]              next_carrier;
-  logic [11:0]             next_word;
+  logic [7:0]              next_word;
   logic                    op_enable;
   logic                    op_write;
   logic [7:0]              op_address;
   logic [1:0]              op_carrier;
-  logic [11:0]             op_word;
+  logic [7:0]              op_word;
   logic                    read_now;
-  logic [11:0]             ahead;          // fetched word less the write pointer
+  logic [7:0]              ahead;          // fetched word less the write pointer
 
   // FETCH QUEUE
   rxa_lane_queue #(
-    .WIDTH (14),
+    .WIDTH (10),
     .DEPTH (FETCH_DEPTH)
   ) u_fetch_queue (
     .clk       (clk),
@@ -70,10 +71,10 @@ module rxa_lane_ring_port #(
   always_comb begin
     if (preload_active) begin
       next_carrier = preload_index[PRELOAD_BITS-1:WORD_BITS];
-      next_word = 12'(preload_index[WORD_BITS-1:0]);
+      next_word = 8'(preload_index[WORD_BITS-1:0]);
     end else begin
-      next_carrier = fetch_head[13:12];
-      next_word = fetch_head[11:0];
+      next_carrier = fetch_head[9:8];
+      next_word = fetch_head[7:0];
     end
   end
 
@@ -131,14 +132,14 @@ module rxa_lane_ring_port #(
     end else begin
       read_valid <= read_now & ~read_restart;
       read_carrier <= op_carrier;
-      read_word <= op_word[7:0];
+      read_word <= op_word;
     end
   end
 
   // UNDERFLOW
-  // Word counts are 12 bits, so the sign of their difference holds for a write side up to 2,047 words
-  // ahead, more than the 1,820 NR words that a READ_DELAY of 65,535 cycles gives.
-  assign ahead = op_word - write_pointer[op_carrier];
-  assign underflow = read_now & ~read_stale & ~ahead[11];
+  // The 8-bit compare misreads a write side that leads by 128 words or more, so a carrier that the
+  // write side marks far (a lead of 64 words or more) does not underflow.
+  assign ahead = op_word - write_pointer[op_carrier][7:0];
+  assign underflow = read_now & ~read_stale & ~ahead[7] & ~write_far[op_carrier];
 
 endmodule

@@ -8,12 +8,14 @@ module rxa_lane_write_side (
   input  logic [1:0]      sample_carrier,
   input  logic [31:0]     sample_data,
   input  logic            write_now,        // the ring writes the head word in this cycle
-  input  logic [3:0][11:0] read_base,       // oldest word held by the read side, 12-bit count
+  input  logic [3:0][11:0] read_base,       // oldest word held by the read side
   input  logic            read_stale,       // read_base is that of the run before a write start
+  input  logic            read_restart,     // the read side restarts, from word 0
   output logic            write_request,
   output logic [7:0]      write_address,
   output logic [127:0]    write_data,
-  output logic [3:0][11:0] write_pointer,  // words written per carrier, 12-bit count
+  output logic [3:0][11:0] write_pointer,
+  output logic [3:0]      write_far,        // lead of 64 words or more at the carrier's last write
   output logic            overflow,
   output logic            first_word
 );
@@ -26,6 +28,7 @@ module rxa_lane_write_side (
   logic               queue_full;
   logic [1:0]         head_carrier;
   logic [11:0]        head_pointer;     // write pointer of the head word's carrier
+  logic               long_lead;
   logic [11:0]        lead;             // words between the write and the oldest word still needed
 
   // START
@@ -93,9 +96,26 @@ module rxa_lane_write_side (
   end
 
   // OVERFLOW
-  // A lead of 64 words or more overflows. Word counts are 12 bits, so the sign of the lead holds up to
-  // 2,047 words, more than the 1,820 NR words that a READ_DELAY of 65,535 cycles gives.
+  // Word counts are 12 bits, so the sign of the lead holds up to 2,047 words, beyond the 1,820 NR words
+  // that a READ_DELAY of 65,535 cycles gives.
   assign lead = head_pointer - read_base[head_carrier];
-  assign overflow = (write_now & ~read_stale & ~lead[11] & (|lead[10:6])) | (push & queue_full & ~write_now);
+  assign long_lead = ~lead[11] & (|lead[10:6]);
+  assign overflow = (write_now & ~read_stale & long_lead) | (push & queue_full & ~write_now);
+
+  // FAR WRITE SIDE
+  // Taken at each write of a carrier, and from the write pointers at a read restart, which sets every
+  // read base to 0. In between a carrier's lead changes by a word or two, far less than the 60 words
+  // between this bound and a fetch that can underflow.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart || read_stale) begin
+      write_far <= '0;
+    end else if (read_restart) begin
+      for (int c = 0; c < 4; c++) begin
+        write_far[c] <= ~write_pointer[c][11] & (|write_pointer[c][10:6]);
+      end
+    end else if (write_now) begin
+      write_far[head_carrier] <= long_lead;
+    end
+  end
 
 endmodule
