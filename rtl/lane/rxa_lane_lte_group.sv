@@ -77,7 +77,6 @@ module rxa_lane_lte_group (
     .write_now      (write_now),
     .read_base      (read_base),
     .read_stale     (read_stale),
-    .read_restart   (read_restart),
     .write_request  (write_request),
     .write_address  (write_address),
     .write_data     (write_data),

@@ -96,7 +96,6 @@ module rxa_lane_nr_group #(
     .write_now      (write_now),
     .read_base      (read_base),
     .read_stale     (read_stale),
-    .read_restart   (read_restart),
     .write_request  (write_request),
     .write_address  (write_address),
     .write_data     (write_data),

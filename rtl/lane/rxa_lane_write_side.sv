@@ -10,7 +10,6 @@ module rxa_lane_write_side (
   input  logic            write_now,        // the ring writes the head word in this cycle
   input  logic [3:0][11:0] read_base,       // oldest word held by the read side
   input  logic            read_stale,       // read_base is that of the run before a write start
-  input  logic            read_restart,     // the read side restarts, from word 0
   output logic            write_request,
   output logic [7:0]      write_address,
   output logic [127:0]    write_data,
@@ -103,16 +102,11 @@ module rxa_lane_write_side (
   assign overflow = (write_now & ~read_stale & long_lead) | (push & queue_full & ~write_now);
 
   // FAR WRITE SIDE
-  // Taken at each write of a carrier, and from the write pointers at a read restart, which sets every
-  // read base to 0. In between a carrier's lead changes by a word or two, far less than the 60 words
-  // between this bound and a fetch that can underflow.
+  // Taken at each write of a carrier. In between its lead changes by a word or two, far less than the
+  // 60 words between this bound and a fetch that can underflow.
   always_ff @(posedge clk) begin
     if (!rst_n || restart || read_stale) begin
       write_far <= '0;
-    end else if (read_restart) begin
-      for (int c = 0; c < 4; c++) begin
-        write_far[c] <= ~write_pointer[c][11] & (|write_pointer[c][10:6]);
-      end
     end else if (write_now) begin
       write_far[head_carrier] <= long_lead;
     end
