@@ -190,8 +190,8 @@ package rxa_lane_model_pkg;
   // whose address the new run has already written again may have been fetched after that write.
   // The read side stops at a write start, so the old run's fetches are compared with the old
   // write pointers only, and a fetch that may come after the stop is a possible underflow at most.
-  // Fetches of a lapped ring count as possible underflows, because a wrap-aware compare on the
-  // 7-bit pointers cannot tell the side. After a group disable or a write start while reading, old
+  // Fetches of a lapped ring count as possible underflows, because the model does not follow the
+  // far flags by which the design tells a long lead from a short one. After a group disable or a write start while reading, old
   // outputs may still leave for 60 cycles but need not, so a bench should also accept none in that
   // window, together with the decimator outputs that depend on them.
   class rxa_lane_model;
@@ -566,8 +566,8 @@ package rxa_lane_model_pkg;
       foreach (stale[i]) fetch_time.delete(stale[i]);
     endfunction
 
-    // The write side may have written word w + RING_WORDS by the cycle, so that the 7-bit pointers
-    // no longer tell whether w is behind or ahead.
+    // The write side may have written word w + RING_WORDS by the cycle, so that only the design's far
+    // flag tells whether w is behind or ahead.
     function bit lapped(int index, int w, int cycle);
       int later;
       later = run_word_base[index] + w + RING_WORDS;
