@@ -37,10 +37,10 @@ module rxa_lane_lte_group (
   logic            write_request;
   logic [7:0]      write_address;
   logic [127:0]    write_data;
-  logic [3:0][11:0] write_pointer;
+  logic [3:0][7:0] write_pointer;
   logic [3:0]      write_far;
   logic            write_now;
-  logic [3:0][11:0] read_base;
+  logic [3:0][7:0] read_base;
   logic            read_valid;
   logic [1:0]      read_carrier;
   logic [7:0]      read_word;

@@ -20,7 +20,7 @@ module rxa_lane_lte_read (
   output logic            fetch_valid,
   output logic [1:0]      fetch_carrier,
   output logic [7:0]      fetch_word,
-  output logic [3:0][11:0] read_base
+  output logic [3:0][7:0] read_base
 );
 
   import rxa_pkg::*;
@@ -38,8 +38,8 @@ module rxa_lane_lte_read (
   logic [5:0]   wait_count;
   logic         first_period;
   logic [3:0]   step;
-  logic [13:0]  position [4];
-  logic [13:0]  position_next [4];
+  logic [9:0]   position [4];
+  logic [9:0]   position_next [4];
   logic [3:0]   slip_applied;
   logic [3:0]   word_change;
   logic         slip_direction;      // retard of the latest request
@@ -105,7 +105,7 @@ module rxa_lane_lte_read (
       .word_change         (word_change[c])
     );
 
-    assign read_base[c] = position[c][13:2];
+    assign read_base[c] = position[c][9:2];
   end
 
   // SLIP DIRECTION
@@ -135,7 +135,7 @@ module rxa_lane_lte_read (
     end else begin
       job_valid <= |step;
       job_carrier <= carrier;
-      job_position <= position_next[carrier][9:0];
+      job_position <= position_next[carrier];
       job_slip <= |slip_applied;
       fetch_valid <= |word_change & ~restart;
     end

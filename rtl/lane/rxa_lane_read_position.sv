@@ -8,8 +8,8 @@ module rxa_lane_read_position (
   input  logic       step,             // this carrier forms an output now
   input  logic       first,            // first output after read start
   input  logic [1:0] advance,
-  output logic [13:0] position,     // bits 13:2 count words
-  output logic [13:0] position_next,
+  output logic [9:0] position,
+  output logic [9:0] position_next,
   output logic       slip_applied,
   output logic       word_change       // the output enters a new word
 );
@@ -32,7 +32,7 @@ module rxa_lane_read_position (
     end
   end
 
-  assign position_next = position + {11'd0, distance};
+  assign position_next = position + {7'd0, distance};
   assign word_offset = {1'b0, position[1:0]} + distance;
   assign word_change = step & word_offset[2];
 

@@ -10,7 +10,7 @@ module rxa_lane_ring_port #(
   input  logic            write_restart,
   input  logic [7:0]      write_address,
   input  logic [127:0]    write_data,
-  input  logic [3:0][11:0] write_pointer,
+  input  logic [3:0][7:0] write_pointer,
   input  logic [3:0]      write_far,         // the write side leads by 64 words or more
   input  logic            read_stale,        // the fetches are those of the run before a write start
   input  logic            read_restart,
@@ -139,7 +139,7 @@ module rxa_lane_ring_port #(
   // UNDERFLOW
   // The 8-bit compare misreads a write side that leads by 128 words or more, so a carrier that the
   // write side marks far (a lead of 64 words or more) does not underflow.
-  assign ahead = op_word - write_pointer[op_carrier][7:0];
+  assign ahead = op_word - write_pointer[op_carrier];
   assign underflow = read_now & ~read_stale & ~ahead[7] & ~write_far[op_carrier];
 
 endmodule

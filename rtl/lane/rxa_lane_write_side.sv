@@ -8,13 +8,13 @@ module rxa_lane_write_side (
   input  logic [1:0]      sample_carrier,
   input  logic [31:0]     sample_data,
   input  logic            write_now,        // the ring writes the head word in this cycle
-  input  logic [3:0][11:0] read_base,       // oldest word held by the read side
+  input  logic [3:0][7:0] read_base,        // oldest word held by the read side
   input  logic            read_stale,       // read_base is that of the run before a write start
   output logic            write_request,
   output logic [7:0]      write_address,
   output logic [127:0]    write_data,
-  output logic [3:0][11:0] write_pointer,
-  output logic [3:0]      write_far,        // lead of 64 words or more at the carrier's last write
+  output logic [3:0][7:0] write_pointer,
+  output logic [3:0]      write_far,        // the carrier's lead was 64 words or more at its last write
   output logic            overflow,
   output logic            first_word
 );
@@ -26,9 +26,12 @@ module rxa_lane_write_side (
   logic               push;
   logic               queue_full;
   logic [1:0]         head_carrier;
-  logic [11:0]        head_pointer;     // write pointer of the head word's carrier
+  logic [7:0]         head_pointer;     // write pointer of the head word's carrier
+  logic [7:0]         lead;             // words between the write and the oldest word still needed, modulo 256
+  logic [2:0]         laps [4];         // 256-word turns of the lead beyond the signed range of lead
+  logic [1:0]         quarter [4];      // lead bits 7:6 at the carrier's last write
+  logic [2:0]         lap_next;
   logic               long_lead;
-  logic [11:0]        lead;             // words between the write and the oldest word still needed
 
   // START
   always_ff @(posedge clk) begin
@@ -81,7 +84,7 @@ module rxa_lane_write_side (
     if (!rst_n || restart) begin
       write_pointer <= '0;
     end else if (write_now) begin
-      write_pointer[head_carrier] <= head_pointer + 12'd1;
+      write_pointer[head_carrier] <= head_pointer + 8'd1;
     end
   end
 
@@ -95,21 +98,37 @@ module rxa_lane_write_side (
   end
 
   // OVERFLOW
-  // Word counts are 12 bits, so the sign of the lead holds up to 2,047 words, beyond the 1,820 NR words
-  // that a READ_DELAY of 65,535 cycles gives.
+  // A lead of 128 words or more wraps the 8-bit difference, so each carrier counts the turns of the
+  // difference from 127 to -128 and back at its writes. The lead moves by a few words between two writes
+  // of a carrier, and 3 bits of turns hold the 1,820 NR words that a READ_DELAY of 65,535 cycles gives.
   assign lead = head_pointer - read_base[head_carrier];
-  assign long_lead = ~lead[11] & (|lead[10:6]);
+
+  always_comb begin
+    lap_next = laps[head_carrier];
+    if (quarter[head_carrier] == 2'b01 && lead[7:6] == 2'b10) begin
+      lap_next = lap_next + 3'd1;
+    end else if (quarter[head_carrier] == 2'b10 && lead[7:6] == 2'b01) begin
+      lap_next = lap_next - 3'd1;
+    end
+  end
+
+  assign long_lead = (lap_next != 3'd0) | (lead[7:6] == 2'b01);
   assign overflow = (write_now & ~read_stale & long_lead) | (push & queue_full & ~write_now);
 
-  // FAR WRITE SIDE
-  // Taken at each write of a carrier. In between its lead changes by a word or two, far less than the
-  // 60 words between this bound and a fetch that can underflow.
+  // LEAD TURNS
+  // Held at 0 while the read side is stale, so that they start from the new run's first writes.
   always_ff @(posedge clk) begin
     if (!rst_n || restart || read_stale) begin
-      write_far <= '0;
+      laps <= '{default: '0};
+      quarter <= '{default: '0};
     end else if (write_now) begin
-      write_far[head_carrier] <= long_lead;
+      laps[head_carrier] <= lap_next;
+      quarter[head_carrier] <= lead[7:6];
     end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_far
+    assign write_far[c] = (laps[c] != 3'd0) | (quarter[c] == 2'b01);
   end
 
 endmodule
