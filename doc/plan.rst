@@ -213,11 +213,13 @@ Write side
 - Ingress registers capture ``dfe_data``, ``dfe_tag`` and ``dfe_valid`` every cycle at the boundary.
 - A packer per carrier collects four consecutive accepted samples into a word, sample 4k + j in bits
   [32j+31 : 32j]. Carrier c's word k has SRAM address {c[1:0], k[5:0]}.
-- Full words enter the group's write queue (four entries, carrier tagged). A per-carrier write pointer counts
-  words written in 12 bits, whose low 6 bits address the sub-ring. The overflow compare takes the write
-  pointer less the read base in 12-bit signed arithmetic, which holds the 1,820 NR words that a READ_DELAY of
-  65,535 cycles can put between them. At each write the carrier's far flag records whether that lead is 64
-  words or more.
+- Full words enter the group's write queue (four entries, carrier tagged). A per-carrier write pointer (8 bits,
+  whose low 6 bits address the sub-ring) counts words written.
+- The overflow compare takes the write pointer less the read base in 8-bit arithmetic. At each write, the
+  carrier counts the turns of that difference from 127 to -128 and back (3 bits), seen as a change of its
+  bits 7:6 between 01 and 10, since the lead moves by a few words between two writes. The turns hold leads up
+  to 1,919 words, beyond the 1,820 NR words that a READ_DELAY of 65,535 cycles gives. A lead with a turn, or
+  of 64 to 127 words, overflows and marks the carrier far.
 - Four entries are enough at one sample a cycle. A packer completes a word at most once in four of its own
   samples, and write slots come every second cycle, so at most four words can be pending and a fifth entry
   cannot arise.
@@ -229,14 +231,14 @@ Write side
 Read side
 ~~~~~~~~~
 
-- Each carrier keeps a read position ``n`` (14 bits, whose bits 13:2 are its read base in words) and a
+- Each carrier keeps a read position ``n`` (8 bits within its 256-sample sub-ring and a wrap bit) and a
   window of words (NR four words, LTE two). The window serves samples x[n] to x[n + TAPS - 1] (NR) or x[n]
   (LTE).
 - Each output moves ``n`` by the read advance plus the slip term. When ``n`` crosses a word boundary, the
   carrier queues a fetch of the next word it will need (NR word (n >> 2) + 3, LTE word (n >> 2) + 1).
 - A fetch underflows when its word number less the write pointer is not negative in 8-bit arithmetic, unless
   the carrier's far flag is set. A fetched word lies at most four words past the read base, so the 8-bit
-  compare is exact below a lead of 124 words, and the far flag covers longer leads.
+  compare is exact for leads of -123 to 128 words, and the far flag covers longer leads.
 - The read-position update, with its slip term and its occupancy compare against the write pointer, closes
   pointer to pointer in one cycle. The SRAM address is registered from the next position in the write cycle
   before each read cycle, and the SRAM read and the unpack follow directly.
