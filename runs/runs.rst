@@ -697,6 +697,43 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 0; drc passes (sign-off)
      - SIGNOFF FAIL, 29 checks pass, clocks fails only on the pending row for ``turn[13]`` (every clock pin
        within 60 ps at TT, worst 42.581 ps); 60,991 cells, 9,193.4 um2, utilization 60.2%, SLVT 1.5%
+   * - lane-lead-1 (trial)
+     - rxa_lane base, 12-bit word numbers throughout (0ee375b)
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 55,845 synthesized cells, 10,423.3 um2 with the SRAMs; utilization 0.543 at global placement (8 threads), above our 0.540
+   * - lane-lead-2 (trial)
+     - rxa_lane base, 12-bit lead, far flag (a7888ef)
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 10,370.8 um2 synthesized; 8,306.8 um2 at global placement, 0.540 (8 threads), above 0.540 by 0.2 um2
+   * - lane-lead-3 (trial)
+     - rxa_lane base, far flag at writes only (4eb79fb)
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 10,357.1 um2 synthesized; 56,617 cells, 8,321.7 um2 at global placement, 0.541 on 6 and 8 threads
+   * - lane-lead-4
+     - rxa_lane base, turns of the 8-bit lead (aaddc46)
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 10,331.3 um2 synthesized; 56,234 cells, 8,273.1 um2 at global placement, 0.538 on 6 threads (PASS)
+
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
@@ -706,5 +743,5 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
 `lane-13 and the hold cells trial <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
 <top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_, `the release
-run <release.rst>`_, `rebuild-1 to rebuild-4 <lane_faults.rst>`_ and `the NR rate word at an APPLY during an update
+run <release.rst>`_, `rebuild-1 to rebuild-4 <lane_faults.rst>`_, `lane-lead-1 to lane-lead-4 <read_delay_lead.rst>`_ and `the NR rate word at an APPLY during an update
 <nr_rate_apply.rst>`_.

@@ -23,7 +23,7 @@ RESTART set false overflow and underflow bits in STATUS, an NR slip that reached
 sampling instant was split across the round's carriers (`runs/lane_faults.rst`), an APPLY that met an NR loop
 update put a wrong rate word on the lanes' pins for 20 to 60 cycles (`runs/nr_rate_apply.rst`), and a write side
 128 words or more ahead of its read side, which a long READ_DELAY gives, set underflow instead of overflow
-(commit 0ee375b). The layouts below have the RTL of commit 917703e, without the last mend: rebuild-3 laid out
+(commit aaddc46, `runs/read_delay_lead.rst`). The layouts below have the RTL of commit 917703e, without the last mend: rebuild-3 laid out
 the base revision and rebuild-4 the final lane (`runs/lane_faults.rst`, `runs/runs.rst`). The lanes of both
 revisions are to be laid out again with the mend, and the tops' ECOs and sign-off run on their new views.
 
@@ -41,7 +41,7 @@ revisions are to be laid out again with the mend, and the tops' ECOs and sign-of
   revision's figures below are release 1.0's.
 
 The benches pass with the mends on both revisions and fail without them (`+test=slip_round` at the lane,
-`+test=restart_status` and `+test=apply_update` at the top). The trial patches `runs/lane_hold_cells.patch` and
+`+test=restart_status`, `+test=apply_update` and `+test=read_delay_lead` at the top). The trial patches `runs/lane_hold_cells.patch` and
 `runs/lane_tree_trial.patch` are records outside the build and CI, and apply at commit a4fb125; the second is in
 the flow as `flow/rxa_lane/tree.tcl`.
 
@@ -61,7 +61,7 @@ sign-off unless named otherwise:
 | Lane size | about 22,000 cells | 54,666 cells at synthesis, 9,108 registers; 57,639 placed cells, 8,733.9 um2 of cells on the final layout |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis; 33,386 placed cells, 5,383.7 um2 |
 | Top size, own logic | about 10,000 cells | 11,125 cells at synthesis, partitions as blocks; 19,174 placed cells, 2,533.9 um2 |
-| Utilization | lanes 52%, tracker 54% at placement, within 2 points at global placement (our CI bound); on the final layout our bounds of 58% (lane) and 60% (tracker) | final layouts lane 57.2% and tracker 57.2% (our check); at global placement lane 53.4% and tracker 53.5% (rebuild-1, the same flow) |
+| Utilization | lanes 52%, tracker 54% at placement, within 2 points at global placement (our CI bound); on the final layout our bounds of 58% (lane) and 60% (tracker) | final layouts lane 57.2% and tracker 57.2% (our check); at global placement lane 53.4% and tracker 53.5% (rebuild-1, the same flow); with the READ_DELAY mend the lane reads 53.8% at global placement (commit aaddc46, 6 threads as in CI) |
 | Outline | about 2:1 | die 496 x 234 um (2.12:1); lane 120 x 156 um, tracker 182 x 62 um |
 | Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (our check) |
 | Vt mix | SLVT at most 25% of cells | lane 1.0% of 57,639, tracker 0.8% of 33,386, top 7.0% of 19,174 cells (our check) |
@@ -116,6 +116,10 @@ Closed:
   the update's integral product and its frequency estimate put the new integral with the old frequency's term
   there. The update's own feed-forward product now serves such an APPLY, in both revisions, and
   `+test=apply_update` at the top fails before the mend and passes after it.
+- A write side 128 words or more ahead of its read side set underflow and no overflow, in both revisions. Each
+  carrier now counts the turns of its 8-bit lead (3 bits), so leads up to 1,919 words overflow and their fetches
+  do not underflow. `+test=read_delay_lead` at the top fails before the mend and passes after it, in both
+  revisions (`runs/read_delay_lead.rst`, with the area of the versions tried against our placement bound).
 - Specification, interface specification, integration notes and the review table (`doc/`), with the final
   revision specified and reviewed (review rows 25 to 31, each fixed in the specification).
 - Bit-exact models (`model/`) and self-checking benches for each level (`tb/`), for both revisions.
@@ -178,6 +182,11 @@ Open (each sign-off item in `signoff/pending` with its figure):
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
   fail in both halves alike because the tracker's peak search reports the NR timing error about 4 decimated
   samples off near lock (review rows 25 and 27); that wants a tracker change with its own review.
+- The READ_DELAY mend leaves three cases as they were (`runs/read_delay_lead.rst`): a read start while reading,
+  after which the lead jumps by the old read base unseen by the turn count; a carrier whose samples stop while
+  its read side goes on, whose far flag, taken at writes, keeps its value; and a read side more than 123 words
+  ahead of its write side, which the 8-bit fetch compare misreads. The lane model counts a fetch of a lapped
+  ring as a possible underflow, so only the top bench's `+test=read_delay_lead` holds the mend.
 - Review row 24 (the long-CP timing error) stays listed. Weaknesses: signoff's own equivalence proof of
   surviving mutants stops with a Yosys assertion, so survivors are judged by reading them; the flat timing check
   leaves out coupling between levels; our spread-load drop uses our own power estimate; the final's slip
