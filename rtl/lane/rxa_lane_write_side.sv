@@ -28,8 +28,8 @@ module rxa_lane_write_side (
   logic [1:0]         head_carrier;
   logic [7:0]         head_pointer;     // write pointer of the head word's carrier
   logic [7:0]         lead;             // words between the write and the oldest word still needed, modulo 256
-  logic [2:0]         laps [4];         // 256-word turns of the lead beyond the signed range of lead
-  logic [1:0]         quarter [4];      // lead bits 7:6 at the carrier's last write
+  logic [3:0][2:0]    laps;             // 256-word turns of the lead beyond the signed range of lead
+  logic [3:0][1:0]    quarter;          // lead bits 7:6 at the carrier's last write
   logic [2:0]         lap_next;
   logic               long_lead;
 
@@ -119,8 +119,8 @@ module rxa_lane_write_side (
   // Held at 0 while the read side is stale, so that they start from the new run's first writes.
   always_ff @(posedge clk) begin
     if (!rst_n || restart || read_stale) begin
-      laps <= '{default: '0};
-      quarter <= '{default: '0};
+      laps <= '0;
+      quarter <= '0;
     end else if (write_now) begin
       laps[head_carrier] <= lap_next;
       quarter[head_carrier] <= lead[7:6];
