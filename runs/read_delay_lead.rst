@@ -16,7 +16,7 @@ writes (3 bits, and bits 7:6 of the lead at the last write). The lead moves by a
 a carrier, so a turn shows as bits 7:6 changing between 01 and 10. A lead with a turn, or of 64 to 127 words,
 overflows and marks the carrier far, and a fetch of a far carrier does not underflow. The turns hold leads up to
 1,919 words, beyond the 1,820 NR words that a READ_DELAY of 65,535 cycles gives. Both revisions have the fix
-(commit aaddc46).
+(commit aaddc46, its arrays packed at 0e17408).
 
 Area
 ----
@@ -53,6 +53,10 @@ the synthesized change.
      - 10,331.3
      - 8,273.1
      - 0.538, passes
+   * - as aaddc46, its arrays packed for Icarus Verilog, 0e17408
+     - 10,323.4
+     - 8,277.6
+     - 0.538, passes
 
 Tests
 -----
@@ -71,7 +75,7 @@ reads it five times 1,000 cycles apart, then does the same for LTE with LTE_READ
      - 0x000F_F000 five times
      - 0x000F_0F00 five times
      - fails, 10 errors
-   * - aaddc46, base and final
+   * - aaddc46 and 0e17408, base and final
      - 0x000F_00F0 five times
      - 0x000F_000F five times
      - passes

@@ -733,6 +733,15 @@ timing at placement. Cells are the placed instance count without taps and other 
      - not read
      - not routed
      - 10,331.3 um2 synthesized; 56,234 cells, 8,273.1 um2 at global placement, 0.538 on 6 threads (PASS)
+   * - lane-lead-5
+     - rxa_lane base, as lane-lead-4 with packed arrays (0e17408)
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 10,323.4 um2 synthesized; 56,332 cells, 8,277.6 um2 at global placement, 0.538 on 6 threads (PASS)
 
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
@@ -743,5 +752,5 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
 `lane-13 and the hold cells trial <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
 <top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_, `the release
-run <release.rst>`_, `rebuild-1 to rebuild-4 <lane_faults.rst>`_, `lane-lead-1 to lane-lead-4 <read_delay_lead.rst>`_ and `the NR rate word at an APPLY during an update
+run <release.rst>`_, `rebuild-1 to rebuild-4 <lane_faults.rst>`_, `lane-lead-1 to lane-lead-5 <read_delay_lead.rst>`_ and `the NR rate word at an APPLY during an update
 <nr_rate_apply.rst>`_.

@@ -61,7 +61,7 @@ sign-off unless named otherwise:
 | Lane size | about 22,000 cells | 54,666 cells at synthesis, 9,108 registers; 57,639 placed cells, 8,733.9 um2 of cells on the final layout |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis; 33,386 placed cells, 5,383.7 um2 |
 | Top size, own logic | about 10,000 cells | 11,125 cells at synthesis, partitions as blocks; 19,174 placed cells, 2,533.9 um2 |
-| Utilization | lanes 52%, tracker 54% at placement, within 2 points at global placement (our CI bound); on the final layout our bounds of 58% (lane) and 60% (tracker) | final layouts lane 57.2% and tracker 57.2% (our check); at global placement lane 53.4% and tracker 53.5% (rebuild-1, the same flow); with the READ_DELAY mend the lane reads 53.8% at global placement (commit aaddc46, 6 threads as in CI) |
+| Utilization | lanes 52%, tracker 54% at placement, within 2 points at global placement (our CI bound); on the final layout our bounds of 58% (lane) and 60% (tracker) | final layouts lane 57.2% and tracker 57.2% (our check); at global placement lane 53.4% and tracker 53.5% (rebuild-1, the same flow); with the READ_DELAY mend the lane reads 53.8% at global placement (commit 0e17408, 6 threads as in CI) |
 | Outline | about 2:1 | die 496 x 234 um (2.12:1); lane 120 x 156 um, tracker 182 x 62 um |
 | Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (our check) |
 | Vt mix | SLVT at most 25% of cells | lane 1.0% of 57,639, tracker 0.8% of 33,386, top 7.0% of 19,174 cells (our check) |
