@@ -328,6 +328,6 @@ shift cycles), SLVT 904 of 60,991 cells (1.5%), utilization 60.2% against 62%, a
 Open
 ----
 
-- The RTL of both lanes changed after rebuild-4 (commit 0ee375b, 12-bit word counts for the overflow and
-  underflow compares), so both lanes must be laid out and signed off again, then both tops' ECOs and sign-off on
-  the new lane views, and the release bars of both revisions.
+- The RTL of both lanes changed after rebuild-4 (the READ_DELAY mend, commits aaddc46 and 0e17408,
+  ``read_delay_lead.rst``), so both lanes must be laid out and signed off again, then both tops' ECOs and
+  sign-off on the new lane views, and the release bars of both revisions.
