@@ -742,6 +742,24 @@ timing at placement. Cells are the placed instance count without taps and other 
      - not read
      - not routed
      - 10,323.4 um2 synthesized; 56,332 cells, 8,277.6 um2 at global placement, 0.538 on 6 threads (PASS)
+   * - rebuild-5 lane
+     - rxa_lane base, READ_DELAY mend, flow at 0e17408 (8 threads)
+     - routed and finished; ECO running at this record
+     - +0.88 (flow's final report, before the ECO)
+     - 0
+     - not read
+     - 0 at global route
+     - 0 after detailed routing
+     - 60,706 cells, 8,870.6 um2, utilization 57.7% against our 58% (our check, before the ECO)
+   * - rebuild-5 lane, final
+     - rxa_lane final revision, READ_DELAY mend, flow at 0e17408 (6 threads)
+     - routed and finished; ECO running at this record
+     - -4.20 (flow's final report, before the ECO)
+     - -4.20
+     - not read
+     - 0 at global route
+     - 0 after detailed routing
+     - 63,500 cells, 9,303.4 um2, utilization 60.5% against our 62% (our check, before the ECO)
 
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,

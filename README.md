@@ -25,9 +25,11 @@ update put a wrong rate word on the lanes' pins for 20 to 60 cycles (`runs/nr_ra
 128 words or more ahead of its read side, which a long READ_DELAY gives, set underflow instead of overflow
 (commits aaddc46 and 0e17408, `runs/read_delay_lead.rst`). The layouts below have the RTL of commit 917703e,
 without the last mend: rebuild-3 laid out the base revision and rebuild-4 the final lane (`runs/lane_faults.rst`,
-`runs/runs.rst`). Rebuild-5 lays out the lanes of both revisions again with the mend, from commit 0e17408; at
-this record both were in detailed routing, and their ECOs, the lanes' sign-off, both tops' ECOs and sign-off on
-the new lane views and the release bars of both revisions had not run.
+`runs/runs.rst`). Rebuild-5 lays out the lanes of both revisions again with the mend, from commit 0e17408. At
+this record both lanes were routed with no violation (base setup +0.88 ps and final -4.20 ps on the flow's final
+report, utilization 57.7% and 60.5% on our check) and their ECOs were running. The lanes' sign-off, the
+tracker's rebuild, both tops' ECOs and sign-off on the new lane views and the release bars of both revisions
+had not run.
 
 - Base revision, complete: the lane and the tracker give SIGNOFF PASS and pass the release bars; the top gives
   SIGNOFF OPEN on one row, the static drop, a `tool:` row where sign-off draws each partition's whole current from
