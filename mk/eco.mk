@@ -9,16 +9,15 @@ ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
 # under 60 ps at TT. The top's are long wires, whose slew changes little between corners: top-final-4's leaf of
 # u_broadcast1 stayed under 75 ps at SS and read 67.1 ps at TT, so the top splits at the limit itself, and a leaf
 # that has no side to split gets a BUFx24 driver (eco.tcl, section Long clock leaves). The lanes split at the
-# limit too: in the final lane's routed database the leaf of u_nr.u_read.u_phase.u_turn.turn[13] reads 64.8 ps
-# at SS and that of u_nr.u_decimator.u_mixer.held_clk 90.8 ps. The base lane's worst clock pin reads 44.1 ps at SS (37.9 ps at TT), so it has
-# no leaf near either bound.
+# limit too: under a 75 ps bound rebuild-3's final lane kept a leaf at 60.8 ps at TT, and rebuild-6's base lane
+# routed the leaf of u_nr.u_decimator.u_mixer.held_clk at 83.0 ps at SS.
 ECO_CLOCK_SLEW_rxa = 60
 ECO_CLOCK_SLEW_rxa_lane = 60
 ECO_CLOCK_SLEW ?= $(or $(ECO_CLOCK_SLEW_$(LEVEL)),75)
 ECO_CLOCK_UPSIZE_rxa = BUFx24_ASAP7_75t_L
 ECO_CLOCK_UPSIZE ?= $(ECO_CLOCK_UPSIZE_$(LEVEL))
 # A far clock sink over the bound that no leaf of its tree within 20 um takes gets a buffer of its own halfway from
-# its leaf's driver, in the lanes (eco.tcl, section Long clock leaves): the final lane's turn[13] register stands
+# its leaf's driver, in the lanes (eco.tcl, section Long clock leaves): rebuild-4's final lane had such a register
 # 80 um from the driver of its gated clock's leaf.
 ECO_CLOCK_SINK_BUFFER_rxa_lane = 1
 ECO_CLOCK_SINK_BUFFER ?= $(or $(ECO_CLOCK_SINK_BUFFER_$(LEVEL)),0)
@@ -67,11 +66,13 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # The ECO runs again only when the content of its inputs changed: the routed database with its constraints and
-# parasitics, the scripts, the level's settings, the views that a top reads, and the ECO's own settings. A run
-# that resumes from a new checkout then keeps an ECO result whose inputs are the same, whatever their dates.
-ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
-  flow/common/eco.tcl flow/common/eco_pass.sh flow/common/eco_trim.tcl mk/eco.mk flow/$(LEVEL)/config.mk flow/common/asap7.mk \
+# parasitics, the views that a top reads, the scripts and the level's settings without their comment lines, and
+# the ECO's own settings. A run that resumes from a new checkout then keeps an ECO result whose inputs are the
+# same, whatever their dates, and a comment's change keeps it too.
+ECO_DATA = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
   $(if $(filter rxa,$(LEVEL)),$(sort $(wildcard $(LANE_VIEWS)/*.lib $(TRACKER_VIEWS)/*.lib)))
+ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_pass.sh flow/common/eco_trim.tcl mk/eco.mk flow/$(LEVEL)/config.mk \
+  flow/common/asap7.mk
 ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_CLOCK_UPSIZE) $(ECO_CLOCK_SINK_BUFFER) $(ECO_SPLIT_LOADS) $(ECO_ROUTE) $(ECO_HOLD_FLOOR) \
   $(ECO_HOLD_PORT_FLOOR) $(ECO_HOLD_SETUP) $(ECO_ACCESS_TRIES) $(ECO_PAD_SITES) \
   $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(ECO_ALL_NETS) $(NUM_CORES) $(DONT_USE)
@@ -86,7 +87,7 @@ ECO_ACCESS_TRIES ?= 3
 eco:
 	@test -s $(RESULTS)/6_final.odb || { echo "no routed database in $(RESULTS)"; exit 1; }
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( { cat $(ECO_INPUTS); echo "$(ECO_SETTINGS)"; } | sha256sum | cut -d' ' -f1); \
+	@sum=$$( { cat $(ECO_DATA); sed '/^[[:space:]]*#/d' $(ECO_SCRIPTS); echo "$(ECO_SETTINGS)"; } | sha256sum | cut -d' ' -f1); \
 	if [ -s $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$sum" ]; then \
 	  echo "ECO of $(LEVEL) $(VARIANT): inputs unchanged, result kept"; \
 	else \
