@@ -325,9 +325,52 @@ again without the row. Our checks on the same layout pass: clock pin slew 42.6 p
 insertion 303.5 ps at SS and 183.3 ps at FF from the port, port skew 15.6 ps at SS, scan flush (4 chains, 2,727
 shift cycles), SLVT 904 of 60,991 cells (1.5%), utilization 60.2% against 62%, and freeze (0 differences).
 
+Rebuild-5 and rebuild-6: both lanes with the READ_DELAY mend
+------------------------------------------------------------
+
+The RTL of both lanes changed after rebuild-4 (the READ_DELAY mend, commits aaddc46 and 0e17408,
+``read_delay_lead.rst``). Rebuild-5 routed both lanes from commit 0e17408, and the session stopped during their
+ECOs. The build folder was empty at the next session, so rebuild-6 ran the same flow again from an empty folder
+at commit d759100, whose RTL, flow and ECO equal 0e17408's: the base lane on 8 threads, the final lane on 6 and
+the tracker on 6, side by side. The flow's final reports read as rebuild-5's to the last digit (setup +0.88 ps
+and -4.20 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rebuild-6
+     - Base lane
+     - Final lane
+   * - Clock leaves over 60 ps at SS on the routed database
+     - ``held_clk`` of the NR mixer, 83.0 ps, split in two
+     - none
+   * - Far clock sinks left on a leaf (eco.tcl, section Long clock leaves)
+     - none
+     - none
+   * - Worst clock pin slew at TT (sign-off)
+     - 54.464 ps, ``u_lte.u_decimator.u_mixer.held_index[4]``
+     - 56.83 ps, ``u_nr.u_decimator.u_mixer.held[22]``
+   * - Setup at SS, hold at FF (sign-off)
+     - +12.636 ps, +8.043 ps
+     - +11.342 ps, +6.051 ps
+   * - Cell area (sign-off); utilization (our check)
+     - 8,819.6 um2; 57.7% against 58%
+     - 9,246.8 um2; 60.5% against 62%
+   * - Sign-off (signoff 1.6d)
+     - SIGNOFF FAIL on record alone without ``--record`` (wire length +2.8% on the old RTL's record); SIGNOFF
+       PASS, 28 checks, with ``--record``
+     - SIGNOFF PASS, 29 checks, with ``--record``
+
+No clock leaf of the final lane reads over 60 ps at SS on its routed database, so the ECO's far-sink buffer
+(commit 7b603d0), which rebuild-4 needed for ``u_nr.u_read.u_phase.u_turn.turn[13]``, added nothing; the rule
+stays in the ECO for any far sink over the bound. Our clock, scan flush, Vt, utilization and freeze checks pass
+on both layouts.
+
+Commit 0a75991 took the scripts' comment lines out of the ECO's stamp while these ECOs ran. The ECO's working
+lines did not change, and both lanes' stamps were written again by the new rule without running the ECO again.
+
 Open
 ----
 
-- The RTL of both lanes changed after rebuild-4 (the READ_DELAY mend, commits aaddc46 and 0e17408,
-  ``read_delay_lead.rst``), so both lanes must be laid out and signed off again, then both tops' ECOs and
-  sign-off on the new lane views, and the release bars of both revisions.
+- The tracker's rebuild, both tops' flows, ECOs and sign-off on the new lane views, and the release bars of
+  both revisions.

@@ -744,7 +744,8 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 10,323.4 um2 synthesized; 56,332 cells, 8,277.6 um2 at global placement, 0.538 on 6 threads (PASS)
    * - rebuild-5 lane
      - rxa_lane base, READ_DELAY mend, flow at 0e17408 (8 threads)
-     - routed and finished; ECO running at this record
+     - routed and finished; the session stopped in its ECO, and the build folder was empty at the next
+       session (rebuild-6 runs the same flow)
      - +0.88 (flow's final report, before the ECO)
      - 0
      - not read
@@ -753,13 +754,44 @@ timing at placement. Cells are the placed instance count without taps and other 
      - 60,706 cells, 8,870.6 um2, utilization 57.7% against our 58% (our check, before the ECO)
    * - rebuild-5 lane, final
      - rxa_lane final revision, READ_DELAY mend, flow at 0e17408 (6 threads)
-     - routed and finished; ECO running at this record
+     - routed and finished; the session stopped in its ECO, as the base lane's
      - -4.20 (flow's final report, before the ECO)
      - -4.20
      - not read
      - 0 at global route
      - 0 after detailed routing
      - 63,500 cells, 9,303.4 um2, utilization 60.5% against our 62% (our check, before the ECO)
+   * - rebuild-6 lane
+     - rxa_lane base, READ_DELAY mend, flow and ECO of commit d759100 (RTL and flow as 0e17408; 8 threads), from
+       an empty build folder beside the final lane and the tracker
+     - GDS after ECO (2 h 0 min, two passes): the leaf of ``u_nr.u_decimator.u_mixer.held_clk`` at 83.0 ps at SS
+       split in two, two nets of 101 and 103 loads split, 101 cells added and 6 moved or resized in pass 1, 5
+       moved or resized in pass 2. Sign-off without
+       ``--record``: SIGNOFF FAIL on record alone (wire length 295,224 um against 287,262 recorded for the old
+       RTL, +2.8%), 28 checks pass; with ``--record``: SIGNOFF PASS, 28 checks
+     - +0.88 (flow's final report, as rebuild-5); -5.40 after ECO pass 1 (own extraction); +12.636 (sign-off)
+     - 0
+     - +7.49 (ECO's final report); +8.043 (sign-off, both modes)
+     - 0 at global route
+     - 0 after the flow's detailed route and after each ECO pass; drc passes (sign-off)
+     - 8,819.6 um2 of cells (sign-off), 58,667 cells on our Vt check (1.5% SLVT); utilization 57.7% against 58%,
+       clock pin slew 54.5 ps at TT (sign-off 54.464 ps, ``u_lte.u_decimator.u_mixer.held_index[4]``), insertion
+       311.7 ps at SS and 187.4 ps at FF from the port, port skew 23.0 ps at SS; scan flush (4 chains, 9,148
+       flops, 2,607 shift cycles) and freeze pass (our checks)
+   * - rebuild-6 lane, final
+     - rxa_lane final revision, the same commit and run (6 threads)
+     - GDS after ECO (2 h 34 min, two passes): no clock leaf over 60 ps at SS, so no split and no far-sink buffer;
+       54 cells added and 2 moved or resized in pass 1, 3 moved or resized in pass 2. Sign-off with ``--record``: SIGNOFF PASS, 29 checks, [frozen] outline,
+       pins and pin order against the base lane
+     - -4.20 (flow's final report, as rebuild-5); +0.60 after ECO pass 1 (own extraction); +11.342 (sign-off)
+     - 0
+     - -4.81 after ECO pass 1, +5.93 after pass 2 (own extraction); +6.051 (sign-off, both modes)
+     - 0 at global route
+     - 0 after the flow's detailed route and after each ECO pass; drc passes (sign-off)
+     - 9,246.8 um2 of cells (sign-off), 61,414 cells on our Vt check (1.0% SLVT); utilization 60.5% against 62%,
+       every clock pin within 60 ps at TT (sign-off 56.83 ps, ``u_nr.u_decimator.u_mixer.held[22]``; our check
+       56.8 ps), insertion 312.4 ps at SS and 188.4 ps at FF from the port, port skew 19.2 ps at SS; scan flush (4
+       chains, 9,666 flops, 2,737 shift cycles) and freeze pass (our checks)
 
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
@@ -770,5 +802,5 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
 `lane-13 and the hold cells trial <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
 <top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_, `the release
-run <release.rst>`_, `rebuild-1 to rebuild-4 <lane_faults.rst>`_, `lane-lead-1 to lane-lead-5 <read_delay_lead.rst>`_ and `the NR rate word at an APPLY during an update
+run <release.rst>`_, `rebuild-1 to rebuild-6 <lane_faults.rst>`_, `lane-lead-1 to lane-lead-5 <read_delay_lead.rst>`_ and `the NR rate word at an APPLY during an update
 <nr_rate_apply.rst>`_.

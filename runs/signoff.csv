@@ -31,34 +31,34 @@ rxa-final,timed_endpoints,12079
 rxa-final,wire_length_um,357034
 rxa_lane-base,bench_cycles,18351
 rxa_lane-base,bench_egress_samples_per_cycle,0.556173
-rxa_lane-base,cell_area_um2,8733.94
+rxa_lane-base,cell_area_um2,8819.65
 rxa_lane-base,core_area_um2,18396.3
 rxa_lane-base,die_area_um2,18720
 rxa_lane-base,excepted_endpoints,0
 rxa_lane-base,exceptions,2
-rxa_lane-base,hold_slack_ns,0.006379
+rxa_lane-base,hold_slack_ns,0.008043
 rxa_lane-base,lane_msps,615.083
 rxa_lane-base,period_ns,0.904225
-rxa_lane-base,power_mw,34.2904
-rxa_lane-base,setup_slack_ns,0.011197
-rxa_lane-base,synth_cells,54666
-rxa_lane-base,timed_endpoints,37344
-rxa_lane-base,wire_length_um,287262
+rxa_lane-base,power_mw,34.5015
+rxa_lane-base,setup_slack_ns,0.012636
+rxa_lane-base,synth_cells,55073
+rxa_lane-base,timed_endpoints,37504
+rxa_lane-base,wire_length_um,295224
 rxa_lane-final,bench_cycles,18351
 rxa_lane-final,bench_egress_samples_per_cycle,0.556173
-rxa_lane-final,cell_area_um2,9373.9
+rxa_lane-final,cell_area_um2,9246.84
 rxa_lane-final,core_area_um2,18396.3
 rxa_lane-final,die_area_um2,18720
 rxa_lane-final,excepted_endpoints,0
 rxa_lane-final,exceptions,2
-rxa_lane-final,hold_slack_ns,0.001415
+rxa_lane-final,hold_slack_ns,0.006051
 rxa_lane-final,lane_msps,615.083
 rxa_lane-final,period_ns,0.904225
-rxa_lane-final,power_mw,36.6663
-rxa_lane-final,setup_slack_ns,0.004434
-rxa_lane-final,synth_cells,57672
-rxa_lane-final,timed_endpoints,39396
-rxa_lane-final,wire_length_um,318657
+rxa_lane-final,power_mw,36.4358
+rxa_lane-final,setup_slack_ns,0.011342
+rxa_lane-final,synth_cells,57897
+rxa_lane-final,timed_endpoints,39576
+rxa_lane-final,wire_length_um,322067
 rxa_tracker-base,cell_area_um2,5382.97
 rxa_tracker-base,core_area_um2,10989.7
 rxa_tracker-base,die_area_um2,11284

@@ -11,10 +11,9 @@ in the base's outline, pins, macro placement and grid.
 <img src="runs/rxa_6_final.png" width="450" alt="rxa routed">
 
 *The base top of rebuild-3 (flow at commit a3e5b5a, ECO of commit 854f653) after its ECO, with the four lanes
-along the north edge and the tracker in the south band. Rebuild-3's partitions: `runs/rxa_lane_6_final.png` and
-`runs/rxa_tracker_6_final.png`;
-rebuild-4's final lane after its ECO: `runs/rxa_lane_final_6_final.png`; the release run's final top:
-`runs/rxa_final_6_final.png`.*
+along the north edge and the tracker in the south band. Rebuild-6's lanes after their ECOs:
+`runs/rxa_lane_6_final.png` and `runs/rxa_lane_final_6_final.png`; rebuild-3's tracker:
+`runs/rxa_tracker_6_final.png`; the release run's final top: `runs/rxa_final_6_final.png`.*
 
 ## State at this record
 
@@ -23,26 +22,24 @@ RESTART set false overflow and underflow bits in STATUS, an NR slip that reached
 sampling instant was split across the round's carriers (`runs/lane_faults.rst`), an APPLY that met an NR loop
 update put a wrong rate word on the lanes' pins for 20 to 60 cycles (`runs/nr_rate_apply.rst`), and a write side
 128 words or more ahead of its read side, which a long READ_DELAY gives, set underflow instead of overflow
-(commits aaddc46 and 0e17408, `runs/read_delay_lead.rst`). The layouts below have the RTL of commit 917703e,
-without the last mend: rebuild-3 laid out the base revision and rebuild-4 the final lane (`runs/lane_faults.rst`,
-`runs/runs.rst`). Rebuild-5 lays out the lanes of both revisions again with the mend, from commit 0e17408. At
-this record both lanes were routed with no violation (base setup +0.88 ps and final -4.20 ps on the flow's final
-report, utilization 57.7% and 60.5% on our check) and their ECOs were running. The lanes' sign-off, the
-tracker's rebuild, both tops' ECOs and sign-off on the new lane views and the release bars of both revisions
-had not run.
+(commits aaddc46 and 0e17408, `runs/read_delay_lead.rst`). Rebuild-6 laid out the lanes of both revisions
+with every mend from an empty build folder (flow and ECO of commit d759100, whose RTL and flow are 0e17408's),
+and both give SIGNOFF PASS on their ECO results, every clock pin within 60 ps at TT (`runs/lane_faults.rst`,
+`runs/runs.rst`). The tracker's rebuild was running at this record, and both tops' flows, ECOs and sign-off
+on the new lane views and the release bars of both revisions had not run. The tracker and the base top below
+are rebuild-3's, with the lane RTL of commit 917703e, without the READ_DELAY mend.
 
-- Base revision, complete: the lane and the tracker give SIGNOFF PASS and pass the release bars; the top gives
-  SIGNOFF OPEN on one row, the static drop, a `tool:` row where sign-off draws each partition's whole current from
+- Base revision: rebuild-6's lane gives SIGNOFF PASS (28 checks, run with `--record`, as its figures moved
+  with the RTL: setup +12.636 ps at SS, hold +8.043 ps at FF). Rebuild-3's tracker gives SIGNOFF PASS and passes
+  the release bars; rebuild-3's top, made with the old lane, gives SIGNOFF OPEN on one row, the static drop, a `tool:` row where sign-off draws each partition's whole current from
   one node a supply pin (1.85% on VDD and 2.27% on VSS at u_tracker against 1.5%). Our own check with that current
   spread over the partitions' pins stands in and passes (0.83%). With that row open the top fails the release bars
   (SIGNOFF FAIL, 29 passed, failed: ir). Flat timing and all our checks pass.
-- Final revision, not signed off: rebuild-4 laid out the final lane from an empty build folder (flow at commit
-  8015683, ECO at 7b603d0). Sign-off judged every clock pin within 60 ps at TT (worst 42.581 ps) and 29 checks
-  passing, with setup +11.741 ps at SS and hold +5.126 ps at FF. Its verdict was SIGNOFF FAIL only because the
-  pending row for the clock pin that the ECO now mends had nothing left under it, and the row is removed.
-  Utilization 60.2% (our 62% bound), SLVT 1.5%, and our scan flush, clock and freeze checks pass. The final top's
-  ECO and sign-off on the lane's new views and the final revision's release bars were not run, so the final
-  revision's figures below are release 1.0's.
+- Final revision, not signed off: rebuild-6's final lane gives SIGNOFF PASS (29 checks, with `--record`), with
+  [frozen] outline, pins and pin order against the base lane, every clock pin within 60 ps at TT (worst
+  56.83 ps), setup +11.342 ps at SS and hold +6.051 ps at FF; utilization 60.5% (our 62% bound), SLVT 1.0%, and
+  our scan flush, clock and freeze checks pass. The final top's flow, ECO and sign-off on the lane's new views
+  and the final revision's release bars were not run, so the final top's figures below are release 1.0's.
 
 The benches pass with the mends on both revisions and fail without them (`+test=slip_round` at the lane,
 `+test=restart_status`, `+test=apply_update` and `+test=read_delay_lead` at the top). The trial patches `runs/lane_hold_cells.patch` and
@@ -51,42 +48,44 @@ the flow as `flow/rxa_lane/tree.tcl`.
 
 ## Targets and results
 
-Base revision, rebuild-3: the partitions' flows at commit ee6040d and their ECOs at 854f653, the top's flow at
-a3e5b5a and its ECO at 854f653's scripts; the top's sign-off at 8b2055d; the release bars at 7abcaae. Figures from
-sign-off unless named otherwise:
+Base revision: the lane from rebuild-6 (flow and ECO of commit d759100, sign-off with `--record`); the tracker
+and the top from rebuild-3, whose top was made with rebuild-3's lane (the RTL of 917703e): the partitions' flows
+at commit ee6040d and their ECOs at 854f653, the top's flow at a3e5b5a and its ECO at 854f653's scripts; the
+top's sign-off at 8b2055d; the release bars at 7abcaae. Figures from sign-off unless named otherwise:
 
 | Item | Target | Measured |
 |---|---|---|
-| Lane | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars pass; setup +16.245 ps at SS, hold +5.532 ps at FF, both modes |
+| Lane | SIGNOFF PASS | rebuild-6: SIGNOFF PASS, 28 checks (with `--record`); setup +12.636 ps at SS, hold +8.043 ps at FF, both modes |
 | Tracker | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars pass; setup +5.497 ps at SS, hold +3.900 ps at FF |
 | Top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (slack, electrical, clocks, routing, drc, lvs, levels and the rest), open the drop (`tool:` row); setup +12.354 ps at SS, hold +6.436 ps at FF in both modes; release bars fail on that row alone (SIGNOFF FAIL, 29 passed, failed: ir) |
 | Lane throughput | 614.4 Msps per lane | 615.08 Msps in the lane's goal, 614.40 Msps in the top's |
 | Core clock | 904.225 ps | met at every level, as above |
-| Lane size | about 22,000 cells | 54,666 cells at synthesis, 9,108 registers; 57,639 placed cells, 8,733.9 um2 of cells on the final layout |
+| Lane size | about 22,000 cells | rebuild-6: 55,073 cells at synthesis, 9,148 scan flops; 58,667 placed cells, 8,819.6 um2 of cells on the final layout |
 | Tracker size | about 19,000 cells | 32,222 cells at synthesis; 33,386 placed cells, 5,383.7 um2 |
 | Top size, own logic | about 10,000 cells | 11,125 cells at synthesis, partitions as blocks; 19,174 placed cells, 2,533.9 um2 |
-| Utilization | lanes 52%, tracker 54% at placement, within 2 points at global placement (our CI bound); on the final layout our bounds of 58% (lane) and 60% (tracker) | final layouts lane 57.2% and tracker 57.2% (our check); at global placement lane 53.4% and tracker 53.5% (rebuild-1, the same flow); with the READ_DELAY mend the lane reads 53.8% at global placement (commit 0e17408, 6 threads as in CI) |
+| Utilization | lanes 52%, tracker 54% at placement, within 2 points at global placement (our CI bound); on the final layout our bounds of 58% (lane) and 60% (tracker) | final layouts lane 57.7% (rebuild-6) and tracker 57.2% (our check); at global placement lane 53.4% and tracker 53.5% (rebuild-1, the same flow); with the READ_DELAY mend the lane reads 53.8% at global placement (commit 0e17408, 6 threads as in CI) |
 | Outline | about 2:1 | die 496 x 234 um (2.12:1); lane 120 x 156 um, tracker 182 x 62 um |
-| Channels | 12 um at most | 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (our check) |
-| Vt mix | SLVT at most 25% of cells | lane 1.0% of 57,639, tracker 0.8% of 33,386, top 7.0% of 19,174 cells (our check) |
-| Clock skew, port registers | within 45 ps of the mean | lane 17.9 ps and tracker 16.9 ps at SS (our check); the top passes sign-off's clocks check |
-| Clock pin slew | 60 ps at TT | lane 37.9 ps and tracker 28.3 ps (our check); the top passes sign-off's clocks check |
-| Partition insertion delay | from the floorplan (plan, section Clock tree) | lane 305.8 ps at SS and 183.9 ps at FF, tracker 227.8 ps and 141.9 ps, from the port (our check) |
-| IR drop | 2% a rail; 0.5% inside a partition, 1.5% at the top | lane 0.34%, tracker 0.33% (sign-off); top 1.85% (VDD) and 2.27% (VSS) at u_tracker with each partition's current at one node (`tool:` row); our spread-load check 0.76% and 0.83% (PASS) |
-| Flat timing | func and shift at SS and FF | PASS: func SS setup +16.2 ps and hold +29.6 ps, func FF hold +6.9 ps, shift SS and FF pass (`make flat-timing`, every level's netlist and sign-off parasitics) |
-| Scan, reset, uplink, slip latency | chains flush; no unknown control pin; 2 stages; D + 4 | pass on every level (`make check-scan-flush`, `check-reset-x`, `check-uplink-stages`, `check-slip-latency`) |
-| Frozen floorplan | pins, macros and grid as recorded | `make check-freeze` passes on the lane and the top |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass in sign-off on every level (top: 86.7% of mutants, 95% in control) |
+| Channels | 12 um at most | rebuild-3's top: 12.0 um between the tracker and lanes 1 and 2, lane gaps 3.98 to 4.03 um (our check) |
+| Vt mix | SLVT at most 25% of cells | lane 1.5% of 58,667 (rebuild-6), tracker 0.8% of 33,386, top 7.0% of 19,174 cells (our check) |
+| Clock skew, port registers | within 45 ps of the mean | lane 23.0 ps (rebuild-6) and tracker 16.9 ps at SS (our check); rebuild-3's top passes sign-off's clocks check |
+| Clock pin slew | 60 ps at TT | lane 54.5 ps (rebuild-6; 54.464 ps in sign-off) and tracker 28.3 ps (our check); rebuild-3's top passes sign-off's clocks check |
+| Partition insertion delay | from the floorplan (plan, section Clock tree) | lane 311.7 ps at SS and 187.4 ps at FF (rebuild-6), tracker 227.8 ps and 141.9 ps, from the port (our check) |
+| IR drop | 2% a rail; 0.5% inside a partition, 1.5% at the top | lane 0.32% (rebuild-6), tracker 0.33% (sign-off); top 1.85% (VDD) and 2.27% (VSS) at u_tracker with each partition's current at one node (`tool:` row); our spread-load check 0.76% and 0.83% (PASS) |
+| Flat timing | func and shift at SS and FF | rebuild-3, with its lane: PASS: func SS setup +16.2 ps and hold +29.6 ps, func FF hold +6.9 ps, shift SS and FF pass (`make flat-timing`, every level's netlist and sign-off parasitics) |
+| Scan, reset, uplink, slip latency | chains flush; no unknown control pin; 2 stages; D + 4 | pass on every level of rebuild-3 and on rebuild-6's lanes (`make check-scan-flush`, `check-reset-x`, `check-uplink-stages`, `check-slip-latency`) |
+| Frozen floorplan | pins, macros and grid as recorded | `make check-freeze` passes on rebuild-6's lane and rebuild-3's top |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass in sign-off on every level (rebuild-6's lane: 100% of 30 and of 20, lines 99.4%; rebuild-3's top: 86.7% of mutants, 95% in control) |
 
-Final revision, release run of release 1.0 (commit a4fb125, RTL with the three faults). The tracker is the same
-in both revisions, so the base tracker's sign-off serves both.
+Final revision: the lane from rebuild-6 (commit d759100, with every mend, sign-off with `--record`); the top
+from the release run of release 1.0 (commit a4fb125, RTL with the three faults, made with that run's final
+lane). The tracker is the same in both revisions, so the base tracker's sign-off serves both.
 
 | Item | Target | Measured |
 |---|---|---|
-| Final lane | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with [frozen] outline, pins and pin order against the base lane; release bars pass; setup +4.434 ps at SS, hold +1.415 ps at FF |
-| Final lane utilization | 56% (plan), within our 62% bound | 61.3% on the final layout, 9,373.9 um2 of cells (our check) |
-| Final lane clocks | as the base | insertion 310.7 ps at SS and 192.8 ps at FF from the port, port skew 23.2 ps at SS, clock pin slew 53.6 ps at TT (our check) |
-| Final lane macros, grid, Vt, drop | the base's; SLVT at most 25%; 0.5% | `make check-freeze` passes; SLVT 0.9%; drop 0.33% and 0.31% (sign-off) |
+| Final lane | SIGNOFF PASS | rebuild-6: SIGNOFF PASS, 29 checks (with `--record`), with [frozen] outline, pins and pin order against the base lane; setup +11.342 ps at SS, hold +6.051 ps at FF |
+| Final lane utilization | 56% (plan), within our 62% bound | 60.5% on the final layout, 9,246.8 um2 of cells (our check; sign-off's area) |
+| Final lane clocks | as the base | insertion 312.4 ps at SS and 188.4 ps at FF from the port, port skew 19.2 ps at SS, clock pin slew 56.8 ps at TT (our check; 56.83 ps in sign-off) |
+| Final lane macros, grid, Vt, drop | the base's; SLVT at most 25%; 0.5% | `make check-freeze` passes; SLVT 1.0% of 61,414 cells; drop 0.32% and 0.25% (sign-off) |
 | Final top | SIGNOFF PASS | SIGNOFF FAIL (29 passed): macros fails (9 obstruction differences between the lane abstract that the top was made with and that of the lane's ECO result, listed), ir open (`tool:` row, 1.85% and 2.27%); slack, electrical, clocks, routing, lvs and the rest pass (drc 0); setup +14.108 ps at SS, hold +7.645 ps at FF. Its ECO added 476 cells in two passes, routed to no marker; setup +14.1 ps at SS and hold +7.6 ps at FF in its hand-off reports |
 | Final top [frozen] | outline, pins and pin order of the base top | pass (sign-off's frozen check); macros and grid pass `make check-freeze` |
 | Final top checks | as the base | scan flush, channels (12.0 um, gaps 3.98 to 4.03 um), Vt 6.9% SLVT of 19,528 cells, spread-load drop 0.88% (VDD) and 0.84% (VSS), four-state reset, uplink stages and slip latency with deferral on: all pass |
@@ -136,9 +135,9 @@ Closed:
 - `make -j 4 signoff` builds both revisions side by side in their order and runs every sign-off and our checks,
   each verdict in `build/signoff/status.txt`; `make release` runs the release bars. Stages, ECOs and views keep
   their results while their inputs' content is unchanged, so a run resumes in its build folder.
-- Rebuild-3's base revision (section State at this record): the lane and the tracker SIGNOFF PASS and pass the
-  release bars; the top SIGNOFF OPEN on the `tool:` row alone, with flat timing and every one of our checks
-  passing.
+- Rebuild-6's lanes of both revisions, with every mend (section State at this record): SIGNOFF PASS on their ECO
+  results, every clock pin within 60 ps at TT, and our checks pass.
+- Rebuild-3's base tracker: SIGNOFF PASS and the release bars pass.
 - Two flow faults that rebuild-3's final lane showed, mended: the tree stage's scan reorder removed a repair
   buffer whose one load was a buffer with functional loads (commit 28270c3), and the lanes' ECO left a clock leaf
   at 60.8 ps at TT under its old split bound (commit 3971d27) and a far clock sink that no leaf took at 60.97 ps
@@ -151,15 +150,16 @@ Closed:
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
-- The final revision (section State at this record): the final top's ECO and sign-off on the final lane's new
-  views, and the final revision's release bars. Our own checks did not see the first final lane's
-  undriven buffer input (the scan flush drives the shift path alone); sign-off's structure, equivalence and
-  gate-level checks did.
-- The ECO scripts changed after rebuild-3's base levels ran their ECOs (commits 8b2055d and 3971d27), so a run
-  resumed in that build folder runs those ECOs again. Neither change acts on them: no base ECO pass stopped with
-  RSZ-0074, and the base lane's worst clock leaf reads 44.1 ps at SS, under the new 60 ps bound. The tree
-  stage's scan reorder changed too (commit 28270c3): on the placed databases of the base lane and the tracker
-  the old and new rules remove the same buffers, but our stamps restart their tree stage in such a run.
+- Both revisions with the new lanes (section State at this record): the tracker's rebuild, both tops' flows,
+  ECOs and sign-off on rebuild-6's lane views, flat timing and the top checks on them, and the release bars of
+  both revisions. Rebuild-6's lanes were signed off in runs with `--record`, which renew runs/signoff.csv and
+  leave the record check out; the release bars compare with it. Our own checks did not see the first final
+  lane's undriven buffer input (the scan flush drives the shift path alone); sign-off's structure, equivalence
+  and gate-level checks did.
+- A clean build of both revisions takes longer than a session here: rebuild-6's lanes took 1 h 39 min and 1 h
+  46 min to their final reports and 2 h 0 min and 2 h 34 min in their ECOs, side by side, and the tops need the
+  tracker's ECO and the lanes' views first. Two lane ECOs and the tracker's together need more memory than the
+  machine has, so the tracker's ECO waits for a lane's.
 - The top model clears A, I and F of a disabled loop only at its next update, where the design clears them at
   once, so a bench that reads NR_FREQ just after a loop disable would need the model changed.
 - The final top of release 1.0 fails sign-off's macros check (`signoff/pending`): its flow starts on the
@@ -170,10 +170,11 @@ Open (each sign-off item in `signoff/pending` with its figure):
 - The static drop at both tops, a `tool:` row: sign-off's solver draws each partition's whole current from one
   node a supply pin (1.85% and 2.27% against 1.5%, the same on every top since top-6); our spread-load check
   (`make check-ir-spread`, own power estimate) stands in and passes at 0.83%. With the row open the tops fail the
-  release bars, so the design is not signed off.
+  release bars, so the design is not signed off. The row is tried again at the next top sign-off (signoff 1.6d).
 - Lane utilization read 58.6% in release 1.0 against our 58% bound. The tree stage since then
-  (`flow/rxa_lane/tree.tcl`, BUFx12 fan-out buffers and HB*xp67 delay cells for hold) reads 57.2% on rebuild-3's base
-  lane layout (PASS). A resumed release run of release 1.0 must use commit a4fb125.
+  (`flow/rxa_lane/tree.tcl`, BUFx12 fan-out buffers and HB*xp67 delay cells for hold) reads 57.7% on rebuild-6's
+  base lane layout with the READ_DELAY mend (PASS, 0.3 points of margin). A resumed release run of release 1.0
+  must use commit a4fb125.
 - The release run was steered by hand twice (`runs/release.rst`): the base top's flow in the fourth run, and
   the last steps of the base top's ECO after its Vt trim stopped on ORD-2018. A clean build of both revisions
   takes longer than a session here, so the run resumed three times in its build folder. The lane's ECO routes
@@ -190,7 +191,9 @@ Open (each sign-off item in `signoff/pending` with its figure):
   after which the lead jumps by the old read base unseen by the turn count; a carrier whose samples stop while
   its read side goes on, whose far flag, taken at writes, keeps its value; and a read side more than 123 words
   ahead of its write side, which the 8-bit fetch compare misreads. The lane model counts a fetch of a lapped
-  ring as a possible underflow, so only the top bench's `+test=read_delay_lead` holds the mend.
+  ring as a possible underflow, so only the top bench's `+test=read_delay_lead` holds the mend: the lane
+  bench never turns the count (lines 108 to 111 of `rtl/lane/rxa_lane_write_side.sv` are the lane sign-off's
+  only uncovered lines).
 - Review row 24 (the long-CP timing error) stays listed. Weaknesses: signoff's own equivalence proof of
   surviving mutants stops with a Yosys assertion, so survivors are judged by reading them; the flat timing check
   leaves out coupling between levels; our spread-load drop uses our own power estimate; the final's slip
