@@ -358,8 +358,8 @@ and -4.20 ps).
      - 9,246.8 um2; 60.5% against 62%
    * - Sign-off (signoff 1.6d)
      - SIGNOFF FAIL on record alone without ``--record`` (wire length +2.8% on the old RTL's record); SIGNOFF
-       PASS, 28 checks, with ``--record``
-     - SIGNOFF PASS, 29 checks, with ``--record``
+       PASS, 28 checks, with ``--record``; release bars pass, 29 checks
+     - SIGNOFF PASS, 29 checks, with ``--record``; release bars pass, 30 checks
 
 No clock leaf of the final lane reads over 60 ps at SS on its routed database, so the ECO's far-sink buffer
 (commit 7b603d0), which rebuild-4 needed for ``u_nr.u_read.u_phase.u_turn.turn[13]``, added nothing; the rule
@@ -373,4 +373,4 @@ Open
 ----
 
 - The tracker's rebuild, both tops' flows, ECOs and sign-off on the new lane views, and the release bars of
-  both revisions.
+  the tracker and both tops.

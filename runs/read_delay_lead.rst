@@ -63,7 +63,7 @@ Layout
 
 Rebuild-6 laid out both lanes with the mend from an empty build folder (flow and ECO of commit d759100, RTL as
 0e17408; ``lane_faults.rst`` and ``runs.rst``). Both routed with no violation and give SIGNOFF PASS on their
-ECO results (run with ``--record``, since the figures moved with the RTL): the base lane setup +12.636 ps at SS
+ECO results (run with ``--record``, since the figures moved with the RTL) and pass the release bars: the base lane setup +12.636 ps at SS
 and hold +8.043 ps at FF, 8,819.6 um2 of cells, utilization 57.7% against our 58%; the final lane +11.342 ps and
 +6.051 ps, 9,246.8 um2, 60.5% against our 62%, with every clock pin within 60 ps at TT (56.83 ps at worst).
 

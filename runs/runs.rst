@@ -768,7 +768,8 @@ timing at placement. Cells are the placed instance count without taps and other 
        split in two, two nets of 101 and 103 loads split, 101 cells added and 6 moved or resized in pass 1, 5
        moved or resized in pass 2. Sign-off without
        ``--record``: SIGNOFF FAIL on record alone (wire length 295,224 um against 287,262 recorded for the old
-       RTL, +2.8%), 28 checks pass; with ``--record``: SIGNOFF PASS, 28 checks
+       RTL, +2.8%), 28 checks pass; with ``--record``: SIGNOFF PASS, 28 checks; release bars: SIGNOFF PASS, 29
+       checks
      - +0.88 (flow's final report, as rebuild-5); -5.40 after ECO pass 1 (own extraction); +12.636 (sign-off)
      - 0
      - +7.49 (ECO's final report); +8.043 (sign-off, both modes)
@@ -782,7 +783,7 @@ timing at placement. Cells are the placed instance count without taps and other 
      - rxa_lane final revision, the same commit and run (6 threads)
      - GDS after ECO (2 h 34 min, two passes): no clock leaf over 60 ps at SS, so no split and no far-sink buffer;
        54 cells added and 2 moved or resized in pass 1, 3 moved or resized in pass 2. Sign-off with ``--record``: SIGNOFF PASS, 29 checks, [frozen] outline,
-       pins and pin order against the base lane
+       pins and pin order against the base lane; release bars: SIGNOFF PASS, 30 checks
      - -4.20 (flow's final report, as rebuild-5); +0.60 after ECO pass 1 (own extraction); +11.342 (sign-off)
      - 0
      - -4.81 after ECO pass 1, +5.93 after pass 2 (own extraction); +6.051 (sign-off, both modes)

@@ -72,10 +72,10 @@ foreach inst [$block getInsts] {
 # open) stay by their driver and do not make a leaf a branch: that leaf had one, and was passed over.
 # On a level that sets ECO_CLOCK_SINK_BUFFER, such a far sink that no leaf takes and whose own slew is over the
 # bound gets a buffer of its own, halfway from the leaf's driver to it, so that neither the buffer's input nor the
-# sink is at the end of the whole wire. In the final lane's routed database the register
-# u_nr.u_read.u_phase.u_turn.turn[13] stands 80 um from the driver of its leaf, whose seven other registers stand
-# within 24 um of that driver, on a gated clock's tree of two leaves, so no other leaf of the tree stands within
-# 20 um of it; its clock pin reads 64.8 ps at SS on the routed database, against the kit's 60 ps at TT, and
+# sink is at the end of the whole wire. In rebuild-4's final lane the register
+# u_nr.u_read.u_phase.u_turn.turn[13] stood 80 um from the driver of its leaf, whose seven other registers stood
+# within 24 um of that driver, on a gated clock's tree of two leaves, so no other leaf of the tree stood within
+# 20 um of it; its clock pin read 64.8 ps at SS on the routed database, against the kit's 60 ps at TT, and
 # about 12 ps on the placement estimate with the buffer. The tree builder names the leaves of such small trees
 # clknet_N_N__leaf_*, which the move above does not take as leaves of a tree. The top upsizes instead
 # (ECO_CLOCK_UPSIZE), and the tracker does neither.
