@@ -26,7 +26,7 @@ update put a wrong rate word on the lanes' pins for 20 to 60 cycles (`runs/nr_ra
 with every mend from an empty build folder (flow and ECO of commit d759100, whose RTL and flow are 0e17408's),
 and both give SIGNOFF PASS on their ECO results and pass the release bars, every clock pin within 60 ps at TT
 (`runs/lane_faults.rst`, `runs/runs.rst`). The tracker's rebuild was running at this record, and both tops' flows, ECOs and sign-off
-on the new lane views and the release bars of both revisions had not run. The tracker and the base top below
+on the new lane views and the release bars of the tracker and both tops had not run. The tracker and the base top below
 are rebuild-3's, with the lane RTL of commit 917703e, without the READ_DELAY mend.
 
 - Base revision: rebuild-6's lane gives SIGNOFF PASS (setup +12.636 ps at SS, hold +8.043 ps at FF) in a run
@@ -153,8 +153,7 @@ Open (each sign-off item in `signoff/pending` with its figure):
 
 - Both revisions with the new lanes (section State at this record): the tracker's rebuild, both tops' flows,
   ECOs and sign-off on rebuild-6's lane views, flat timing and the top checks on them, and the release bars of
-  both revisions. Our own checks did not see the first final
-  lane's undriven buffer input (the scan flush drives the shift path alone); sign-off's structure, equivalence
+  the tracker and both tops. Our own checks did not see the first final lane's undriven buffer input (the scan flush drives the shift path alone); sign-off's structure, equivalence
   and gate-level checks did.
 - A clean build of both revisions takes longer than a session here: rebuild-6's lanes took 1 h 39 min and 1 h
   46 min to their final reports and 2 h 0 min and 2 h 34 min in their ECOs, side by side, and the tops need the
