@@ -25,7 +25,8 @@ update put a wrong rate word on the lanes' pins for 20 to 60 cycles (`runs/nr_ra
 (commits aaddc46 and 0e17408, `runs/read_delay_lead.rst`). Rebuild-6 laid out the lanes of both revisions
 with every mend from an empty build folder (flow and ECO of commit d759100, whose RTL and flow are 0e17408's),
 and both give SIGNOFF PASS on their ECO results and pass the release bars, every clock pin within 60 ps at TT
-(`runs/lane_faults.rst`, `runs/runs.rst`). The tracker's rebuild was running at this record, and both tops' flows, ECOs and sign-off
+(`runs/lane_faults.rst`, `runs/runs.rst`). Rebuild-6's tracker was routed and through its ECO (61 cells added, setup +6.68 ps on its
+final report) and its sign-off was running at this record, and both tops' flows, ECOs and sign-off
 on the new lane views and the release bars of the tracker and both tops had not run. The tracker and the base top below
 are rebuild-3's, with the lane RTL of commit 917703e, without the READ_DELAY mend.
 
