@@ -793,6 +793,17 @@ timing at placement. Cells are the placed instance count without taps and other 
        every clock pin within 60 ps at TT (sign-off 56.83 ps, ``u_nr.u_decimator.u_mixer.held[22]``; our check
        56.8 ps), insertion 312.4 ps at SS and 188.4 ps at FF from the port, port skew 19.2 ps at SS; scan flush (4
        chains, 9,666 flops, 2,737 shift cycles) and freeze pass (our checks)
+   * - rebuild-6 tracker
+     - rxa_tracker, the same commit and run (6 threads)
+     - GDS after ECO (one pass, every net routed again; 61 cells added, 1 moved or resized); the first two ECO
+       starts were stopped by our memory guard while both lanes' ECOs routed, and the third ran through; sign-off
+       running at this record
+     - +14.74 (flow's final report); +6.68 (ECO's final report)
+     - 0
+     - not read
+     - 0 at global route
+     - 0 after the flow's detailed route and after the ECO
+     - sign-off and our checks not yet read
 
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
