@@ -68,7 +68,8 @@
       "+test=restart_status",
       "+test=read_delay_lead",
       "+test=loops",
-      "+test=apply_update"
+      "+test=apply_update",
+      "+test=stopped_stream"
     ]
   },
   "spec": "doc/plan.rst",

@@ -215,11 +215,13 @@ Write side
   [32j+31 : 32j]. Carrier c's word k has SRAM address {c[1:0], k[5:0]}.
 - Full words enter the group's write queue (four entries, carrier tagged). A per-carrier write pointer (8 bits,
   whose low 6 bits address the sub-ring) counts words written.
-- The overflow compare takes the write pointer less the read base in 8-bit arithmetic. At each write, the
-  carrier counts the turns of that difference from 127 to -128 and back (3 bits), seen as a change of its
-  bits 7:6 between 01 and 10, since the lead moves by a few words between two writes. The turns hold leads up
-  to 1,919 words, beyond the 1,820 NR words that a READ_DELAY of 65,535 cycles gives. A lead with a turn, or
-  of 64 to 127 words, overflows and marks the carrier far.
+- The lead of a carrier is its words written less its read base (the oldest word that the read side holds or
+  needs). Each carrier counts the turns of its write pointer less those of its read base (4 bits, signed), up at
+  a write that takes the pointer from 255 to 0 and down when the read base does the same, so the lead is 256
+  times the count plus the 8-bit pointer difference. It stays exact while either side stops and the other runs
+  on. The count holds at -8 and 7, which covers leads of -2,048 to 2,047 words, beyond the 1,820 NR words that a
+  READ_DELAY of 65,535 cycles gives.
+- A write overflows when its carrier's lead is 64 words or more.
 - Four entries are enough at one sample a cycle. A packer completes a word at most once in four of its own
   samples, and write slots come every second cycle, so at most four words can be pending and a fifth entry
   cannot arise.
@@ -236,9 +238,14 @@ Read side
   (LTE).
 - Each output moves ``n`` by the read advance plus the slip term. When ``n`` crosses a word boundary, the
   carrier queues a fetch of the next word it will need (NR word (n >> 2) + 3, LTE word (n >> 2) + 1).
-- A fetch underflows when its word number less the write pointer is not negative in 8-bit arithmetic, unless
-  the carrier's far flag is set. A fetched word lies at most four words past the read base, so the 8-bit
-  compare is exact for leads of -123 to 128 words, and the far flag covers longer leads.
+- A fetch underflows when its word is not yet written. The fetched word less the write pointer is 256 times
+  the fetched word's turns past the read base, less the count, less 1 when the word is below the write pointer
+  in 8 bits, plus a number from 0 to 255, so the sign of the turns decides. A fetched word lies at most seven
+  words past the read base (NR word (n >> 2) + 3, LTE (n >> 2) + 1), so its bits 7:3 and those of the read
+  base tell whether it is in the read base's next turn.
+- A read start sets the read base back to word 0 without a turn. One that comes after the read side has moved
+  since its write start therefore leaves the count short by the read base's turns. The top sends a write start
+  before each read start, and the read base stays at word 0 between them.
 - The read-position update, with its slip term and its occupancy compare against the write pointer, closes
   pointer to pointer in one cycle. The SRAM address is registered from the next position in the write cycle
   before each read cycle, and the SRAM read and the unpack follow directly.

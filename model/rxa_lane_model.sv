@@ -190,8 +190,7 @@ package rxa_lane_model_pkg;
   // whose address the new run has already written again may have been fetched after that write.
   // The read side stops at a write start, so the old run's fetches are compared with the old
   // write pointers only, and a fetch that may come after the stop is a possible underflow at most.
-  // Fetches of a lapped ring count as possible underflows, because the model does not follow the
-  // far flags by which the design tells a long lead from a short one. After a group disable or a write start while reading, old
+  // After a group disable or a write start while reading, old
   // outputs may still leave for 60 cycles but need not, so a bench should also accept none in that
   // window, together with the decimator outputs that depend on them.
   class rxa_lane_model;
@@ -557,22 +556,12 @@ package rxa_lane_model_pkg;
         if (word > used_word[index] &&
             (run_word_base[index] + word >= run_word_limit[index] ||
              run_word_base[index] + word >= word_done[index].size() ||
-             word_done[index][run_word_base[index] + word] + WRITE_LATENCY >= fetch_time[key] ||
-             lapped(index, word, pulse + LOOP_SAMPLE_LEAD))) begin
+             word_done[index][run_word_base[index] + word] + WRITE_LATENCY >= fetch_time[key])) begin
           underflow_possible[g]++;
         end
         stale.push_back(key);
       end
       foreach (stale[i]) fetch_time.delete(stale[i]);
-    endfunction
-
-    // The write side may have written word w + RING_WORDS by the cycle, so that only the design's far
-    // flag tells whether w is behind or ahead.
-    function bit lapped(int index, int w, int cycle);
-      int later;
-      later = run_word_base[index] + w + RING_WORDS;
-      if (later >= run_word_limit[index]) return 1'b0;
-      return later < word_done[index].size() && word_done[index][later] <= cycle;
     endfunction
 
     function void begin_run(int g, int start);
@@ -807,7 +796,6 @@ package rxa_lane_model_pkg;
       bit possible;
       bit stopped;
       bit overwritten;
-      bit late;                      // may meet write pointers that cannot tell it
       index = g * 4 + carrier;
       key = (index << 20) | w;
       fetched = fetch_time.exists(key) ? fetch_time[key] : cycle - LOOP_SAMPLE_LEAD;
@@ -823,7 +811,6 @@ package rxa_lane_model_pkg;
       overwritten = (run_word_base[index] + w + RING_WORDS < word_done[index].size()) &&
                     (word_done[index][run_word_base[index] + w + RING_WORDS] + 1 < cycle);
       if (run_word_base[index] + w >= run_word_limit[index]) overwritten = 1'b1;
-      late = lapped(index, w, cycle);
 
       // old run after a write start: the restart empties the write queue, and the new run
       // writes the same addresses again from word 0
@@ -833,7 +820,6 @@ package rxa_lane_model_pkg;
         again = write_word_base[index] + (w % RING_WORDS);
         if (again < word_done[index].size() && word_done[index][again] < cycle) overwritten = 1'b1;
       end
-      if (late && !possible) underflow_possible[g]++;
       word_known[key] = !possible && !overwritten;
       if (fetch_time.exists(key)) fetch_time.delete(key);
     endfunction

@@ -880,6 +880,14 @@ module rxa_lane_tb;
     end
   endfunction
 
+  // Words that carrier c of group g has written since its write start, less the word at its read position.
+  // The position stays that of the last run read, so the figure holds only while the group reads.
+  function automatic int model_lead(int g, int c);
+    int index;
+    index = g * 4 + c;
+    return (model.samples[index].size() - model.write_sample_base[index]) / 4 - (model.position[index] >> 2);
+  endfunction
+
   // TEST PROGRAM STEPS
 
   task automatic step(int count = 1);
@@ -1307,6 +1315,7 @@ module rxa_lane_tb;
   endtask
 
   task automatic test_overflow();
+    int underflow_before;
     traffic_order = SHUFFLED;
 
     // NR never read, LTE read far too early
@@ -1327,8 +1336,47 @@ module rxa_lane_tb;
     start_both(700, 2700);
     wait_reading(NR);
     step(800);
-    // The 7-bit pointers cannot tell the underflow side once the ring is lapped.
-    check_fault_totals(NONE, SOME, NONE, BOUNDED);
+    // The ring is lapped, but every word that the read side fetches has been written, so none underflows.
+    check_fault_totals(NONE, SOME, NONE, NONE);
+
+    // NR carrier 1 stopped while read, until the read side is more than 128 words past its writes
+    traffic_order = FIXED;
+    core_reset(10);
+    start_both(700, 200);
+    wait_reading(NR);
+    traffic_mask[5] = 1'b0;
+    while (model_lead(NR, 1) > -136) step(GRID_PERIOD);
+
+    // resumed at five words a period until its writes lead again
+    traffic_mask[5] = 1'b1;
+    traffic_extra[5] = 16;
+    while (model_lead(NR, 1) < 8) step();
+    traffic_extra[5] = 0;
+    step(10 * GRID_PERIOD);
+    check_fault_totals(NONE, NONE, NONE, SOME);
+
+    // read start alone, with far more than 64 words written since the write start
+    underflow_before = underflow_pulses[NR];
+    read_restart(NR);
+    step(20 * GRID_PERIOD);
+    check_fault_totals(NONE, SOME, NONE, SOME);
+    if (underflow_pulses[NR] != underflow_before) fail("NR underflow after a read start over a lapped ring");
+
+    // NR carrier 0 alone at one sample a cycle, more than 2,047 words ahead at its read start
+    core_reset(10);
+    while (ready_sampled[NR] !== 1'b1) step();
+    request_write_start[NR] = 1'b1;
+    step();
+    step(12 * GRID_PERIOD);
+    repeat (8300) begin
+      request_sample = 1'b1;
+      step();
+    end
+    request_read_start[NR] = 1'b1;
+    step();
+    wait_reading(NR);
+    step(10 * GRID_PERIOD);
+    check_fault_totals(NONE, SOME, NONE, NONE);
   endtask
 
   // The LTE carriers pass word 128 and the NR carriers word 256 while they are read, so that

@@ -228,6 +228,8 @@ module rxa_tb;
   int double_lane = -1;            // status test: lane with extra NR samples
   longint double_from = 0;
   longint double_to = 0;
+  longint nr_stop_from = 0;        // stopped_stream test: no NR sample on any lane
+  longint nr_stop_to = 0;
 
   function automatic logic [63:0] mix(logic [63:0] value);
     value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
@@ -475,6 +477,9 @@ module rxa_tb;
     end
     slot = air_slot(air);
     if (lane == stop_lane && slot.valid && slot.group == 0 && at >= stop_from && at < stop_to) begin
+      slot.valid = 0;
+    end
+    if (slot.valid && slot.group == 1 && at >= nr_stop_from && at < nr_stop_to) begin
       slot.valid = 0;
     end
     if (lane == double_lane && !slot.valid && at >= double_from && at < double_to && (air % PERIOD) >= 9 &&
@@ -3082,6 +3087,85 @@ module rxa_tb;
     $display("read_delay_lead: STATUS with an NR lead %s; with an LTE lead %s", nr_seen, lte_seen);
   endtask
 
+  // TEST: STOPPED STREAM
+  // The NR samples stop on every lane while LTE runs on. The read side then passes the last written word, and
+  // every fetch after that underflows, whatever the lead was when the writes stopped. Once the samples resume
+  // with the read side 65 to 128 words ahead, each write lies behind the oldest word held, so none overflows.
+  localparam int STOPPED_LONG_DELAY = 3844;      // lead of about 109 words
+  localparam int STOPPED_SHORT_DELAY = 1152;     // lead of about 34 words
+  localparam int STOPPED_READ_INTERVAL = 600;
+
+  // A clear, then reads of STATUS that must each show NR underflow and no NR overflow in every lane.
+  task automatic stopped_reads(string label, int reads, output string seen);
+    logic [31:0] data;
+    logic [1:0] response;
+    seen = "";
+    write_register(STATUS_CLEAR_ADDRESS, 32'h0000_FFFF);
+    for (int k = 1; k <= reads; k++) begin
+      core_cycles(STOPPED_READ_INTERVAL);
+      axi_read(STATUS_ADDRESS, data, response);
+      seen = {seen, $sformatf(" %08x", data)};
+      if (response != 2'b00 || data != 32'h000F_F000) begin
+        fail($sformatf("stopped NR stream, %s: STATUS reads %08x (response %b) at cycle %0d, %0d cycles after the clear, not 000ff000",
+                       label, data, response, cycle, k * STOPPED_READ_INTERVAL));
+      end
+    end
+  endtask
+
+  task automatic test_stopped_stream();
+    logic [31:0] data;
+    logic [1:0] response;
+    string long_seen;
+    string resumed_seen;
+    string short_seen;
+    longint requested;
+    stream_on = 1;
+    stream_origin = cycle + 3;
+
+    // Long lead: the ring laps before the read start, so NR egress is left to the status reads.
+    unchecked[1] = 1;
+    requested = cycle;
+    start_groups(2'b11, 4608, STOPPED_LONG_DELAY, 0);
+    wait_reading(1, requested, STOPPED_LONG_DELAY);
+    core_cycles(1900);
+    wait_tracking(0, 1000);
+    axi_read(STATUS_ADDRESS, data, response);
+    if (response != 2'b00 || data != 32'h000F_00F0) begin
+      fail($sformatf("stopped NR stream: STATUS reads %08x (response %b) before the stop, not 000f00f0", data, response));
+    end
+
+    // stop, then the read side 10 words past the last written word
+    nr_stop_from = cycle + 2;
+    nr_stop_to = 64'h7FFF_FFFF_FFFF_FFFF;
+    $display("NR samples stopped from cycle %0d", nr_stop_from);
+    core_cycles(4300);
+    stopped_reads("lead of 109 words", 4, long_seen);
+
+    // resume with the read side about 78 words ahead
+    nr_stop_to = cycle + 2;
+    $display("NR samples resumed from cycle %0d", nr_stop_to);
+    stopped_reads("resumed", 4, resumed_seen);
+
+    // Short lead after a new NR start. The model checks the NR egress across the stop, with the data of every
+    // unwritten word left unknown.
+    start_groups(2'b11, 4608, STOPPED_SHORT_DELAY, 0);
+    requested = cycle;
+    restart_group(1);
+    unchecked[1] = 0;
+    wait_reading(1, requested, STOPPED_SHORT_DELAY);
+    core_cycles(1500);
+
+    // stopped to the end of the run, then the read side 140 words past the last written word
+    nr_stop_from = cycle + 2;
+    nr_stop_to = 64'h7FFF_FFFF_FFFF_FFFF;
+    $display("NR samples stopped from cycle %0d", nr_stop_from);
+    core_cycles(6300);
+    stopped_reads("lead of 34 words", 5, short_seen);
+
+    $display("stopped_stream: STATUS with a lead of 109 words %08x before the stop,%s after it,%s after the resume; with a lead of 34 words%s",
+             data, long_seen, resumed_seen, short_seen);
+  endtask
+
   // TEST: LOOPS
   // Both loops closed. NR runs on the shaped carrier, whose carrier and sample clock are 10 ppm fast at 700 MHz,
   // and its reference is shifted onto the sync block 30 MHz above the carrier's centre. LTE runs on the shaped LTE
@@ -3698,6 +3782,7 @@ module rxa_tb;
       "registers": test_registers();
       "uplink": test_uplink();
       "workload": test_workload();
+      "stopped_stream": test_stopped_stream();
       "late_start": test_late_start();
       "resets": test_resets();
       "status": test_status();

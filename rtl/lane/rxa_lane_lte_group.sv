@@ -38,7 +38,8 @@ module rxa_lane_lte_group (
   logic [7:0]      write_address;
   logic [127:0]    write_data;
   logic [3:0][7:0] write_pointer;
-  logic [3:0]      write_far;
+  logic [3:0][3:0] turns;
+  logic [3:0]      base_turn;
   logic            write_now;
   logic [3:0][7:0] read_base;
   logic            read_valid;
@@ -76,12 +77,14 @@ module rxa_lane_lte_group (
     .sample_data    (sample_data),
     .write_now      (write_now),
     .read_base      (read_base),
+    .base_turn      (base_turn),
     .read_stale     (read_stale),
+    .read_restart   (read_restart),
     .write_request  (write_request),
     .write_address  (write_address),
     .write_data     (write_data),
     .write_pointer  (write_pointer),
-    .write_far      (write_far),
+    .turns          (turns),
     .overflow       (overflow),
     .first_word     (first_word)
   );
@@ -98,7 +101,8 @@ module rxa_lane_lte_group (
     .write_address    (write_address),
     .write_data       (write_data),
     .write_pointer    (write_pointer),
-    .write_far        (write_far),
+    .turns            (turns),
+    .read_base        (read_base),
     .read_stale       (read_stale),
     .read_restart     (read_restart),
     .preload          (read_read_start),
@@ -134,7 +138,8 @@ module rxa_lane_lte_group (
     .fetch_valid     (fetch_valid),
     .fetch_carrier   (fetch_carrier),
     .fetch_word      (fetch_word),
-    .read_base       (read_base)
+    .read_base       (read_base),
+    .base_turn       (base_turn)
   );
 
   rxa_lane_decimator #(

@@ -23,6 +23,7 @@ module rxa_lane_nr_read (
   output logic [1:0]      fetch_carrier,
   output logic [7:0]      fetch_word,
   output logic [3:0][7:0] read_base,
+  output logic [3:0]      base_turn,        // the read base turns from word 255 to 0 at the next edge
   output logic [3:0]      drift
 );
 
@@ -259,6 +260,7 @@ module rxa_lane_nr_read (
     );
 
     assign read_base[c] = position[c][9:2];
+    assign base_turn[c] = step[c] & position[c][9] & ~position_next[c][9];
   end
 
   // SLIP DIRECTION

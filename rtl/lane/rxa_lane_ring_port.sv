@@ -11,7 +11,8 @@ module rxa_lane_ring_port #(
   input  logic [7:0]      write_address,
   input  logic [127:0]    write_data,
   input  logic [3:0][7:0] write_pointer,
-  input  logic [3:0]      write_far,         // the write side leads by 64 words or more
+  input  logic [3:0][3:0] turns,             // turns of the write pointer less those of the read base
+  input  logic [3:0][7:0] read_base,
   input  logic            read_stale,        // the fetches are those of the run before a write start
   input  logic            read_restart,
   input  logic            preload,           // with read_restart: load every window from word 0
@@ -45,7 +46,10 @@ module rxa_lane_ring_port #(
   logic [1:0]              op_carrier;
   logic [7:0]              op_word;
   logic                    read_now;
-  logic [7:0]              ahead;          // fetched word less the write pointer
+  logic [3:0]              base_last;      // the read base is within 8 words of its turn
+  logic                    below_pointer;
+  logic                    past_turn;      // the fetched word is in the read base's next turn
+  logic [4:0]              fetch_turns;
 
   // FETCH QUEUE
   rxa_lane_queue #(
@@ -137,9 +141,16 @@ module rxa_lane_ring_port #(
   end
 
   // UNDERFLOW
-  // The 8-bit compare misreads a write side that leads by 128 words or more, so a carrier that the
-  // write side marks far (a lead of 64 words or more) does not underflow.
-  assign ahead = op_word - write_pointer[op_carrier];
-  assign underflow = read_now & ~read_stale & ~ahead[7] & ~write_far[op_carrier];
+  // A fetch underflows when its word is not yet written. The fetched word less the write pointer is 256 times
+  // (past_turn - turns - below_pointer) plus a number from 0 to 255, so the sign of that sum decides. A fetched
+  // word lies at most 7 words past the read base (NR fetches 3 words ahead, LTE 1), so bits 7:3 show its turn.
+  for (genvar c = 0; c < 4; c++) begin : g_base
+    assign base_last[c] = &read_base[c][7:3];
+  end
+
+  assign below_pointer = op_word < write_pointer[op_carrier];
+  assign past_turn = (op_word[7:3] == '0) & base_last[op_carrier];
+  assign fetch_turns = {turns[op_carrier][3], turns[op_carrier]} + {4'd0, below_pointer};
+  assign underflow = read_now & ~read_stale & ($signed(fetch_turns) <= $signed({4'd0, past_turn}));
 
 endmodule

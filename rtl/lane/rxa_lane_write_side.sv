@@ -9,12 +9,14 @@ module rxa_lane_write_side (
   input  logic [31:0]     sample_data,
   input  logic            write_now,        // the ring writes the head word in this cycle
   input  logic [3:0][7:0] read_base,        // oldest word held by the read side
+  input  logic [3:0]      base_turn,        // the read base turns from word 255 to 0 at the next edge
   input  logic            read_stale,       // read_base is that of the run before a write start
+  input  logic            read_restart,
   output logic            write_request,
   output logic [7:0]      write_address,
   output logic [127:0]    write_data,
   output logic [3:0][7:0] write_pointer,
-  output logic [3:0]      write_far,        // the carrier's lead was 64 words or more at its last write
+  output logic [3:0][3:0] turns,            // turns of the write pointer less those of the read base
   output logic            overflow,
   output logic            first_word
 );
@@ -27,11 +29,8 @@ module rxa_lane_write_side (
   logic               queue_full;
   logic [1:0]         head_carrier;
   logic [7:0]         head_pointer;     // write pointer of the head word's carrier
-  logic [7:0]         lead;             // words between the write and the oldest word still needed, modulo 256
-  logic [3:0][2:0]    laps;             // 256-word turns of the lead beyond the signed range of lead
-  logic [3:0][1:0]    quarter;          // lead bits 7:6 at the carrier's last write
-  logic [2:0]         lap_next;
-  logic               long_lead;
+  logic [8:0]         difference;       // head pointer less its read base, borrow in bit 8
+  logic [4:0]         head_turns;       // whole turns of the head carrier's lead
 
   // START
   always_ff @(posedge clk) begin
@@ -97,38 +96,34 @@ module rxa_lane_write_side (
     end
   end
 
+  // TURNS
+  // Each carrier counts the turns of its write pointer less those of its read base, so that the lead, 256 times
+  // the turns plus the pointer difference, stays exact however far either side runs while the other stops. The
+  // read side of the run before a write start is not counted, and its read base is word 0 when the new run's
+  // read side starts. The count holds at -8 and 7, beyond the 1,820 NR words of a READ_DELAY of 65,535 cycles.
+  for (genvar c = 0; c < 4; c++) begin : g_turns
+    logic write_turn;
+    logic read_turn;
+
+    assign write_turn = write_now && head_carrier == 2'(c) && head_pointer == 8'hff;
+    assign read_turn = base_turn[c] & ~read_stale & ~read_restart;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || restart) begin
+        turns[c] <= '0;
+      end else if (write_turn && !read_turn && turns[c] != 4'd7) begin
+        turns[c] <= turns[c] + 4'd1;
+      end else if (read_turn && !write_turn && turns[c] != 4'd8) begin
+        turns[c] <= turns[c] - 4'd1;
+      end
+    end
+  end
+
   // OVERFLOW
-  // A lead of 128 words or more wraps the 8-bit difference, so each carrier counts the turns of the
-  // difference from 127 to -128 and back at its writes. The lead moves by a few words between two writes
-  // of a carrier, and 3 bits of turns hold the 1,820 NR words that a READ_DELAY of 65,535 cycles gives.
-  assign lead = head_pointer - read_base[head_carrier];
-
-  always_comb begin
-    lap_next = laps[head_carrier];
-    if (quarter[head_carrier] == 2'b01 && lead[7:6] == 2'b10) begin
-      lap_next = lap_next + 3'd1;
-    end else if (quarter[head_carrier] == 2'b10 && lead[7:6] == 2'b01) begin
-      lap_next = lap_next - 3'd1;
-    end
-  end
-
-  assign long_lead = (lap_next != 3'd0) | (lead[7:6] == 2'b01);
-  assign overflow = (write_now & ~read_stale & long_lead) | (push & queue_full & ~write_now);
-
-  // LEAD TURNS
-  // Held at 0 while the read side is stale, so that they start from the new run's first writes.
-  always_ff @(posedge clk) begin
-    if (!rst_n || restart || read_stale) begin
-      laps <= '0;
-      quarter <= '0;
-    end else if (write_now) begin
-      laps[head_carrier] <= lap_next;
-      quarter[head_carrier] <= lead[7:6];
-    end
-  end
-
-  for (genvar c = 0; c < 4; c++) begin : g_far
-    assign write_far[c] = (laps[c] != 3'd0) | (quarter[c] == 2'b01);
-  end
+  // A write overflows at a lead of 64 words or more.
+  assign difference = {1'b0, head_pointer} - {1'b0, read_base[head_carrier]};
+  assign head_turns = {turns[head_carrier][3], turns[head_carrier]} - {4'd0, difference[8]};
+  assign overflow = (write_now & ~read_stale & ~head_turns[4] & ((head_turns != '0) | (difference[7:6] != '0))) |
+                    (push & queue_full & ~write_now);
 
 endmodule
