@@ -5,35 +5,30 @@
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(WORK)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
 # Clock leaves above this slew at the slow corner, in ps, are split. The kit's clock pin limit is 60 ps at TT, and
-# slew at SS is never less than at TT. The tracker's leaves are short and cell-bound, and 75 ps at SS keeps them
-# under 60 ps at TT. The top's are long wires, whose slew changes little between corners: top-final-4's leaf of
-# u_broadcast1 stayed under 75 ps at SS and read 67.1 ps at TT, so the top splits at the limit itself, and a leaf
-# that has no side to split gets a BUFx24 driver (eco.tcl, section Long clock leaves). The lanes split at the
-# limit too: under a 75 ps bound rebuild-3's final lane kept a leaf at 60.8 ps at TT, and rebuild-6's base lane
-# routed the leaf of u_nr.u_decimator.u_mixer.held_clk at 83.0 ps at SS.
+# slew at SS is never less than at TT. The tracker's leaves are short and cell-bound, so 75 ps at SS keeps them
+# under 60 ps at TT. The top's leaves are long wires and the lanes' gated leaves long too, whose slew changes
+# little between corners, so both split at the limit itself. A top leaf that has no side to split gets a BUFx24
+# driver (eco.tcl, section Long clock leaves).
 ECO_CLOCK_SLEW_rxa = 60
 ECO_CLOCK_SLEW_rxa_lane = 60
 ECO_CLOCK_SLEW ?= $(or $(ECO_CLOCK_SLEW_$(LEVEL)),75)
 ECO_CLOCK_UPSIZE_rxa = BUFx24_ASAP7_75t_L
 ECO_CLOCK_UPSIZE ?= $(ECO_CLOCK_UPSIZE_$(LEVEL))
-# A far clock sink over the bound that no leaf of its tree within 20 um takes gets a buffer of its own halfway from
-# its leaf's driver, in the lanes (eco.tcl, section Long clock leaves): rebuild-4's final lane had such a register
-# 80 um from the driver of its gated clock's leaf.
+# In the lanes, a far clock sink over the bound that no leaf of its tree within 20 um takes gets a buffer of its
+# own halfway from its leaf's driver (eco.tcl, section Long clock leaves).
 ECO_CLOCK_SINK_BUFFER_rxa_lane = 1
 ECO_CLOCK_SINK_BUFFER ?= $(or $(ECO_CLOCK_SINK_BUFFER_$(LEVEL)),0)
 # Signal nets with more loads than ECO_SPLIT_LOADS are split in two.
 ECO_SPLIT_LOADS ?= 100
 # The tracker routes every net again after its edits, and the top and the lanes only the changed nets (eco.tcl,
-# section Routing). The base lane's ECO in rebuild-1 routed every net again for 65 new cells in some 110 minutes,
-# and its own extraction then read setup -6.24 ps where the routed database had read +9.29 ps and repair had
-# found no setup miss: the new wires, not the edits, took the slack. Routing the changed nets alone keeps the
-# timed wires, and the padding and the DRT-1231 tries that the top's ECO uses keep new cells off kept pins.
+# section Routing). A full reroute of a lane gives new wires that take more slack than the edits win, so the
+# lanes keep their timed wires, and padding and the DRT-1231 tries keep new cells off kept pins.
 ECO_ROUTE_rxa = incremental
 ECO_ROUTE_rxa_lane = incremental
 ECO_ROUTE ?= $(or $(ECO_ROUTE_$(LEVEL)),full)
 # The lanes' first pass takes the wires off every signal net and routes them again in their guides at its first
-# try, as the last try after DRT-1231 does (flow/common/eco_pass.sh). Rebuild-2's base lane reached that try only
-# after two detailed routes had stopped on kept scan flops' SE pins, and its ECO took 2 h 18 min for the three.
+# try, as the last try after DRT-1231 does (flow/common/eco_pass.sh), since a lane's incremental route stops on
+# kept scan flops' SE pins.
 ECO_ALL_NETS_rxa_lane = 1
 ECO_ALL_NETS ?= $(or $(ECO_ALL_NETS_$(LEVEL)),0)
 # Data pins under ECO_HOLD_FLOOR after repair get a buffer each while setup keeps ECO_HOLD_SETUP, both in ps.
@@ -43,12 +38,10 @@ ECO_HOLD_FLOOR ?= 5
 ECO_HOLD_PORT_FLOOR_rxa = 20
 ECO_HOLD_PORT_FLOOR ?= $(or $(ECO_HOLD_PORT_FLOOR_$(LEVEL)),$(ECO_HOLD_FLOOR))
 ECO_HOLD_SETUP ?= 15
-# The top takes a second pass on its routed result (eco.tcl, ECO_PASS 2), which repairs setup and hold on that
-# result's extraction: its first pass estimates the nets that it changes, and top-7's second ECO read +10.0 ps
-# of hold after repair and -1.43 ps once routed, on a scan link captured behind a new leaf buffer. The lanes,
-# which now route incrementally too, take the same second pass; the tracker routes in full and takes one pass.
-# A third pass routes again the nets that the second left at markers, with their cells off the partitions'
-# edges (top-8: repeaters 1.1 um from the tracker); with nothing left it writes nothing.
+# The top and the lanes take a second pass on their routed result (eco.tcl, ECO_PASS 2), which repairs setup and
+# hold on that result's extraction, since the first pass only estimates the nets that it changes. The tracker
+# routes in full and takes one pass. The top's third pass routes again the nets that the second left at markers,
+# with their cells off the partitions' edges, and with nothing left it writes nothing.
 ECO_PASSES_rxa = 3
 ECO_PASSES_rxa_lane = 2
 ECO_PASSES ?= $(or $(ECO_PASSES_$(LEVEL)),1)
@@ -78,9 +71,8 @@ ECO_SETTINGS = $(ECO_CLOCK_SLEW) $(ECO_CLOCK_UPSIZE) $(ECO_CLOCK_SINK_BUFFER) $(
   $(ECO_PASSES) $(ECO_TRIM_MARGIN) $(ECO_ALL_NETS) $(NUM_CORES) $(DONT_USE)
 ECO_STAMP = $(ECO_RESULTS)/eco.inputs
 ECO_LOGS = $(WORK)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)
-# Runs of a pass that stops with DRT-1231 (flow/common/eco_pass.sh). The Vt trim after the passes is run again on
-# OpenROAD's random ORD-2018, as a pass is, up to three runs: it stopped the base top's trim once in the release
-# run, and the same step on the same inputs then ran through.
+# Runs of a pass that stops with DRT-1231 (flow/common/eco_pass.sh). The Vt trim after the passes runs again when
+# OpenROAD stops at random with ORD-2018, as a pass does, up to three runs.
 ECO_ACCESS_TRIES ?= 3
 
 .PHONY: eco eco-run

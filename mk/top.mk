@@ -13,8 +13,9 @@ HOOKS_3_1_place_gp_skip_io += flow/common/scan_stitch_top.tcl
 HOOKS_3_2_place_iop += flow/rxa/release_regions.tcl flow/rxa/pre_resize.tcl
 HOOKS_5_1_grt += flow/rxa/fastroute.tcl mk/top.mk
 
-# The flow's repair after global routing reroutes the top incrementally after every few buffers, and on top-4 it
-# took 50 minutes for 150 of some 400 hold endpoints. The top's last hold misses are left to its ECO instead.
+# The flow's repair after global routing reroutes the top incrementally after every few buffers, some 20 seconds
+# an endpoint, which comes to hours for the top's few hundred hold endpoints. The top's last hold misses are left
+# to its ECO instead.
 ORFS += SKIP_INCREMENTAL_REPAIR=1
 
 # The partitions' layouts in the top's GDS are their ECO results, which only the merge reads. A run may name

@@ -1,6 +1,6 @@
 # DESIGN AND PARASITICS
-# The routed database is timed on the flow's final extraction, read for each corner, as at sign-off. Extraction
-# in this session would drop the router's patches from the wires that stay.
+# The routed database is timed on the flow's final extraction, read for each corner, as at sign-off. Extracting
+# again here would drop the router's patches from the wires that stay.
 #
 # ECO_PASS 2 and later take the previous pass's routed result and its extraction, repair setup, give a buffer
 # to each data pin still under the hold floor (section Hold endpoints that repair leaves) and route the nets at
@@ -60,23 +60,18 @@ foreach inst [$block getInsts] {
 # The tree builder can leave a leaf net whose sinks stand far apart, such as a gated clock's ten registers over
 # 89 um in the lane, with 122 ps of slew at TT against the kit's 60 ps. A leaf with more than ECO_CLOCK_SLEW at
 # the slow corner gets a buffer from the same net for its sinks more than 20 um west of the driver, and another
-# for those more than 20 um east, where a side has three or more. A single buffer for the far sinks of both sides
-# (top-7) stood at their centre, 90 um from the farthest, and gave 118.7 ps at TT. A net that feeds buffers or
-# partitions is a branch of a balanced tree and is left alone.
-# A leaf over the bound that has no such side keeps its sinks, and on a level that names ECO_CLOCK_UPSIZE its
-# driver takes that cell where the cell is wider: top-final-4's leaf of u_broadcast1 was not split and read
-# 67.1 ps at TT on three register clock pins.
+# for those more than 20 um east, where a side has three or more. One buffer for the far sinks of both sides
+# would stand at their centre, still some 90 um from the farthest, and leave the slew near 120 ps at TT. A net
+# that feeds buffers or partitions is a branch of a balanced tree and is left alone.
+# A leaf over the bound that has no such side keeps its sinks and its slew, so on a level that names
+# ECO_CLOCK_UPSIZE its driver takes that cell where the cell is wider.
 # A side with one or two far sinks moves each to the leaf of the same tree whose driver is nearest to it, where
-# that driver stands within 20 um. Rebuild-2's top left u_broadcast0/nr_rate_out[13] on a leaf whose driver stood
-# 112 um east, at 135.8 ps of slew at TT. The tree builder's dummy loads (clkload*, a buffer whose output is
-# open) stay by their driver and do not make a leaf a branch: that leaf had one, and was passed over.
+# that driver stands within 20 um. The tree builder's dummy loads (clkload*, a buffer whose output is open) stay
+# by their driver and do not make a leaf a branch.
 # On a level that sets ECO_CLOCK_SINK_BUFFER, such a far sink that no leaf takes and whose own slew is over the
 # bound gets a buffer of its own, halfway from the leaf's driver to it, so that neither the buffer's input nor the
-# sink is at the end of the whole wire. In rebuild-4's final lane the register
-# u_nr.u_read.u_phase.u_turn.turn[13] stood 80 um from the driver of its leaf, whose seven other registers stood
-# within 24 um of that driver, on a gated clock's tree of two leaves, so no other leaf of the tree stood within
-# 20 um of it; its clock pin read 64.8 ps at SS on the routed database, against the kit's 60 ps at TT, and
-# about 12 ps on the placement estimate with the buffer. The tree builder names the leaves of such small trees
+# sink is at the end of the whole wire. This covers a lone register some 80 um from its driver on a gated clock's
+# small tree, where no other leaf stands within 20 um. The tree builder names the leaves of such small trees
 # clknet_N_N__leaf_*, which the move above does not take as leaves of a tree. The top upsizes instead
 # (ECO_CLOCK_UPSIZE), and the tracker does neither.
 # Every far sink over the bound that stays as it is is printed, with its slew.
@@ -225,11 +220,10 @@ foreach net [$block getNets] {
 }
 
 # WIDE NETS
-# Sign-off reads slew over the limit at the far loads of signal nets with more than a hundred loads, where repair
-# in this session reads them under it: lane-12 0.340 ns at FF behind a BUFx24 with 118 loads, tracker-7 0.328 ns
-# at SS behind a BUFx8 with 106. Repair sizes the driver up and keeps the net whole. Such a net, with more than
-# ECO_SPLIT_LOADS loads, is split in two halves along the longer side of its loads' box, each half behind a BUFx12f
-# at its centre, and timing repair follows.
+# Sign-off reads slew over the limit at the far loads of signal nets with more than a hundred loads, where the
+# ECO's own timing reads them under it, even behind a BUFx24. Repair sizes the driver up and keeps the net whole.
+# Such a net, with more than ECO_SPLIT_LOADS loads, is split in two halves along the longer side of its loads'
+# box, each half behind a BUFx12f at its centre, and timing repair follows.
 set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set split_count 0
 foreach net [$block getNets] {
@@ -276,9 +270,9 @@ foreach net [$block getNets] {
 
 # PARASITICS OF NEW AND CHANGED NETS
 # The nets that the edits above made carry no parasitics, and repair would time them, and every net that it
-# changes, on wire load models (EST-0027). top-6's ECO read its worst hold at +10.0 ps after repair and at -15.0
-# ps once routed. Every net gets a placement estimate first, and the extraction is then read again for the nets
-# that it holds, so that repair times the routed nets on their wires and estimates the ones that it changes.
+# changes, on wire load models (EST-0027), so that hold which repair reads as met can fail once routed. Every net
+# gets a placement estimate first, and the extraction is then read again for the nets that it holds, so that
+# repair times the routed nets on their wires and estimates the ones that it changes.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
@@ -288,23 +282,22 @@ report_worst_slack -min
 
 # REPAIR
 # Only new, moved and resized cells may move, so the rest is locked through legalization.
-# Sign-off reads some nets' slew and load above this session (top-5: 96.9 fF on a driver read here under its
-# 92.2 fF limit; tracker-7: 0.328 ns of slew at SS behind a BUFx8 with 106 loads, under the 10% margin here), so
-# slew and capacitance are repaired with 20% in hand. A fanout bound here instead (tracker-8) put 1,446 buffers
-# on 115 nets, some of them delay cells, and made the slew worse.
+# Sign-off reads the slew and load of some nets more than 10% above what the ECO's own timing reads, so slew and
+# capacitance are repaired with 20% in hand. A fanout bound instead puts buffers on more than a hundred nets, some
+# of them delay cells, and makes the slew worse.
 # A level whose flow keeps its buffers (the top's port buffers) keeps them here too.
 set keep_buffers [expr {[info exists ::env(SKIP_BUFFER_REMOVAL)] && $::env(SKIP_BUFFER_REMOVAL) == 1 ? "-skip_buffer_removal" : ""}]
 if {$pass == 1} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -hold -setup -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose {*}$keep_buffers
 } else {
-  # The first pass upsized the driver of a shadow configuration net that feeds all five partitions, and that
-  # net, routed again, took 499 ps to lane 3 where it had taken 316 ps (top-final-2: setup -18.7 ps). The
-  # second pass repairs setup on the routed extraction, with a margin for the estimates of the nets it makes.
+  # A net that the first pass changes can time much worse once routed than on its estimate, such as a shadow
+  # configuration net that feeds all five partitions once its driver is upsized. The second pass repairs setup
+  # on the routed extraction, with a margin for the estimates of the nets it makes.
   # Repair times a net that it changes on the global routes that the incremental router takes from the stored
-  # guides. In the final lane of rebuild-3 those reached only 1 of the 8 pins of one repair buffer's net, and the
-  # pass stopped with RSZ-0074 as soon as repair came to that buffer, with and without new buffers. The run after
-  # such a stop (flow/common/eco_pass.sh sets ECO_SKIP_BUFFERING) neither adds nor removes buffers.
+  # guides. Those can reach only some pins of a repair buffer's net, and repair then stops with RSZ-0074 when it
+  # comes to that buffer. The run after such a stop (flow/common/eco_pass.sh sets ECO_SKIP_BUFFERING) neither
+  # adds nor removes buffers.
   if {[info exists ::env(ECO_SKIP_BUFFERING)] && $::env(ECO_SKIP_BUFFERING) == 1} {
     set keep_buffers {-skip_buffer_removal -skip_buffering -skip_gate_cloning}
   }
@@ -312,18 +305,17 @@ if {$pass == 1} {
 }
 
 # HOLD ENDPOINTS THAT REPAIR LEAVES
-# repair_timing can leave endpoints under the margin (RSZ-0064). In lane-10's ECO the worst, an input port's path
-# to write_start_q[1], stayed at -8.0 ps while 315 buffers went elsewhere, and sign-off read -9.6 ps on seven such
-# paths with 57 ps of setup slack. This session times the ports against one reference register for both corners,
-# so it sees 25 to 30 ps less setup slack on them than sign-off. Each data pin still under ECO_HOLD_FLOOR gets
-# one buffer ahead of it a round, while its setup slack stays above ECO_HOLD_SETUP. The data pins of blocks
-# (partitions and SRAMs) count too: top-6's ECO looked at registers only, and left 41 inputs of lane 2 at -15.0 ps
-# at FF, which repair had read as met on the nets that it had changed and estimated again.
+# repair_timing can leave endpoints under the margin (RSZ-0064), such as an input port's path that stays some
+# 10 ps short while its buffers go elsewhere, though it has ample setup slack. The ECO times the ports against one
+# reference register for both corners, so it sees 25 to 30 ps less setup slack on them than sign-off. Each data
+# pin still under ECO_HOLD_FLOOR gets one buffer ahead of it a round, while its setup slack stays above
+# ECO_HOLD_SETUP. The data pins of blocks (partitions and SRAMs) count too, because repair can read a partition's
+# inputs as met on the nets that it changed and estimated again while they fail at FF once routed.
 # A register's data pin whose shortest path starts at an input port is held to ECO_HOLD_PORT_FLOOR where a level
 # sets it higher. Flat timing counts the top's input delays from a reference register that the constraints pick
-# among every register of the flat netlist, the partitions' included, and it read top-final-3's paths from
-# scan_in[3] and scan_in[0] into the loop filters' scan inputs 3.7 and 2.4 ps short at FF, where this session had
-# left them above the 5 ps floor. Those paths have 300 ps of setup budget at a 904 ps period.
+# among every register of the flat netlist, the partitions' included, and can read a path from a scan_in port a
+# few ps short at FF where the ECO reads it above the 5 ps floor. Those paths have 300 ps of setup budget at a
+# 904 ps period.
 proc hold_pins {} {
   set pins {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
@@ -395,9 +387,9 @@ report_worst_slack -min
 
 # INGRESS OVER THE TRACKER
 # The top's DFE pins of lanes 1 and 2 stand under the tracker, which has no rows. Hold buffers that repair puts
-# between such a pin and its port buffer in the channel were legalized beside the tracker, and top-8's first
-# pass then read dfe1_data[1] at -104.2 ps, 244.4 ps in one HB4xp67 that drove the way back. As in the tree
-# stage (flow/rxa/post_cts.tcl), each such buffer moves into the channel straight above the pin.
+# between such a pin and its port buffer in the channel are legalized beside the tracker, and one of them then
+# drives the whole way back, with some 240 ps in that one cell. As in the tree stage (flow/rxa/post_cts.tcl),
+# each such buffer moves into the channel straight above the pin.
 set tracker [$block findInst u_tracker]
 if {$tracker ne "NULL"} {
   set tracker_box [$tracker getBBox]
@@ -428,8 +420,8 @@ if {$tracker ne "NULL"} {
 
 # NETS WITH ROUTING MARKERS
 # The routed database's own DRC report names the nets at its markers, and those are routed again with the
-# changed ones: top-8's detailed routing left one M6 spacing marker beside the tracker's east edge, on net2008,
-# through 60 iterations. The first pass reads the flow's report (ECO_DRC_REPORT), the second the first pass's.
+# changed ones, since the flow's detailed routing can leave a marker beside a partition's edge through all its
+# iterations. The first pass reads the flow's report (ECO_DRC_REPORT), the second the first pass's.
 set drc_report [expr {$pass == 1 ? ([info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : "")
                                   : "$::env(REPORTS_DIR)/6_0_eco_drc.rpt"}]
 set drc_nets {}
@@ -448,9 +440,8 @@ if {$drc_report ne ""} {
   puts "ECO: [dict size $drc_nets] nets at the markers of [file tail $drc_report]"
 }
 
-# A cell on such a net that stands within 3 um of a partition's edge moves 4 um out from it. Top-8's first ECO
-# pass left repeaters 1.1 um east of the tracker (wire6070), and their nets came back with shorts against the
-# tracker's M4 and M5 in both passes.
+# A cell on such a net that stands within 3 um of a partition's edge moves 4 um out from it. The nets of a
+# repeater about 1 um from the edge come back with shorts against the partition's M4 and M5 on every pass.
 set edge_moves 0
 dict for {name net} $drc_nets {
   foreach iterm [$net getITerms] {
@@ -488,8 +479,8 @@ dict for {name net} $drc_nets {
 
 # A marker against an obstruction, such as the partitions' M6 obstruction at their edges, gets a keep-out on its
 # layer 0.2 um around it while its nets are routed again, so that the router takes another track, and the
-# keep-out goes once routing is done. Top-8's marker on net2008 stood 53 nm from the tracker's M6 obstruction
-# (339.008 um) after the flow's 64 iterations and again after the first pass's.
+# keep-out goes once routing is done. Without it the wire comes back to the same spot, some 50 nm from the
+# obstruction.
 set keepouts {}
 if {$drc_report ne ""} {
   set channel [open $drc_report]
@@ -533,9 +524,9 @@ foreach inst [$block getInsts] {
   }
 }
 # ECO_PAD_SITES (sites, on each side) keeps the new and changed cells off the kept cells' pins during
-# legalization. The clean run of commit 41245dd put the base top's port hold buffers against a kept register
-# whose data pin then had no access point (DRT-1231 on u_register_file.lte_read_delay[15]/D), and routing that
-# register's nets again did not free it. The filler placed afterwards takes the gap.
+# legalization. A new cell legalized against a kept register can leave the register's data pin with no access
+# point (DRT-1231), and routing that register's nets again does not free it. The filler placed afterwards takes
+# the gap.
 set pad_sites [expr {[info exists ::env(ECO_PAD_SITES)] ? $::env(ECO_PAD_SITES) : 0}]
 set padded {}
 if {$pad_sites > 0} {
@@ -560,13 +551,11 @@ check_placement -verbose
 
 # ROUTING
 # ECO_ROUTE full routes every net again from a new global route, and incremental only the nets of new, moved
-# and resized cells. Routing only the changed nets stopped twice in a lane's detailed routing on a pin whose
-# access the kept wires blocked (DRT-1231), once on a neighbour of a new cell and once on a net whose neighbours
-# were rerouted too, so the partitions routed in full until the changed cells were padded and such a pass was
-# tried again with the named pin's neighbours (flow/common/eco_pass.sh); the lanes now route incrementally, the
-# tracker still in full (mk/eco.mk). At the top a full route left top-7's clock trunks longer:
-# clkbuf_1_0_1_core_clk_regs reached its leaves 121 ps late with 365 ps of slew, against 63 ps through a leaf
-# before the ECO, and hold fell to -53 ps. The top keeps its wires and routes the changed nets alone.
+# and resized cells. Routing only the changed nets can stop in detailed routing on a pin whose access the kept
+# wires block (DRT-1231), so the changed cells are padded, and a pass that stops is tried again with the named
+# pin's neighbours (flow/common/eco_pass.sh). The lanes route incrementally and the tracker in full (mk/eco.mk).
+# A full route at the top makes the clock trunks longer, with several hundred ps of slew at the leaves, and hold
+# fails by tens of ps. The top keeps its wires and routes the changed nets alone.
 set changed_cells {}
 set added 0
 foreach inst [$block getInsts] {
@@ -580,9 +569,8 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $added cells added, [expr {[llength $changed_cells] - $added}] cells moved or resized"
 if {$::env(ECO_ROUTE) eq "incremental"} {
-  # The cells beside a changed cell in its row have their signal nets routed again too: the base top's first ECO
-  # pass in the clean run of commit 41245dd stopped in detailed routing with DRT-1231 on a kept register's data
-  # pin (u_register_file.lte_read_delay[15]) near the new hold buffers of the AXI inputs. A pin that a pass still
+  # The cells beside a changed cell in its row have their signal nets routed again too, because the kept wires
+  # can leave a kept register's data pin beside new hold buffers with no access (DRT-1231). A pin that a pass still
   # names in DRT-1231 is listed in ECO_ACCESS_PINS_FILE by the ECO stage (flow/common/eco_pass.sh), which runs
   # the pass again, and the signal nets of that pin's cell and of every cell within 1 um are routed again.
   set bucket [expr {5 * $dbu}]
@@ -716,15 +704,15 @@ if {$::env(ECO_ROUTE) eq "incremental"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # top-6's ECO, with 380 hold buffers and the new M6 closures at the partitions' pin ends, left 51 units of
-  # overflow (41 on M6) where the routed database had none. Global routing then stops; the detailed router
-  # is left to clear that much.
+  # Some hundreds of hold buffers and the new M6 closures at the partitions' pin ends leave the new global route
+  # some tens of units of overflow, mostly on M6, where the routed database had none. Global routing would stop
+  # there, so the overflow is allowed and the detailed router is left to clear it.
   global_route -congestion_iterations 30 -allow_congestion -verbose
 }
 
 # DETAILED ROUTE AND FILL
-# The top's routing after a small change settles within some 20 iterations or not at all: top-8's flow and
-# first ECO pass each spent some 15 minutes in the 58th iteration on one marker. Its ECO stops at the 30th.
+# The top's routing after a small change settles within some 20 iterations or not at all, and a late iteration
+# can spend some 15 minutes on one marker. Its ECO stops at the 30th.
 set iterations [expr {$::env(ECO_ROUTE) eq "incremental" ? [list -droute_end_iter 30] : {}}]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$iterations
 foreach keepout $keepouts {

@@ -33,10 +33,10 @@ set strap_offset [expr {fmod($gap_middle - ($strap_width + $strap_spacing) / 2 -
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset -starts_with POWER
 
-# M8 and M9 allow straps of 2 um at most. A single 1.6 um strap a rail every 50 um left the top grid at 2.4% of
-# static drop with each partition's current spread along its pins (make check-ir-spread on top-5), against its
-# 1.5% share, so each rail gets a group of three 2 um straps 5.6 um apart, 13.2 um wide, centred under its bump
-# column and row, within the 16 um pad. pdngen kept only every other strap of a group 2.8 um apart.
+# M8 and M9 allow straps of 2 um at most. A single 1.6 um strap a rail every 50 um gives the top grid some 2.4%
+# of static drop with each partition's current spread along its pins (make check-ir-spread), against its 1.5%
+# share, so each rail gets a group of three 2 um straps 5.6 um apart, 13.2 um wide, centred under its bump
+# column and row, within the 16 um pad. pdngen keeps only every other strap of a group 2.8 um apart.
 set bump_pitch $::env(BUMP_PITCH)
 lassign $::env(BUMP_ORIGIN) bump_x bump_y
 set mesh_width 2.0

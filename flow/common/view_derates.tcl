@@ -1,18 +1,16 @@
 # TIMING VIEW WITH THE DERATES IN ITS CHECKS
 # write_timing_model leaves the constraint's 5% derates out of the input checks, while the top applies its own
 # derates only to the view's delay arcs, which carry the partition's clock tree and output paths. The top then
-# read each input check some 5% of the partition's clock insertion and input path better than flat timing does:
-# tracker-8's core_rst_n setup check 434.6 ps in the slow view, against 477.5 ps in flat timing, where the reset
-# fans out through 626 ps to the symbol counters (top-7: +7.9 ps with the views, -62.1 ps flat). The derates'
-# share of each input's check is measured here, as the difference between the input's worst slack with the
-# derates and without them, and added to that input's setup and hold constraints in the view.
+# reads each input check some 5% of the partition's clock insertion and input path better than flat timing does,
+# about 40 ps on a long path such as the reset's fan-out to the symbol counters. The derates' share of each
+# input's check is measured here, as the difference between the input's worst slack with the derates and without
+# them, and added to that input's setup and hold constraints in the view.
 #
 # write_timing_model gives each output one delay table a transition, from the late (max) analysis, and the top
-# times hold with those tables too. In the fast view that made the top read hold from the tracker's outputs some
-# 11 ps later than flat timing did: the tracker's err_lte_timing[3] reached its pin 194.0 ps after the clock pin
-# in the early analysis and 202.6 ps in the late one, without derates, and top-8's hold into u_lte_loop.timing[3]
-# read +11.0 ps with the view against -0.4 ps flat. The fast view serves hold at FF, so there each output's
-# clocked delay tables are moved by the difference between its early and late arrival, for rise and fall apart.
+# times hold with those tables too. In the fast view the top then reads hold from a partition's outputs later,
+# and so better, than flat timing does, by the gap between early and late arrival, some 10 ps on the tracker's
+# outputs. The fast view serves hold at FF, so there each output's clocked delay tables are moved by the
+# difference between its early and late arrival, for rise and fall apart.
 # The slow view keeps the late tables, which setup at SS needs; hold at SS is judged with them, and flat timing
 # judges it without.
 #

@@ -47,10 +47,10 @@ close $channel
 
 # PARASITICS
 # The SDC picks its reference pins by the arrivals when it is read, so the parasitics come first.
-# Extraction in a session with a named corner annotates no wire to that corner: lane-12's views were written with
-# no wire capacitance on any net, which made a lane input's hold arc at FF 116.3 ps where the same layout with its
-# parasitics read back gives 148.5 ps, and the top read hold into the lanes some 35 ps better than flat timing. The
-# extraction is therefore written out and read back, and a routed clock net must then carry wire capacitance.
+# Extraction in a session with a named corner annotates no wire to that corner. A view written without wire
+# capacitance has shorter hold arcs at its inputs, and the top then reads hold into the lanes some 35 ps better
+# than flat timing. The extraction is therefore written out and read back, and a routed clock net must then carry
+# wire capacitance.
 source $::env(LAYER_PARASITICS_FILE)
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -91,9 +91,9 @@ if {$::env(VIEW_SHARED)} {
     utl::error FLW 961 "The abstract of $design has no M6 obstruction to leave out."
   }
   # Each remaining obstruction covers the partition's whole outline. The bloated bound of the occupied shapes
-  # follows the wiring: when the final lane's ECO of the release run routed every net again, it moved 48 nm west
-  # (0.181 to 0.133 um), and the final top, made with the abstract of the routed database before the ECO, failed
-  # sign-off's macros check against the abstract of the ECO's result. The outline does not move.
+  # follows the wiring and moves by some 50 nm when an ECO routes every net again, so a top made with the
+  # abstract from before the ECO would fail sign-off's macros check against the abstract of the ECO's result.
+  # The outline does not move.
   set die [$block getDieArea]
   set unit [$block getDbUnitsPerMicron]
   set outline [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $unit}] \
