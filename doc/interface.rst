@@ -426,9 +426,10 @@ Starts, overflow and underflow
 - Underflow. A fetch of a word that the write side has not written yet underflows. The samples it gives are
   unspecified, the positions keep their rule, and ``sts_underflow[g]`` pulses once for it.
 - The lane follows each carrier's lead (words written less the oldest word held) exactly from -2,048 to 2,047
-  words, which covers every READ_DELAY, and counts a lead beyond that range as held at its end. A read start
-  after the read base has passed word 255 since the write start leaves the lead short by 256 words for each
-  such turn. The top sends a write start before every read start (specification, section Write side).
+  words, which covers every READ_DELAY. Beyond that range its count of turns holds, so the lead it sees is 256
+  words short (or over) for each turn past the end, from then on. A read start after the read base has passed
+  word 255 since the write start leaves the lead short by 256 words for each such turn. The top sends a write
+  start before every read start (specification, section Write side).
 
 NR drift
 --------

@@ -10,6 +10,7 @@ module rxa_lane_tb;
   localparam int STATUS_LATENCY_LIMIT = 12;
   localparam int DEC_LATENCY_LIMIT = 64;
   localparam int STOP_WINDOW = 60;           // cycles after a stop in which outputs may still leave
+  localparam int FLOOD_LEAD = 544;           // words ahead, between 512 and 576
 
   // CLOCK AND PINS
 
@@ -1381,10 +1382,14 @@ module rxa_lane_tb;
 
   // The LTE carriers pass word 128 and the NR carriers word 256 while they are read, so that
   // every bit of the write pointers turns over. Around these wraps one carrier of each group is
-  // starved into underflow and one flooded into overflow, and each is then brought back.
+  // starved into underflow and one flooded into overflow, and each is then brought back. The LTE
+  // read bases then pass word 255 with carriers 0 to 2 more than two turns ahead and carrier 3
+  // behind, so that their turn counts step from 2 to 3 and back, and from 0 to -1 and back.
   task automatic test_wrap();
     int lte_start;
     int nr_start;
+    int behind;
+    int lead;
     traffic_order = FIXED;
     bring_up(2'b11);
     request_ref = '{3, 1};
@@ -1429,6 +1434,38 @@ module rxa_lane_tb;
     step(30 * GRID_PERIOD);
     traffic_extra[3] = 0;
     step(40 * GRID_PERIOD);
+    check_fault_totals(SOME, SOME, SOME, SOME);
+
+    // LTE carriers 0 to 2 flooded to over 512 words ahead
+    do begin
+      behind = 0;
+      for (int c = 0; c < 3; c++) behind += (model_lead(LTE, c) < FLOOD_LEAD);
+      for (int c = 0; c < 3; c++) traffic_extra[c] = (model_lead(LTE, c) < FLOOD_LEAD) ? 16 / behind : 0;
+      step(GRID_PERIOD);
+    end while (behind > 0);
+
+    // LTE carrier 3 starved from word 254
+    while (model_lead(LTE, 3) + (model.position[3] >> 2) < 254) step();
+    traffic_mask[3] = 1'b0;
+
+    // Carriers 0 to 2 have written past word 767 with their read bases short of word 256, so their turn
+    // counts went from 2 to 3. At this lead, a count two turns short would hide their overflows.
+    while ((model.position[0] >> 2) < 255) step();
+    for (int c = 0; c < 3; c++) begin
+      lead = model_lead(LTE, c);
+      if (lead <= 512 || lead >= 576) fail($sformatf("LTE carrier %0d is %0d words ahead before its read base turns", c, lead));
+    end
+    check_fault_totals(SOME, SOME, SOME, SOME);
+
+    // carrier 3 behind at its turn, then refilled
+    while ((model.position[3] >> 2) < 256) step();
+    lead = model_lead(LTE, 3);
+    if (lead >= 0) fail($sformatf("LTE carrier 3 is %0d words ahead as its read base turns", lead));
+    traffic_mask[3] = 1'b1;
+    traffic_extra[3] = 16;
+    while (model_lead(LTE, 3) < 4) step();
+    traffic_extra[3] = 0;
+    step(16 * GRID_PERIOD);
     check_fault_totals(SOME, SOME, SOME, SOME);
   endtask
 
