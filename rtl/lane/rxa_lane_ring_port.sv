@@ -49,6 +49,7 @@ module rxa_lane_ring_port #(
   logic [3:0]              base_last;      // the read base is within 8 words of its turn
   logic                    below_pointer;
   logic                    past_turn;      // the fetched word is in the read base's next turn
+  logic [3:0]              fetch_count;
   logic [4:0]              fetch_turns;
 
   // FETCH QUEUE
@@ -150,7 +151,8 @@ module rxa_lane_ring_port #(
 
   assign below_pointer = op_word < write_pointer[op_carrier];
   assign past_turn = (op_word[7:3] == '0) & base_last[op_carrier];
-  assign fetch_turns = {turns[op_carrier][3], turns[op_carrier]} + {4'd0, below_pointer};
+  assign fetch_count = turns[op_carrier];
+  assign fetch_turns = {fetch_count[3], fetch_count} + {4'd0, below_pointer};
   assign underflow = read_now & ~read_stale & ($signed(fetch_turns) <= $signed({4'd0, past_turn}));
 
 endmodule

@@ -30,6 +30,7 @@ module rxa_lane_write_side (
   logic [1:0]         head_carrier;
   logic [7:0]         head_pointer;     // write pointer of the head word's carrier
   logic [8:0]         difference;       // head pointer less its read base, borrow in bit 8
+  logic [3:0]         head_count;
   logic [4:0]         head_turns;       // whole turns of the head carrier's lead
 
   // START
@@ -122,7 +123,8 @@ module rxa_lane_write_side (
   // OVERFLOW
   // A write overflows at a lead of 64 words or more.
   assign difference = {1'b0, head_pointer} - {1'b0, read_base[head_carrier]};
-  assign head_turns = {turns[head_carrier][3], turns[head_carrier]} - {4'd0, difference[8]};
+  assign head_count = turns[head_carrier];
+  assign head_turns = {head_count[3], head_count} - {4'd0, difference[8]};
   assign overflow = (write_now & ~read_stale & ~head_turns[4] & ((head_turns != '0) | (difference[7:6] != '0))) |
                     (push & queue_full & ~write_now);
 
