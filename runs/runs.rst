@@ -796,15 +796,55 @@ timing at placement. Cells are the placed instance count without taps and other 
    * - rebuild-6 tracker
      - rxa_tracker, the same commit and run (6 threads)
      - GDS after ECO (one pass, every net routed again; 61 cells added, 1 moved or resized); the first two ECO
-       starts were stopped by our memory guard while both lanes' ECOs routed, and the third ran through; sign-off
-       running at this record
+       starts were stopped by our memory guard while both lanes' ECOs routed, and the third ran through; its
+       sign-off did not finish before the session stopped, and the next began with an empty build folder
      - +14.74 (flow's final report); +6.68 (ECO's final report)
      - 0
      - not read
      - 0 at global route
      - 0 after the flow's detailed route and after the ECO
-     - sign-off and our checks not yet read
+     - sign-off and our checks not run to their end
 
+   * - rebuild-7 lane
+     - rxa_lane base, stopped-stream mend (RTL of commit cd2f1f0, the same logic as 1f3bda8's), flow and ECO
+       scripts of 1f3bda8 (8 threads), from an empty build folder beside the final lane and the tracker; its
+       detailed route waited for the tracker's ECO, for memory
+     - GDS (flow); ECO started and stopped by hand 45 min later in its first pass's detailed routing (0th
+       iteration, 9,043 violations at 90%), as it could not end with a sign-off in the session and the tracker's
+       sign-off needed its memory
+     - -1.13 at global route; +3.10 (flow's final report)
+     - 0
+     - -5.40 (flow's final report, 2 endpoints, left to the ECO)
+     - 0 at global route
+     - 0 after the flow's detailed route (about 1 h 45 min at 8 threads beside the final lane's detailed route and ECO)
+     - 10,347.2 um2 synthesized (10,323.4 at 0e17408); 0.539 at global placement on 8 threads and on 6 as in CI
+       (PASS against 0.540); 60,562 cells and 8,882.7 um2 on the flow's final report; utilization 57.7% against
+       58% (our check, before the ECO)
+   * - rebuild-7 lane, final
+     - rxa_lane final revision, the same commit and run (6 threads)
+     - GDS (flow); ECO running at this record, in its first pass's detailed routing of every signal net (17,620
+       violations after the 0th iteration and 1,957 after the 1st, 2 h 20 min in), so not signed off
+     - +7.22 (flow's final report)
+     - 0
+     - -4.44 (flow's final report, 2 endpoints, left to the ECO)
+     - 0 at global route
+     - 0 after the flow's detailed route (about 2 h 15 min at 6 threads beside the tracker, the benches and CI)
+     - 10,676.7 um2 synthesized; 64,092 cells and 9,348.1 um2 on the flow's final report; utilization 60.8%
+       against 62% (our check, before the ECO)
+   * - rebuild-7 tracker
+     - rxa_tracker, the same run (6 threads; its RTL and flow as rebuild-6's)
+     - GDS after ECO (one pass, every net routed again; 61 cells added, 1 moved or resized, as rebuild-6);
+       sign-off and our checks by script, release bars
+     - +14.74 (flow's final report); +6.68 (ECO's final report), both as rebuild-6; +5.497 (sign-off,
+       SS)
+     - 0
+     - +3.900 (sign-off, FF)
+     - 0 at global route
+     - 0 after the flow's detailed route and after the ECO; drc passes (sign-off)
+     - the layout picture is byte for byte that of rebuild-3's tracker; SIGNOFF PASS, 29 checks, record
+       included, the figures of rebuild-3 (5,383.7 um2, 33,386 cells, 0.8% SLVT, utilization 57.2%, insertion 227.8 ps
+       at SS and 141.9 ps at FF, port skew 16.9 ps, clock pin slew 28.3 ps at TT); scan flush passes; release bars: SIGNOFF PASS,
+       29 checks
 
 Records of the runs that decided something are in this folder: `lane-1 and lane-2 <lane_area.rst>`_,
 `lane-3 and lane-4 <lane_pipeline.rst>`_, `lane-5 <lane_taps.rst>`_, `tracker-1 <tracker_place.rst>`_ and
@@ -814,5 +854,5 @@ Records of the runs that decided something are in this folder: `lane-1 and lane-
 `flat timing and the views without wires <flat_timing.rst>`_, `the final's read-position loop <final_loop.rst>`_
 `lane-13 and the hold cells trial <lane_closure.rst>`_, `top-8 and top-final-2 <top_closure.rst>`_, `top-9 and top-final-3
 <top_broadcast.rst>`_, `the mirrored west SRAM <sram_mirror.rst>`_, `the hand-off <handoff.rst>`_, `the release
-run <release.rst>`_, `rebuild-1 to rebuild-6 <lane_faults.rst>`_, `lane-lead-1 to lane-lead-5 <read_delay_lead.rst>`_ and `the NR rate word at an APPLY during an update
-<nr_rate_apply.rst>`_.
+run <release.rst>`_, `rebuild-1 to rebuild-6 <lane_faults.rst>`_, `lane-lead-1 to lane-lead-5 <read_delay_lead.rst>`_, `the NR rate word at an APPLY during an update
+<nr_rate_apply.rst>`_ and `rebuild-7, the stopped NR stream <stopped_stream.rst>`_.

@@ -12,53 +12,57 @@ in the base's outline, pins, macro placement and grid.
 
 *The base top of rebuild-3 (flow at commit a3e5b5a, ECO of commit 854f653) after its ECO, with the four lanes
 along the north edge and the tracker in the south band. Rebuild-6's lanes after their ECOs:
-`runs/rxa_lane_6_final.png` and `runs/rxa_lane_final_6_final.png`; rebuild-3's tracker:
-`runs/rxa_tracker_6_final.png`; the release run's final top: `runs/rxa_final_6_final.png`.*
+`runs/rxa_lane_6_final.png` and `runs/rxa_lane_final_6_final.png`; rebuild-7's tracker, whose picture is byte
+for byte rebuild-3's: `runs/rxa_tracker_6_final.png`; the release run's final top: `runs/rxa_final_6_final.png`.*
 
 ## State at this record
 
-**The design is not signed off.** Main holds the RTL with four faults of release 1.0 mended in both revisions: a
-RESTART set false overflow and underflow bits in STATUS, an NR slip that reached the lanes just after a round's
-sampling instant was split across the round's carriers (`runs/lane_faults.rst`), an APPLY that met an NR loop
-update put a wrong rate word on the lanes' pins for 20 to 60 cycles (`runs/nr_rate_apply.rst`), and a write side
-128 words or more ahead of its read side, which a long READ_DELAY gives, set underflow instead of overflow
-(commits aaddc46 and 0e17408, `runs/read_delay_lead.rst`). Rebuild-6 laid out the lanes of both revisions
-with every mend from an empty build folder (flow and ECO of commit d759100, whose RTL and flow are 0e17408's),
-and both give SIGNOFF PASS on their ECO results and pass the release bars, every clock pin within 60 ps at TT
-(`runs/lane_faults.rst`, `runs/runs.rst`). Rebuild-6's tracker was routed and through its ECO (61 cells added, setup +6.68 ps on its
-final report) and its sign-off was running at this record, and both tops' flows, ECOs and sign-off
-on the new lane views and the release bars of the tracker and both tops had not run. The tracker and the base top below
-are rebuild-3's, with the lane RTL of commit 917703e, without the READ_DELAY mend.
+**The design is not signed off.** Main holds the RTL with five faults of release 1.0 mended in both revisions,
+each with a bench test that fails before its mend:
 
-- Base revision: rebuild-6's lane gives SIGNOFF PASS (setup +12.636 ps at SS, hold +8.043 ps at FF) in a run
-  with `--record`, as its figures moved with the RTL, and passes the release bars (29 checks, record included). Rebuild-3's tracker gives SIGNOFF PASS and passes
-  the release bars; rebuild-3's top, made with the old lane, gives SIGNOFF OPEN on one row, the static drop, a `tool:` row where sign-off draws each partition's whole current from
-  one node a supply pin (1.85% on VDD and 2.27% on VSS at u_tracker against 1.5%). Our own check with that current
-  spread over the partitions' pins stands in and passes (0.83%). With that row open the top fails the release bars
-  (SIGNOFF FAIL, 29 passed, failed: ir). Flat timing and all our checks pass.
-- Final revision, not signed off: rebuild-6's final lane gives SIGNOFF PASS and passes the release bars (30
-  checks, record included), with
-  [frozen] outline, pins and pin order against the base lane, every clock pin within 60 ps at TT (worst
-  56.83 ps), setup +11.342 ps at SS and hold +6.051 ps at FF; utilization 60.5% (our 62% bound), SLVT 1.0%, and
-  our scan flush, clock and freeze checks pass. The final top's flow, ECO and sign-off on the lane's new views
-  and the final revision's release bars were not run, so the final top's figures below are release 1.0's.
+| Mend | Where | Commit | Test |
+|---|---|---|---|
+| False overflow and underflow bits in STATUS after a RESTART | lane | 31d0988 | `+test=restart_status` (top) |
+| An NR slip split across a round's carriers | lane | 31d0988 | `+test=slip_round` (lane) |
+| A wrong NR rate word for 20 to 60 cycles when an APPLY meets an NR loop update | top | a3e5b5a | `+test=apply_update` (top) |
+| A write side 128 words or more ahead of its read side flagged as underflow | lane | aaddc46, 0e17408 | `+test=read_delay_lead` (top) |
+| A stopped NR stream not flagged as underflow, and a read side 128 or more words ahead misread | lane | cd2f1f0, 1f3bda8 | `+test=stopped_stream` (top), `+test=overflow` and `+test=wrap` (lane) |
 
-The benches pass with the mends on both revisions and fail without them (`+test=slip_round` at the lane,
-`+test=restart_status`, `+test=apply_update` and `+test=read_delay_lead` at the top). The trial patches `runs/lane_hold_cells.patch` and
+The layouts do not all carry the RTL as it stands. Each level's last finished layout:
+
+| Level | Revision | Last finished layout | Mends it lacks | Sign-off |
+|---|---|---|---|---|
+| Lane | base | rebuild-6: flow and ECO of d759100, lane RTL of 0e17408 | the stopped-stream mend | SIGNOFF PASS (with `--record`), release bars pass |
+| Lane | final | rebuild-6, the same commits | the stopped-stream mend | SIGNOFF PASS (with `--record`), release bars pass |
+| Tracker | both | rebuild-7: flow and ECO scripts of 1f3bda8, whose code and RTL are rebuild-6's | none (the mends do not touch the tracker) | SIGNOFF PASS, 29 checks, release bars pass (29 checks) |
+| Top | base | rebuild-3: top flow at a3e5b5a, ECO at 854f653, on rebuild-3's lane (lane RTL of 917703e) and tracker | the READ_DELAY and stopped-stream mends, in its lane | SIGNOFF OPEN on the drop's `tool:` row (commit 8b2055d) |
+| Top | final | release 1.0 (a4fb125), on that run's final lane | all five: the rate word in its own RTL, the other four in its lane | SIGNOFF FAIL on macros, ir open (`tool:` row) |
+
+Rebuild-7 laid out both lanes with the stopped-stream mend (RTL of commit cd2f1f0) from an empty build folder, to
+their routed flow results: the base lane with setup +3.10 ps and two hold endpoints at -5.40 ps left to its ECO,
+utilization 57.7% against our 58%, and the final lane with +7.22 ps, -4.44 ps and 60.8% against 62% (flow's final
+reports, our check). Neither reached sign-off in the session. The final lane's ECO was in its first pass's
+detailed routing at this record (1,957 violations after its 1st iteration), and the base lane's ECO was stopped by
+hand to give the tracker's sign-off its memory. Neither is reported as done, so the table above keeps rebuild-6's
+lanes. Neither top has been laid out on the lanes of commit cd2f1f0, since a top's flow needs the lanes' and the
+tracker's views, and its ECO and sign-off the lanes' ECO results.
+
+The benches pass on both revisions. The trial patches `runs/lane_hold_cells.patch` and
 `runs/lane_tree_trial.patch` are records outside the build and CI, and apply at commit a4fb125; the second is in
 the flow as `flow/rxa_lane/tree.tcl`.
 
 ## Targets and results
 
-Base revision: the lane from rebuild-6 (flow and ECO of commit d759100, sign-off with `--record`); the tracker
-and the top from rebuild-3, whose top was made with rebuild-3's lane (the RTL of 917703e): the partitions' flows
-at commit ee6040d and their ECOs at 854f653, the top's flow at a3e5b5a and its ECO at 854f653's scripts; the
-top's sign-off at 8b2055d; the release bars at 7abcaae. Figures from sign-off unless named otherwise:
+Base revision: the lane from rebuild-6 (flow and ECO of commit d759100, lane RTL of 0e17408, without the
+stopped-stream mend; sign-off with `--record`); the tracker from rebuild-7 (flow and ECO scripts of 1f3bda8, whose
+code and RTL are rebuild-6's); the top from rebuild-3, made with rebuild-3's lane (the RTL of 917703e): its flow
+at a3e5b5a and its ECO at 854f653's scripts, its sign-off at 8b2055d, the release bars at 7abcaae. Figures from
+sign-off unless named otherwise:
 
 | Item | Target | Measured |
 |---|---|---|
 | Lane | SIGNOFF PASS | rebuild-6: SIGNOFF PASS (with `--record`); release bars pass, 29 checks; setup +12.636 ps at SS, hold +8.043 ps at FF, both modes |
-| Tracker | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars pass; setup +5.497 ps at SS, hold +3.900 ps at FF |
+| Tracker | SIGNOFF PASS | rebuild-7: SIGNOFF PASS, 29 checks; release bars pass (29 checks); setup +5.497 ps at SS, hold +3.900 ps at FF |
 | Top | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (slack, electrical, clocks, routing, drc, lvs, levels and the rest), open the drop (`tool:` row); setup +12.354 ps at SS, hold +6.436 ps at FF in both modes; release bars fail on that row alone (SIGNOFF FAIL, 29 passed, failed: ir) |
 | Lane throughput | 614.4 Msps per lane | 615.08 Msps in the lane's goal, 614.40 Msps in the top's |
 | Core clock | 904.225 ps | met at every level, as above |
@@ -76,11 +80,11 @@ top's sign-off at 8b2055d; the release bars at 7abcaae. Figures from sign-off un
 | Flat timing | func and shift at SS and FF | rebuild-3, with its lane: PASS: func SS setup +16.2 ps and hold +29.6 ps, func FF hold +6.9 ps, shift SS and FF pass (`make flat-timing`, every level's netlist and sign-off parasitics) |
 | Scan, reset, uplink, slip latency | chains flush; no unknown control pin; 2 stages; D + 4 | pass on every level of rebuild-3 and on rebuild-6's lanes (`make check-scan-flush`, `check-reset-x`, `check-uplink-stages`, `check-slip-latency`) |
 | Frozen floorplan | pins, macros and grid as recorded | `make check-freeze` passes on rebuild-6's lane and rebuild-3's top |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass in sign-off on every level (rebuild-6's lane: 100% of 30 and of 20, lines 99.4%; rebuild-3's top: 86.7% of mutants, 95% in control) |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass in sign-off on every level (rebuild-6's lane: 100% of 30 and of 20, lines 99.4%; rebuild-3's top: 86.7% of mutants, 95% in control); with the RTL of 1f3bda8 the lane's bench, coverage and mutant groups pass in both revisions, 30 of 30 and 20 of 20 mutants caught, the base's lines and branches 100% |
 
-Final revision: the lane from rebuild-6 (commit d759100, with every mend, sign-off with `--record`); the top
-from the release run of release 1.0 (commit a4fb125, RTL with the three faults, made with that run's final
-lane). The tracker is the same in both revisions, so the base tracker's sign-off serves both.
+Final revision: the lane from rebuild-6 (the same commits, without the stopped-stream mend); the top from the
+release run of release 1.0 (commit a4fb125, made with that run's final lane). The tracker is the same in both
+revisions, so the base tracker's sign-off serves both.
 
 | Item | Target | Measured |
 |---|---|---|
@@ -95,16 +99,17 @@ lane). The tracker is the same in both revisions, so the base tracker's sign-off
 
 ## Release 1.0
 
-Release 1.0 is commit a4fb125, with the three faults above. Its release run (`runs/release.rst`) built both
+Release 1.0 is commit a4fb125, whose RTL has the faults of the table above. Its release run (`runs/release.rst`) built both
 revisions in one build folder over several sessions and steered two steps by hand. Both partitions and the final
 lane gave SIGNOFF PASS and passed the release bars; the base top gave SIGNOFF OPEN on the drop's `tool:` row
 (setup +26.339 ps, hold +5.602 ps); the final top failed sign-off's macros check as well, as it was made with the
 abstract of the final lane before its ECO, whose reroute moved the abstract's bloated obstructions by 48 nm (the
 abstracts now cover the whole outline). The release run's figures are in `runs/release.rst` and `runs/runs.rst`.
 
-RTL freeze: the base RTL is that of commit 6027e28 with four later changes: the decimator's oscillator turn for
-review row 23 (commit 6e49e10), the NR decimator's own slip register (commit af568cb, timing only), the two lane
-faults (commit 31d0988) and the NR rate word (commit a3e5b5a). The final revision's RTL is the base's with
+RTL freeze: the base RTL is that of commit 6027e28 with later changes: the decimator's oscillator turn for review
+row 23 (commit 6e49e10), the NR decimator's own slip register (commit af568cb, timing only), the two lane faults
+(commit 31d0988), the NR rate word (commit a3e5b5a), the READ_DELAY lead (commits aaddc46 and 0e17408) and the
+lead's turns counted at both sides (commits cd2f1f0 and 1f3bda8). The final revision's RTL is the base's with
 `eco/final.patch`. The outlines are in the locked limits, and each level's pins, macros and power grid are
 recorded in `flow/LEVEL/frozen.txt` (`make check-freeze`).
 
@@ -112,19 +117,11 @@ recorded in `flow/LEVEL/frozen.txt` (`make check-freeze`).
 
 Closed:
 
-- The two lane faults of release 1.0 (false STATUS bits after a RESTART, an NR slip split across a round's
-  carriers), mended in the RTL of both revisions with a bench test each that fails before the mend; the NR
-  deferral enable of the final revision is taken once a round. The tracker's equivalence waiver lists the
-  timing error's sign copies by bit, and CI holds the placed lane within 2 points of its target.
-- The top's NR rate word while an APPLY meets an NR loop update: an APPLY whose feed-forward product finished as
-  the update restarted the shared multiplier put the integral alone on the lanes' pins, and one served between
-  the update's integral product and its frequency estimate put the new integral with the old frequency's term
-  there. The update's own feed-forward product now serves such an APPLY, in both revisions, and
-  `+test=apply_update` at the top fails before the mend and passes after it.
-- A write side 128 words or more ahead of its read side set underflow and no overflow, in both revisions. Each
-  carrier now counts the turns of its 8-bit lead (3 bits), so leads up to 1,919 words overflow and their fetches
-  do not underflow. `+test=read_delay_lead` at the top fails before the mend and passes after it, in both
-  revisions (`runs/read_delay_lead.rst`, with the area of the versions tried against our placement bound).
+- The five faults of release 1.0 in the table above, mended in the RTL of both revisions, each with a bench test
+  that fails before its mend (`runs/lane_faults.rst`, `runs/nr_rate_apply.rst`, `runs/read_delay_lead.rst`,
+  `runs/stopped_stream.rst`). The NR deferral enable of the final revision is taken once a round. The tracker's
+  equivalence waiver lists the timing error's sign copies by bit, and CI holds the placed lane within 2 points of
+  its target.
 - Specification, interface specification, integration notes and the review table (`doc/`), with the final
   revision specified and reviewed (review rows 25 to 31, each fixed in the specification).
 - Bit-exact models (`model/`) and self-checking benches for each level (`tb/`), for both revisions.
@@ -137,63 +134,48 @@ Closed:
 - `make -j 4 signoff` builds both revisions side by side in their order and runs every sign-off and our checks,
   each verdict in `build/signoff/status.txt`; `make release` runs the release bars. Stages, ECOs and views keep
   their results while their inputs' content is unchanged, so a run resumes in its build folder.
-- Rebuild-6's lanes of both revisions, with every mend (section State at this record): SIGNOFF PASS on their ECO
-  results and the release bars pass, every clock pin within 60 ps at TT, and our checks pass.
-- Rebuild-3's base tracker: SIGNOFF PASS and the release bars pass.
-- Two flow faults that rebuild-3's final lane showed, mended: the tree stage's scan reorder removed a repair
-  buffer whose one load was a buffer with functional loads (commit 28270c3), and the lanes' ECO left a clock leaf
-  at 60.8 ps at TT under its old split bound (commit 3971d27) and a far clock sink that no leaf took at 60.97 ps
-  (commit 7b603d0, rebuild-4); an ECO pass that stops with RSZ-0074 runs again
-  with no buffer added or removed (commit 8b2055d). `runs/lane_faults.rst` has the runs.
-- Release 1.0 (commit a4fb125), with the three faults: both partitions and the final lane SIGNOFF PASS and pass
-  the release bars; the base top SIGNOFF OPEN on the `tool:` row alone; the final top passes every check but
-  macros (listed) and the `tool:` row. The final's outline, pins, pin order, macros and grid match the base's
-  at the lane and the top.
+- Rebuild-6's lanes of both revisions (without the stopped-stream mend): SIGNOFF PASS on their ECO results and
+  the release bars pass, every clock pin within 60 ps at TT, and our checks pass.
+- Rebuild-7's tracker: SIGNOFF PASS (29 checks, the figures of rebuild-3), release bars pass (29 checks), and our checks pass.
+- Release 1.0 (commit a4fb125), with its faults: both partitions and the final lane SIGNOFF PASS and pass the
+  release bars; the base top SIGNOFF OPEN on the `tool:` row alone; the final top passes every check but macros
+  and the `tool:` row. The final's outline, pins, pin order, macros and grid match the base's at the lane and the
+  top.
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
-- Both revisions with the new lanes (section State at this record): the tracker's rebuild, both tops' flows,
-  ECOs and sign-off on rebuild-6's lane views, flat timing and the top checks on them, and the release bars of
-  the tracker and both tops. Our own checks did not see the first final lane's undriven buffer input (the scan flush drives the shift path alone); sign-off's structure, equivalence
-  and gate-level checks did.
-- A clean build of both revisions takes longer than a session here: rebuild-6's lanes took 1 h 39 min and 1 h
-  46 min to their final reports and 2 h 0 min and 2 h 34 min in their ECOs, side by side, and the tops need the
-  tracker's ECO and the lanes' views first. Two lane ECOs and the tracker's together need more memory than the
-  machine has, so the tracker's ECO waits for a lane's.
+- Both lanes with the stopped-stream mend (commit cd2f1f0): their ECOs, sign-off, our checks and the release
+  bars. Rebuild-7 took them to their routed flow results only (section State at this record).
+- Both tops on those lanes: their flows, ECOs and sign-off, flat timing and the top checks on them, and the
+  release bars of both tops. Until then the base top carries lanes without the READ_DELAY and stopped-stream
+  mends, and the final top is release 1.0's.
+- A clean build of both revisions takes longer than a session here. In rebuild-7 the lanes took about 2 h 35 min and
+  3 h 0 min to their final reports beside the tracker, the benches and CI (1 h 40 min to 1 h 45 min in
+  rebuild-6), and their ECOs, which route every signal net again, take 2 h to 2 h 35 min side by side; the tops
+  need the lanes' and the tracker's views first. Two lane ECOs and the tracker's together need more memory than
+  the machine has (some 22 GB a lane and 12 GB for the tracker), so one waits.
+- The final top of release 1.0 fails sign-off's macros check (`signoff/pending`): its flow started on the
+  abstract of the final lane's routed database, and the lane's ECO moved the abstract's bloated obstructions 48 nm
+  west on nine layers (pins unchanged). The abstracts now cover the partition's whole outline
+  (`flow/common/write_views.tcl`); the final top must be built again to judge it.
+- The static drop at both tops, a `tool:` row: sign-off's solver draws each partition's whole current from one
+  node a supply pin (1.85% and 2.27% against 1.5% on every top since top-6); our spread-load check
+  (`make check-ir-spread`, own power estimate) stands in and passes at 0.83%. With the row open the tops fail the
+  release bars, so the design is not signed off. The row is tried again at the next top sign-off.
+- The lane follows each carrier's lead exactly from -2,048 to 2,047 words. Beyond that its count of turns holds,
+  and a read start after the read base has passed word 255 since the write start leaves the lead short by 256
+  words a turn; the top sends a write start before every read start. No bench reaches the count's -8 end (the
+  read side 2,048 words past a stopped carrier, some 74,000 cycles). A private run of the stuck-at mutants on
+  the LTE turn counts leaves one uncaught: bit 1 of carrier 3's decrement stuck at 0.
 - The top model clears A, I and F of a disabled loop only at its next update, where the design clears them at
   once, so a bench that reads NR_FREQ just after a loop disable would need the model changed.
-- The final top of release 1.0 fails sign-off's macros check (`signoff/pending`): its flow starts on the
-  abstract of the final lane's routed database, beside the lane's ECO, and the ECO, which routes every net
-  again, moved the abstract's bloated obstructions 48 nm west on nine layers (pins unchanged). The abstracts
-  now cover the partition's whole outline (`flow/common/write_views.tcl`, after the release); the final top
-  must be built again to judge it.
-- The static drop at both tops, a `tool:` row: sign-off's solver draws each partition's whole current from one
-  node a supply pin (1.85% and 2.27% against 1.5%, the same on every top since top-6); our spread-load check
-  (`make check-ir-spread`, own power estimate) stands in and passes at 0.83%. With the row open the tops fail the
-  release bars, so the design is not signed off. The row is tried again at the next top sign-off (signoff 1.6d).
-- Lane utilization read 58.6% in release 1.0 against our 58% bound. The tree stage since then
-  (`flow/rxa_lane/tree.tcl`, BUFx12 fan-out buffers and HB*xp67 delay cells for hold) reads 57.7% on rebuild-6's
-  base lane layout with the READ_DELAY mend (PASS, 0.3 points of margin). A resumed release run of release 1.0
-  must use commit a4fb125.
-- The release run was steered by hand twice (`runs/release.rst`): the base top's flow in the fourth run, and
-  the last steps of the base top's ECO after its Vt trim stopped on ORD-2018. A clean build of both revisions
-  takes longer than a session here, so the run resumed three times in its build folder. The lane's ECO routes
-  every signal net again in its guides at its first try, which kept the slack that a full reroute had lost, but
-  not the time: rebuild-3's base lane ECO took 2 h 14 min beside other runs, as its second pass, which routes the
-  changed nets alone, stopped once with DRT-1231 on a kept scan flop's SE pin. The base top's ECO in rebuild-3
-  stopped twice with OpenROAD's ORD-2018 at the start of its second pass and ran through at the third try.
+- The top bench's eleven runs take 45 to 50 s together on a loaded machine, over the 40 s that sign-off asks
+  for (a note, not a failure); `loops` takes about 22 s of it.
 - Listed bench misses (`make bench-misses`): `rxa_tb +test=shift_slips` (review row 23) misses its bound by up
   to 1,331 against 655 because the 4-tap resampler's phase at the shifted band follows the fractional position;
   a 6-tap scratch copy passes, and that choice costs lane area and is not made. The final's `defer_step` runs
   fail in both halves alike because the tracker's peak search reports the NR timing error about 4 decimated
   samples off near lock (review rows 25 and 27); that wants a tracker change with its own review.
-- The READ_DELAY mend leaves three cases as they were (`runs/read_delay_lead.rst`): a read start while reading,
-  after which the lead jumps by the old read base unseen by the turn count; a carrier whose samples stop while
-  its read side goes on, whose far flag, taken at writes, keeps its value; and a read side more than 123 words
-  ahead of its write side, which the 8-bit fetch compare misreads. The lane model counts a fetch of a lapped
-  ring as a possible underflow, so only the top bench's `+test=read_delay_lead` holds the mend: the lane
-  bench never turns the count (lines 108 to 111 of `rtl/lane/rxa_lane_write_side.sv` are the lane sign-off's
-  only uncovered lines).
 - Review row 24 (the long-CP timing error) stays listed. Weaknesses: signoff's own equivalence proof of
   surviving mutants stops with a Yosys assertion, so survivors are judged by reading them; the flat timing check
   leaves out coupling between levels; our spread-load drop uses our own power estimate; the final's slip
@@ -201,7 +183,9 @@ Open (each sign-off item in `signoff/pending` with its figure):
   multi-threaded arrival search, and the same step on the same inputs then runs through; hold at SS with the
   partitions' slow views reads each clocked output at its late arrival, about 4% of its clock-to-output
   optimistic, which flat timing covers; the shadow configuration's chain was judged by flat timing, not by a
-  slew limit at the partitions' pins, which the views do not carry.
+  slew limit at the partitions' pins, which the views do not carry; our own checks did not see the first final
+  lane's undriven buffer input (the scan flush drives the shift path alone), which sign-off's structure,
+  equivalence and gate-level checks did.
 
 ## Tools
 
